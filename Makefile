@@ -1,0 +1,6 @@
+# Deveron-TDI build
+
+.PHONY: all
+all: place
+
+-include flow/flow.mk

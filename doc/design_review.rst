@@ -1,0 +1,126 @@
+=========================
+Deveron-TDI design review
+=========================
+
+Before design work the plan was reviewed against the requirements by working concrete cases through
+it. Every finding below has a failing case that can be shown, and its fix is now part of the
+specification. R1 to R9 come from the first review, and C1 to C3 from a second reading of the plan.
+Later changes to the architecture get the same review and add rows here.
+
+The covering runs are testbench runs (``+test=NAME``). Items marked planned are checks on layout
+databases that do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With a registered ``m_axis_tready`` the egress learns of a transfer one cycle late. It must then
+       repeat the beat, drop it when ready falls for a cycle, or send one beat every two cycles, which
+       makes a stack about 17,430 cycles against the 17,000 goal.
+     - high
+     - ``m_axis_tready`` is the one port input not registered at its pin. It drives the load enables
+       of the output register and its skid entry, and the drain stalls on the skid entry's valid bit.
+     - ``workload`` (``stack_cycles`` with the sink always ready), ``stalls`` (one-cycle and long
+       stalls, every beat checked once)
+   * - R2
+     - A compute reset clears the read-data hold register while the configuration side loads
+       ``reg_rdata`` from it, or a configuration reset clears the request fields while the compute side
+       performs the access, so a write to slot 5 ``cos`` lands in slot 1.
+     - high
+     - The crossing data registers have no reset. The compute reset reaches the configuration side
+       through a bridge that blocks ``reg_ack``, and the request is served again after the reset. A
+       request already sampled completes on the compute side after a configuration reset.
+     - ``compute_reset``, ``config_reset`` (each reset alone at many offsets of a read and a write,
+       with an access in the first cycle after)
+   * - R3
+     - A last frame that writes nothing (slot 20 with 16 slots, a header with ``s_axis_tlast``, or all
+       pixels outside the tile) never starts a drain keyed to its last write, so busy stays set and the
+       stream stops.
+     - high
+     - The drain starts when the last frame has ended at the ingress and its last pixel slot, or an end
+       token, has passed the write stage, whatever its bank enables.
+     - ``framing`` (bad slot, header-only and outside-tile last frames)
+   * - R4
+     - With two register writes on an idle block, the root gate closes once the first access is done
+       and strands the acknowledge, so the second write hangs. With one stack followed by idle, the
+       gate closes while the dividers still hold a row of the tile.
+     - high
+     - The root gate stays enabled while the synchronized request or acknowledge is high and while any
+       pipeline, drain or egress stage holds an item.
+     - ``registers`` (back-to-back writes while idle), ``idle`` (one stack then idle, all 512 beats
+       checked)
+   * - R5
+     - With back-to-back stacks at full rate, the next stack's first pixel reaches bank (0, 0) address
+       0 within a cycle of the drain's read and clear of that entry. Its sum then mixes with the
+       previous stack or meets the clear unforwarded.
+     - high
+     - The ingress drops ``s_axis_tready`` after the last beat of a last frame and raises it only at
+       the stack hand-off, which costs about 24 cycles a stack.
+     - ``workload`` (different pixels in successive stacks, every tile bit-exact against the model)
+   * - R6
+     - With the root gate closed, the only ``s_axis_tvalid`` register is in the gated ingress, so the
+       sequencer never sees a header and the source waits forever. Taking the raw pin instead leaves
+       about 2 ns for a path from the west pin to the root gate.
+     - high
+     - A free-running ``s_axis_tvalid`` register beside the west pin feeds the sequencer. Waking costs
+       one cycle.
+     - ``idle`` (wake-up), ``quarter`` (a wake-up after every gap)
+   * - R7
+     - Chains stitched by location leave the ``cfg_clk`` flip-flops at the acknowledge synchronizer's
+       first stage, which then feeds both the second stage and the lockup latch, and the crossings
+       check fails after layout.
+     - medium
+     - Each synchronizer's stages stay adjacent and in order within a chain, a chain leaves a
+       synchronizer only from its last stage, and no chain ends on a first stage.
+     - planned: the crossings check in both modes on the first stitched database, and the chain-order
+       check in the scan shift simulation
+   * - R8
+     - At a quarter load the root gate stays open. With 10% of about 4,900 flip-flops behind the root
+       gate alone, their clock pins and the always-running tree cost about 35 of 152 pJ a cycle at both
+       loads, which gives about 42% against the 40% target.
+     - medium
+     - Aim at 95% of flip-flops behind a local gate and hold the always-running clock to 15% of
+       full-load standard-cell power.
+     - ``quarter`` and ``idle`` give the activity. Planned: the clock-gate coverage count and the
+       power estimate on the first placed netlist, then the idle and quarter-load power figures.
+   * - R9
+     - With the root gate in the south-west, the farthest sinks in lane (0, 0) are about 2.4 mm away.
+       With repeaters every 200 um the insertion delay comes to about 2.7 ns, and about 3.0 ns with the
+       spread along the lane, against the 2.7 ns limit.
+     - medium
+     - The ``clk`` pin, root gate and sequencer sit at the middle of the south edge, the tree has a
+       stage-by-stage budget of 2.4 ns with repeaters about 340 um apart, and the trunk may use
+       TopMetal1 with a non-default rule.
+     - planned: a trial clock tree on the first placed database and the insertion-delay check at
+       every corner
+   * - C1
+     - A result stall at the end of a drain holds the last read's data in the read-data registers. If
+       the next stack were let in at the final clear write alone, its first reads would overwrite that
+       data and the tile's last output beat would be wrong.
+     - high
+     - Stack hand-off waits for both the final clear write and the last read leaving the read-data
+       registers.
+     - ``stalls`` (stall at the end of a drain, next tile checked)
+   * - C2
+     - After a compute reset in mid-frame the source goes on with the frame, and the ingress decodes
+       the next pixel beat as a header, opening a stack with a random slot and origin.
+     - high
+     - Headers carry a marker in bit 31 that pixel beats keep at 0. After a reset or clear the ingress
+       discards beats until a header with the marker and the first flag.
+     - ``compute_reset`` (reset in mid-frame at many offsets, then a stack checked bit-exact)
+   * - C3
+     - The compute reset dropped ``reg_ack`` asynchronously, so the requester and the port could sample
+       it differently near a ``cfg_clk`` edge and disagree on whether the access completed.
+     - medium
+     - The configuration-side bridge synchronizes both edges of ``rst_n``, so ``reg_ack`` changes only
+       at a ``cfg_clk`` edge. The compute reset itself is not delayed, because an acknowledge in the two
+       cycles before the bridge blocks it can only complete an access that the compute side finished
+       before its reset.
+     - ``compute_reset`` (reset at every offset of a read and a write, with an access in the first
+       cycle after)

@@ -1,0 +1,768 @@
+=========================
+Deveron-TDI specification
+=========================
+
+Design
+======
+
+Deveron-TDI is the time-delay-integration accumulator of the step-stare camera processor. While the
+spacecraft drifts cross-track and rolls, the 2048 x 2048 sensor stares at a target for up to 16 frames.
+The block maps every source pixel of a frame into one 32 x 32 output tile through that frame's motion
+vector, splits it into four bilinear contributions, and adds them into a sum plane and a weight plane.
+When the last frame of a stack has been added, the drain divides each sum by its weight and sends the
+tile out. The chip has one instance, hardened flat as the level ``tdi`` (top module ``tdi``) on IHP
+SG13G2.
+
+Data enters on a 32-bit AXI4-Stream pixel stream, one frame at a time, and results leave on a 32-bit
+AXI4-Stream result stream. A request and acknowledge register port on its own 50 MHz clock holds the
+motion vectors and the job control. The beat formats, the register map and the handshake are specified
+in the Deveron-TDI interface document.
+
+The data flow follows the units below, in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Unit
+     - Module
+     - Job
+   * - Register port
+     - ``tdi_reg_port``
+     - ``cfg_clk`` side of the register handshake
+   * - Register file
+     - ``tdi_regs``
+     - motion-vector slots, control and status in the ``clk`` domain
+   * - Sequencer
+     - ``tdi_sequencer``
+     - root clock gate enable, ``s_axis_tready``, job state
+   * - Ingress
+     - ``tdi_ingress``
+     - skid buffer, header decode, one pixel per cycle
+   * - Coordinate generator
+     - ``tdi_coord``
+     - frame setup from the slot, then u and v for every pixel
+   * - Weight unit
+     - ``tdi_weight``
+     - four weights, bank addresses and in-tile enables
+   * - Splat engine
+     - ``tdi_splat``
+     - products and four lanes of read, forward, add and write
+   * - Bank memories
+     - ``tdi_sram_sum``, ``tdi_sram_weight``
+     - four of each, wrapping ``RM_IHPSG13_2P_256x32_c2_bm_bist`` and
+       ``RM_IHPSG13_2P_256x16_c2_bm_bist``
+   * - Drain
+     - ``tdi_drain``
+     - two pipelined dividers, clear behind the read
+   * - Egress
+     - ``tdi_egress``
+     - two-entry skid buffer on the result stream
+   * - Wrappers
+     - ``tdi_clock_gate``, ``tdi_sync``, ``tdi_reset_sync``
+     - ``sg13g2_slgcp_1`` clock gate, two-flop synchronizer, reset bridge
+
+The parameter ``SLOTS`` sets the number of motion-vector slots (16 by default, 8 to 24 accepted). The
+slots are flip-flops and dominate the area. ``SLOTS`` limits the deepest stack with distinct vectors but
+has no effect on throughput.
+
+Numbers
+=======
+
+Every quantity has a fixed format, so the RTL is bit-exact against the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Quantity
+     - Format
+   * - Pixel
+     - unsigned, 12 bits
+   * - Offsets ``ox``, ``oy``
+     - signed, 32 bits, 16 fraction bits
+   * - ``cos``, ``sin``
+     - signed, 18 bits, 16 fraction bits
+   * - Tile origins X0, Y0, U0, V0
+     - unsigned, 11 bits, integer
+   * - Coordinates u, v
+     - signed, 32 bits, 16 fraction bits, computed modulo 2^32
+   * - Bilinear weight
+     - unsigned, 9 bits, 8 fraction bits (0 to 256)
+   * - Sum plane entry
+     - unsigned, 32 bits, 8 fraction bits, wraps modulo 2^32
+   * - Weight plane entry
+     - unsigned, 16 bits, 8 fraction bits, wraps modulo 2^16
+   * - Result
+     - unsigned 12.4 (16 bits), saturating
+
+Mapping
+-------
+
+Source pixel p (0 to 1023) of a frame is carried in pixel beat p / 2 and sits at column sx = p mod 32
+and row sy = p / 32 of the source tile. Its sensor position is X = X0 + sx, Y = Y0 + sy, where (X0, Y0)
+is the frame's tile origin from its header. A stack's output tile origin (U0, V0) is the tile origin of
+the frame that opened the stack. With the four words of the frame's slot, the pixel maps to::
+
+    u = cos * X - sin * Y + ox - (U0 << 16)      (modulo 2^32, signed)
+    v = sin * X + cos * Y + oy - (V0 << 16)
+
+Weights
+-------
+
+The integer parts are ix = u >> 16 and iy = v >> 16 (arithmetic shifts, so they round toward minus
+infinity). The fractions are truncated to 8 bits, fx = u[15:8] and fy = v[15:8], and ax = 256 - fx,
+ay = 256 - fy. Each two-dimensional weight is rounded half up to 8 fraction bits::
+
+    w00 = (ax * ay + 128) >> 8     at (ix,     iy)
+    w10 = (fx * ay + 128) >> 8     at (ix + 1, iy)
+    w01 = (ax * fy + 128) >> 8     at (ix,     iy + 1)
+    w11 = (fx * fy + 128) >> 8     at (ix + 1, iy + 1)
+
+A neighbor outside columns 0 to 31 or rows 0 to 31 is skipped. Every other neighbor adds pixel * w to
+its sum entry and w to its weight entry. A pixel at an integer position gives w00 = 256 and three zero
+weights. A sum cannot wrap while its weight has not wrapped, because pixel * w never exceeds
+4095 * w and 4095 * 65535 is below 2^32.
+
+Drain
+-----
+
+For a sum S and a weight W the result is::
+
+    r = 0                                              when W = 0
+    r = min(65535, floor((32 * S + W) / (2 * W)))      otherwise
+
+This is 16 * S / W rounded to nearest with ties up, saturated to 16 bits. With an intact weight the
+result never exceeds 16 * 4095 = 65,520, so saturation only follows a weight overflow.
+
+Bank layout
+===========
+
+Output pixel (column i, row j) lives in bank (j mod 2, i mod 2) at address 16 * (j >> 1) + (i >> 1).
+Each bank is one sum macro and one weight macro at the same address, and the pair forms a lane of the
+splat engine. The four neighbors of a pixel have four different parity pairs, so every 2 x 2
+neighborhood touches each bank exactly once and a pixel costs one read and one write per bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 22 38
+
+   * - Bank (row, column parity)
+     - Sum macro
+     - Weight macro
+     - Output pixels
+   * - (0, 0)
+     - 256 x 32
+     - 256 x 16
+     - even rows, even columns
+   * - (0, 1)
+     - 256 x 32
+     - 256 x 16
+     - even rows, odd columns
+   * - (1, 0)
+     - 256 x 32
+     - 256 x 16
+     - odd rows, even columns
+   * - (1, 1)
+     - 256 x 32
+     - 256 x 16
+     - odd rows, odd columns
+
+For a pixel at (ix, iy), bank (r, c) receives the neighbor with dx = (c - ix) mod 2 and
+dy = (r - iy) mod 2, at address 16 * ((iy + dy) >> 1) + ((ix + dx) >> 1), with weight w(dx)(dy).
+
+The drain reads row j, beat k (0 to 15) from banks (j mod 2, 0) and (j mod 2, 1) at address
+16 * (j >> 1) + k. The first bank gives column 2k and the second column 2k + 1.
+
+Port A of every macro only reads and port B only writes. The bit masks are tied high, the BIST pins
+low, and ``A_DLY`` and ``B_DLY`` high (which the macro's datasheet requires). Port A enables (``A_MEN``,
+``A_REN``) are driven only for reads and port B enables (``B_MEN``, ``B_WEN``) only for writes.
+
+Pipeline
+========
+
+The engine accepts one source pixel per cycle. A pixel beat carries two pixels, so the pixel stream
+sustains one beat every second cycle, and a header beat costs one cycle. The stages are listed below in
+order. Every stage register is clock-gated on its own valid bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Stage
+     - Unit
+     - Work
+   * - Pin
+     - ``tdi_ingress``
+     - ``s_axis_tdata``, ``s_axis_tvalid`` and ``s_axis_tlast`` registered next to the pin. A second
+       ``s_axis_tvalid`` register on the free-running branch feeds the sequencer.
+   * - Ingress
+     - ``tdi_ingress``
+     - two-entry skid buffer (because ``s_axis_tready`` is registered), header decode, framing count,
+       beat split into two pixels
+   * - Coordinate
+     - ``tdi_coord``
+     - u and v of the pixel
+   * - Weight
+     - ``tdi_weight``
+     - four weights, per-bank addresses and in-tile enables, registered and sent to port A of all
+       eight macros
+   * - Read
+     - macros
+     - port A latches the address. The products pixel * w are formed in this and the next cycle from
+       clock-gated registers, so no isolation gates sit on the multiplier inputs.
+   * - Read data
+     - ``tdi_splat``
+     - read-data registers, one per macro
+   * - Accumulate
+     - ``tdi_splat``
+     - select forwarded data or read data, add, drive port B, which writes at the next edge
+
+The cycle figures below depend on the RTL and are filled in from it. Only the marked figures are fixed
+by this specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Interval
+     - Cycles of ``clk``
+   * - Header accepted to slot read
+     - 1 (fixed)
+   * - Pixel beat accepted to its first pixel in the weight registers
+     - to be filled from the RTL
+   * - Weight registers loaded to port B write
+     - 3 (fixed, the read, read-data and write edges)
+   * - Last pixel of a last frame written to the first drain read
+     - to be filled from the RTL
+   * - Drain read to the result beat at ``m_axis_tdata``
+     - to be filled from the RTL (divider depth)
+   * - Drain final clear write to ``s_axis_tready`` high
+     - to be filled from the RTL
+   * - Clear pass
+     - 256 (fixed)
+   * - Root gate closed to first accepted beat (wake-up)
+     - to be filled from the RTL (one extra cycle planned)
+
+Accumulate loop
+---------------
+
+A read is latched at one edge, its data is registered at the next, and the update is written at the
+edge after that. Three consecutive pixels are therefore in flight on the same bank, and their
+neighborhoods overlap. Each bank compares its read address with the addresses of its last two writes.
+The compares are registered one cycle ahead. In the accumulate cycle the bank selects the newest
+matching write data, or else its read-data register, adds the product, and drives port B. The newer of
+the two writes landed after the read. The older one landed at the same edge as the read, and the macro
+leaves the data of such a read undefined, so both must be forwarded. A write whose in-tile enable was
+low takes no part in the compare.
+
+This select and 32-bit add, four banks wide, is the longest path of the design. Its budget is given
+under Timing budgets.
+
+Frame setup
+-----------
+
+The header reads its slot in the cycle after its beat is accepted. The coordinate generator copies the
+four words and keeps the copy for the whole frame. While the header moves down the pipeline it computes
+u and v of the frame's first pixel with four 18 x 12 bit products. Later pixels step u and v by ``cos``
+and ``sin`` along a row and by ``-sin`` and ``cos`` from one row start to the next. Modulo 2^32 the
+stepping is bit-exact with the products, and the header costs no more than its own cycle.
+
+Jobs, flags and errors
+======================
+
+A stack is opened by a header with the first flag and closed by a frame with the last flag. A frame with
+both flags is a stack of one. A frame is one header beat and 512 pixel beats with ``s_axis_tlast`` on
+the last pixel beat. A header beat that carries ``s_axis_tlast`` is a frame without pixels.
+
+The block frames by count. The table gives the outcome of every irregular case. The sticky bits are in
+the status register, described in the interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 48 16
+
+   * - Case
+     - Outcome
+     - Sticky bit
+   * - ``s_axis_tlast`` missing on pixel beat 512
+     - the frame ends at beat 512
+     - framing
+   * - ``s_axis_tlast`` on an earlier pixel beat
+     - the frame ends there, its remaining pixels are absent
+     - framing
+   * - beat without the header marker at header position
+     - accepted and discarded, the ingress stays at header position (this also swallows the tail of an
+       over-long frame)
+     - framing
+   * - first flag while a stack is open
+     - the open stack is dropped, a clear pass runs, then the frame opens a new stack
+     - restart
+   * - no first flag while no stack is open
+     - the frame opens a stack with its own origin
+     - orphan
+   * - slot at or above ``SLOTS``
+     - the frame's pixels are dropped, its flags act normally
+     - slot
+   * - carry out of a weight-plane adder
+     - both planes wrap
+     - weight overflow
+
+Drain start
+-----------
+
+The drain starts when the last frame has ended at the ingress and its last pixel slot has passed the
+write stage, whatever that slot's bank enables were. A header-only frame or a dropped frame sends an end
+token down the pipeline instead. A last frame that writes nothing (bad slot, header only, or wholly
+outside the tile) therefore still closes its stack. From the end of the last frame at the ingress until
+the tile's ``m_axis_tlast`` beat is accepted, the drain counts as running (status bit drain running).
+
+The drain reads 512 addresses, one a cycle, divides both results in two dividers of one result per
+cycle, and writes zeros to the entries it has read one cycle after each read. The result port has a
+two-entry skid buffer. When it fills, the drain stalls as a whole from a registered stall flag, which is
+the skid entry's valid bit.
+
+Stack hand-off
+--------------
+
+The ingress drops ``s_axis_tready`` after the last beat of a frame with the last flag. It raises it
+again when both of these hold:
+
+* the drain's final clear write is done, and
+* the drain's last read has left the read-data registers into the dividers.
+
+The second condition matters under a result stall at the end of a drain. The stall holds the last
+read's data in the read-data registers, which the splat engine shares with the drain, so the next
+stack's first reads would overwrite it. After the hand-off the next header can be accepted, and the
+divider tail and the egress empty in parallel with the next stack.
+
+Control
+-------
+
+Writing enable = 0 stops the ingress from taking a new header. A frame in progress completes and an
+open stack stays open. Writing clear = 1 while no drain runs aborts at once. The ingress stops taking
+beats and abandons the open stack and the current frame. Pixels already in the pipeline finish their
+writes, then a clear pass writes zeros to all eight macros in 256 cycles, and the ingress enters
+resync. No tile is produced for the aborted stack. A clear written while the drain runs is held until
+the tile's last beat has been accepted and then acts as above. A clear written while a clear pass runs
+is ignored.
+
+Resync
+------
+
+After a compute reset and after a clear, the ingress accepts and silently discards every beat until a
+beat with the header marker (bit 31) and the first flag set, which it takes as a header. Because pixel
+beats keep bit 31 at 0, the tail of an interrupted frame can't be decoded as a header. Status bit resync
+is set while the ingress waits. A header that opens a stack outside resync needs no first flag (it then
+sets the orphan bit), but in resync only a first header ends the wait.
+
+Clock gating and power
+======================
+
+``clk`` enters a root clock gate (``tdi_clock_gate`` around ``sg13g2_slgcp_1``). The sequencer, the
+compute reset bridge, the request synchronizer, the free-running ``s_axis_tvalid`` register and the
+``s_axis_tready`` register run on the free-running branch ahead of it. The sequencer enables the root
+gate while any of these holds:
+
+* a beat is offered (registered ``s_axis_tvalid``),
+* any pipeline, drain or egress stage holds a valid item,
+* a clear pass runs,
+* the register handshake is not at rest (synchronized request or acknowledge high).
+
+The acknowledge level therefore always falls before the gate closes, and the divider tail always
+empties. ``s_axis_tready`` rises only while the gated domain runs and falls one cycle before the gate
+closes, so no beat is accepted while the gated clock is stopped. The enable comes from free-running
+flip-flops through at most three logic levels, because its path gets the period less the insertion
+delay (see Timing budgets).
+
+Below the root gate every register group with an enable has its own local gate: each pipeline stage on
+its valid bit, each slot on its write strobe, each drain stage, and the register port's holding
+registers. The macros are clocked from the root-gated clock and enabled only for an access. The
+requirement is 90% of flip-flops behind a clock gate. The design aims at 95% behind a local gate,
+because at a quarter load the root gate stays open (a beat every 8 cycles, a pixel in flight for 6 to
+7 of them), and every flip-flop behind the root gate alone would be clocked on every cycle.
+
+The always-running clock is the tree from the root gate to the local gates, the local gates' clock
+pins, the free-running branch and the configuration clock. Its budget is at most 15% of full-load
+standard-cell power, checked by a power estimate on the first placed netlist. The budget follows from
+the quarter-load target. If A is the always-running share of full-load power and the rest scales with
+load, quarter-load power is about A + (1 - A) / 4 of full load. With A = 0.15 this is 0.36, inside the
+0.40 target, and the target itself would be reached at A = 0.20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Run (same testbench)
+     - Target
+     - What draws power
+   * - Full load (``+test=workload``)
+     - reference
+     - everything
+   * - Idle (``+test=idle``)
+     - at most 15%
+     - free-running branch, configuration clock, leakage
+   * - Quarter load (``+test=quarter``)
+     - at most 40%
+     - always-running clock, each stage on a quarter of the cycles, leakage
+
+Crossings
+=========
+
+``clk`` (133 MHz, 7.518 ns) and ``cfg_clk`` (50 MHz, 20 ns) are asynchronous. The only crossings are
+the register handshake and the resets.
+
+The request and acknowledge levels cross through ``tdi_sync``. The request fields (held in
+``cfg_clk`` registers) and the read data (held in a ``clk`` register) are sampled only when the
+synchronized level says they are stable. Each crossing path carries ``set_max_delay
+-ignore_clock_latency`` of one compute period with ``set_false_path -hold``, never a clock group. The
+qualifying level needs at least two destination clock edges, which is longer than one compute period,
+so the data has settled before it is sampled.
+
+The resets reach only their bridges. In test mode each bridge is bypassed by its reset port.
+
+Resets
+======
+
+Each domain can be reset alone. The crossing data registers (the request fields on the configuration
+side and the read-data hold register on the compute side) have no reset, so a reset of either domain
+never changes a word while the other domain samples it. No port accepts a transfer while the logic
+behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` (compute)
+     - Asserted asynchronously and released through ``tdi_reset_sync`` on the free-running ``clk``. It
+       clears the compute registers, aborts any stack and result tile, drops ``s_axis_tready`` and
+       ``m_axis_tvalid``, and resets the slots and the control register. After release a clear pass
+       runs (the ingress is not ready until it ends), then the ingress enters resync.
+   * - ``rst_n`` bridge to ``cfg_clk``
+     - ``rst_n`` also passes through a two-flop synchronizer on ``cfg_clk`` whose assertion and release
+       are both synchronous to ``cfg_clk``. Its output blocks ``reg_ack`` and the acknowledge
+       synchronizer synchronously, so ``reg_ack`` only ever changes at a ``cfg_clk`` edge. A request in
+       flight is served again after the compute reset ends. ``reg_ack`` can still rise in the first two
+       ``cfg_clk`` cycles after ``rst_n`` falls, and then only for an access that the compute side
+       completed before its reset.
+   * - ``cfg_rst_n`` (configuration)
+     - Asserted asynchronously and released through ``tdi_reset_sync`` on ``cfg_clk``. It drops
+       ``reg_ack`` and the request level. A request that the compute side has already sampled still
+       completes there, unacknowledged, and the compute domain goes on with its job.
+
+The compute reset itself is not delayed. Only the configuration side's view of it is synchronized, and
+the two-cycle window can only complete an access that the compute side finished before the reset.
+
+Scan
+====
+
+The design has full scan in six chains, balanced within one flip-flop and stitched by location after
+global placement. With the planned 4,900 flip-flops a chain holds about 817. The chains run in shift
+mode (``test_mode`` = 1, ``scan_en`` = 1) with both clocks at 25 MHz. The clock gates' test enable is
+``scan_en``. The scan ports stand in the RTL with ``scan_out`` tied low until stitching.
+
+The stitching keeps these rules:
+
+* A chain that holds ``cfg_clk`` flip-flops takes them first and passes to the ``clk`` flip-flops
+  through a lockup latch (``sg13g2_dllrq_1``) clocked by ``cfg_clk``, which holds the data for half a
+  period against the skew between the two trees.
+* Each synchronizer's stages stay adjacent and in order within a chain, so a chain leaves a
+  synchronizer only from its last stage.
+* No chain ends on a synchronizer's first stage.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a 1.4 : 1 rectangle (width to height) at 54% starting utilization, which counts the
+synthesized standard cells after scan replacement and the macros over the core. The cell area is
+estimated at 570,000 um^2 until the first synthesis replaces it, and the outline is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Sum macro, 702.83 x 136.97 um
+     - 96,266.6 um^2, four: 385,066.5 um^2
+   * - Weight macro, 419.95 x 136.97 um
+     - 57,520.6 um^2, four: 230,082.2 um^2
+   * - Macros
+     - 615,148.7 um^2
+   * - Standard cells (estimate)
+     - 570,000 um^2
+   * - Core area at 54%
+     - (615,148.7 + 570,000) / 0.54 = 2,194,720 um^2
+   * - Core at 1.4 : 1
+     - sqrt(2,194,720 / 1.4) = 1,252 um high, 1,753 um wide
+   * - Core on the site grid (0.48 x 3.78 um)
+     - 3,665 sites x 330 rows = 1,759.20 x 1,247.40 um, 54.01%
+   * - Die, 1.4 : 1
+     - 1,792.0 x 1,280.0 um, core inset by 16.4 um (west, east) and 16.3 um (south, north)
+
+When the first synthesis gives the cell area, the same steps are repeated with that figure.
+
+Macro block
+-----------
+
+Each lane is one row holding its sum macro and its weight macro side by side, unrotated, with about
+22 um between them for a supply stripe. That row is 702.83 + 22 + 419.95 = about 1,145 um wide. The
+macros' pins sit on their bottom edge, with the data bits spread along it and the address, controls
+and clock near the middle. Below each row a channel of 24 cell rows (90.72 um) holds the lane's
+read-data registers, forward selects, adders and hold buffers. One lane is 136.97 + 90.72 =
+227.69 um high and the four lanes form a block of about 1,145 x 911 um against the north and east core
+edges. This leaves a western band 614 um wide and a southern band 337 um high. The area outside the
+macros is 1,579,277 um^2, so the estimated cells fill 36% of it.
+
+::
+
+    +------------------------------------------------------------------------+
+    |                  | SUM (0,0)                       | WGT (0,0)          |
+    |  ingress         |   lane (0,0) channel                                 |
+    |  coordinate      | SUM (0,1)                       | WGT (0,1)          |
+    |  weight unit     |   lane (0,1) channel                                 |
+    |  products        | SUM (1,0)                       | WGT (1,0)          |
+    |                  |   lane (1,0) channel                                 |
+    |                  | SUM (1,1)                       | WGT (1,1)          |
+    |                  |   lane (1,1) channel                                 |
+    |  slots,          |                                                      |
+    |  registers       |       sequencer, root gate      drain, egress        |
+    +------------------------------------------------------------------------+
+       west: pixel stream       south: register port, clocks, resets, test     east: results
+
+The ingress, coordinate generator, weight unit and products sit in the western band, where the pixel
+stream enters, and feed each lane channel from its west end. The register port logic and the slots sit
+in the south-west next to the register port pins. The ``clk`` pin, the root gate and the sequencer sit
+at the middle of the south edge. The drain and egress sit south of the macro block, next to the result
+pins. Macros are placed by script in R0 or MX only, on the manufacturing grid. Because every channel
+lies below its row, all eight macros are placed R0 with their pins facing the channel.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 70 18
+
+   * - Edge
+     - Ports
+     - Pins
+   * - West
+     - pixel stream (``s_axis_*``)
+     - 35
+   * - East
+     - result stream (``m_axis_*``), in the southern band beside the drain, because the macro block
+       fills the edge above it
+     - 35
+   * - South
+     - register port (79), ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n`` (4), test (14)
+     - 97
+   * - North
+     - none
+     - 0
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Layer
+     - Use
+   * - Metal1
+     - standard-cell supply rails
+   * - Metal2 to Metal5
+     - signal routing (the macros use up to Metal4)
+   * - Metal5
+     - horizontal supply stripes, which also cross the macros' Metal4 supply pins
+   * - TopMetal1
+     - vertical supply stripes, which are the block's supply pins. The clock trunk may also use
+       TopMetal1 between the stripes, with a non-default rule.
+   * - TopMetal2
+     - not used, left to the chip
+
+Static IR drop is at most 2.5% per rail, counted from the TopMetal1 pins. The chip's own drop above
+those pins is outside this budget.
+
+Clock tree
+==========
+
+The insertion delay of ``clk`` is at most 2.7 ns, which the neighbors' budgets assume, and the tree is
+designed for 2.4 ns. The farthest sinks are at the east end of lane (0, 0). From the root at the middle
+of the south edge they are 879 um east and 1,065 um north, about 1.95 mm Manhattan. Repeaters can't sit
+over the macros, and the trunk detours around supply stripes and macro pins, so the budget assumes
+about 2.4 mm of routing. The figures below are slow-corner delays from the standard-cell Liberty, with
+the flow's clock-wire RC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Stage
+     - Cell and load
+     - Delay (ns)
+   * - Port buffer
+     - ``sg13g2_buf_16`` beside the ``clk`` pin, driving the root gate and the free-running branch
+     - 0.15
+   * - Root gate
+     - ``sg13g2_slgcp_1`` into the first repeater beside it (about 20 fF)
+     - 0.25
+   * - Trunk
+     - 7 ``sg13g2_buf_16`` repeaters about 340 um apart over 2.4 mm, 0.165 each
+     - 1.16
+   * - Local gate
+     - ``sg13g2_slgcp_1`` into one leaf buffer
+     - 0.22
+   * - Leaf stages
+     - two levels of ``sg13g2_buf_8``, up to about 24 sinks on the last level
+     - 0.42
+   * - Allowance
+     - slew degradation and wire spread along the lane
+     - 0.20
+   * - Total
+     -
+     - 2.40
+
+This leaves 0.30 ns against the limit. On this wire the repeater's own delay dominates, so the trunk
+is flat at about 1.1 to 1.2 ns for 6 to 8 repeaters. With repeaters every 200 um, 12 of them would
+take 1.50 ns and the total to about 2.7 ns, so the spacing is part of the budget. A trial clock tree on
+the first placed database checks it.
+
+Timing budgets
+==============
+
+The slow corner is 1.08 V and 125 C. Setup uncertainty is 0.23 ns on ``clk`` and 0.60 ns on
+``cfg_clk``, hold uncertainty 50 ps, and timing includes 5% OCV. Port delays are counted from the mean
+clock arrival at the registers, so the insertion delay does not reduce the port budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Path
+     - Arithmetic (ns)
+     - Budget
+   * - SRAM read into the read-data registers
+     - 7.518 - 0.23 - 5.32 (clock to output, datasheet) - 0.27 (5% OCV on it) - 0.34 (scan flip-flop
+       setup)
+     - about 1.3 ns for wire and skew
+   * - Accumulate loop
+     - 7.518 - 0.23 - 0.37 (clock to Q) - 0.35 (5% OCV)
+     - 6.5 ns for select, add and wire to port B
+   * - Root gate enable
+     - 7.518 - 2.7 (insertion delay at the limit) - 0.23 - 0.25 (gate setup) - 0.14 (5% OCV)
+     - about 4.2 ns
+   * - Pixel inputs and ``m_axis_tready``
+     - 7.518 - 3.0 (input delay) - 0.23
+     - 4.3 ns pin to register
+   * - Result outputs and ``s_axis_tready``
+     - 7.518 - 3.4 (output delay) - 0.23
+     - 3.9 ns register to pin
+   * - Register port inputs
+     - 20 - 9.0 - 0.60
+     - 10.4 ns
+   * - Register port outputs
+     - 20 - 8.0 - 0.60
+     - 11.4 ns
+   * - Crossing paths
+     - ``set_max_delay -ignore_clock_latency``
+     - 7.518 ns
+
+The macro's clock-to-output figure is from its datasheet (``RM_IHPSG13_2P_256x32_c2_bm_bist``,
+Timing Characteristics, rising output at the slow corner). The Liberty table reaches 5.40 ns at its
+largest load, which the 1.3 ns must also cover. The accumulate loop does not count on the macro's
+negative data setup time (about -0.8 ns), which is kept as margin.
+
+``m_axis_tready`` drives the load enables of the egress output register and its skid entry through
+multiplexers. A local clock gate may still gate those registers on a registered enable, but
+``m_axis_tready`` must not drive a gate's enable, because a gate captures its enable ahead of the leaf
+clock.
+
+The SDC drives inputs with ``sg13g2_buf_4`` and loads outputs with 10 fF. Placed timing with scan
+flip-flops, clock gates, 5% OCV and uncertainty must come within about 5% of the period (0.38 ns)
+before the clock tree is built.
+
+Hold on the macro inputs
+------------------------
+
+At the slow corner the macro's Liberty asks for about 0.85 ns of hold on the address and enable pins
+and about 1.0 ns on the data pins (at small slews), against 0.34 to 0.40 ns at the fast corner. A
+flip-flop's clock to Q covers about 0.35 ns, so every driven macro input needs hold buffers in the lane
+channel. This is why port A only reads, port B only writes and the masks are tied. A lane then drives
+10 pins on each port A, 42 pins on the sum macro's port B and 26 on the weight macro's. That is 88 pins
+to fix, against about 240 with both ports reading and writing through driven masks.
+
+Throughput
+==========
+
+The testbench's sustained run prints ``FIGURE stack_cycles N``, the mean number of cycles between the
+first header beats of successive 16-frame stacks with the result port always ready. The goal is at most
+17,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Cycles
+   * - Pixels, 16 frames x 1,024
+     - 16,384
+   * - Drain reads
+     - 512
+   * - Subtotal
+     - 16,896
+   * - Headers, 16 x 1
+     - 16
+   * - Pipeline flush, drain start and hand-off
+     - to be filled from the RTL (at most 88)
+   * - Goal
+     - 17,000
+
+The divider tail and the result stream overlap the next stack, so they do not count. A clear pass is
+not part of a regular stack.
+
+Verification
+============
+
+The reference model in ``model/tdi_model.py`` implements the numbers, framing, flags and drain above in
+plain Python and produces the expected result beats for the testbench. The testbench is self-checking
+and selects a run with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - sustained 16-frame stacks with different pixels in successive stacks, every tile bit-exact,
+       ``stack_cycles``, activity for full-load power
+   * - ``quarter``
+     - a pixel beat every 8 cycles (a quarter of full load), a wake-up after every gap, activity for
+       quarter-load power
+   * - ``idle``
+     - idle with clocks running, wake-up, one stack then idle with all 512 beats checked
+   * - ``mixed``
+     - the generated case in ``tests/cases`` (rotation, sub-pixel offsets, partly outside tile,
+       header-only last frame)
+   * - ``stalls``
+     - one-cycle and long result stalls, including a stall at the end of a drain
+   * - ``framing``
+     - early and missing ``s_axis_tlast``, stray beats, bad slot, header-only and outside-tile last
+       frames, restart and orphan frames
+   * - ``overflow``
+     - weight-plane overflow, wrap and saturation
+   * - ``compute_reset``
+     - ``rst_n`` alone at many offsets in mid-traffic, with an access in the first cycle after
+   * - ``config_reset``
+     - ``cfg_rst_n`` alone at many offsets in mid-traffic, with an access in the first cycle after
+   * - ``registers``
+     - every register field, back-to-back writes while idle, sticky bits
+   * - ``vectors``
+     - extreme vectors and origins, coordinates that wrap modulo 2^32
