@@ -39,7 +39,7 @@ databases that do not exist yet.
      - ``compute_reset``, ``config_reset`` (each reset alone at many offsets of a read and a write,
        with an access in the first cycle after)
    * - R3
-     - A last frame that writes nothing (slot 20 with 16 slots, a header with ``s_axis_tlast``, or all
+     - A last frame that writes nothing (slot 30 with 24 slots, a header with ``s_axis_tlast``, or all
        pixels outside the tile) never starts a drain keyed to its last write, so busy stays set and the
        stream stops.
      - high

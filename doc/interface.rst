@@ -313,7 +313,7 @@ noted.
 Register map
 ------------
 
-Addresses are word addresses. ``SLOTS`` is 16 by default. Writes to read-only or unmapped words are
+Addresses are word addresses. ``SLOTS`` is 24 by default. Writes to read-only or unmapped words are
 ignored and still acknowledged, and unmapped words read 0. Reads have no side effects. Every reset
 value below is set by ``rst_n``. ``cfg_rst_n`` changes no register.
 

@@ -62,7 +62,7 @@ The data flow follows the units below, in order.
      - ``tdi_clock_gate``, ``tdi_sync``, ``tdi_reset_sync``
      - ``sg13g2_slgcp_1`` clock gate, two-flop synchronizer, reset bridge
 
-The parameter ``SLOTS`` sets the number of motion-vector slots (16 by default, 8 to 24 accepted). The
+The parameter ``SLOTS`` sets the number of motion-vector slots (24 by default, 8 to 24 accepted). The
 slots are flip-flops and dominate the area. ``SLOTS`` limits the deepest stack with distinct vectors but
 has no effect on throughput.
 

@@ -75,7 +75,7 @@ def test_cosine_reads_sign_extended():
     model = tdi.TdiModel()
     model.write(2, 0x3FFFF)
     assert model.read(2) == 0xFFFFFFFF
-    assert model.read(tdi.IDENTIFICATION) == 0x54444910
+    assert model.read(tdi.IDENTIFICATION) == 0x54444900 | tdi.DEFAULT_SLOTS
     assert model.read(4 * tdi.DEFAULT_SLOTS) == 0
 
 
@@ -135,7 +135,7 @@ def test_header_only_last_frame_drains():
 def test_bad_slot_drops_pixels_and_keeps_flags():
     model = tdi.TdiModel()
     model.write(tdi.CONTROL, 1)
-    send_frame(model, 20, True, True, (0, 0), lambda x, y: 50)
+    send_frame(model, 30, True, True, (0, 0), lambda x, y: 50)
     assert model.read(tdi.STATUS) & tdi.ERROR_SLOT
     assert set(result_grid(model).values()) == {0}
 

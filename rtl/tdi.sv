@@ -1,7 +1,7 @@
 // Deveron-TDI accumulator top
 
 module tdi #(
-  parameter int SLOTS = 16
+  parameter int SLOTS = 24
 ) (
   input  logic        clk,
   input  logic        rst_n,
