@@ -46,8 +46,11 @@ task automatic write_vector(input int slot, input vector_t vector);
   reg_write(12'(4 * slot + 3), vector.sine);
 endtask
 
+// header bits 30 and 7 are ignored, so some runs set them at random
 function automatic logic [31:0] header_word(int slot, bit first, bit last, int x0, int y0);
-  return {1'b1, 1'b0, 11'(y0), 11'(x0), 1'b0, last, first, 5'(slot)};
+  logic [1:0] spare;
+  spare = header_spare ? 2'(random32()) : 2'b00;
+  return {1'b1, spare[1], 11'(y0), 11'(x0), spare[0], last, first, 5'(slot)};
 endfunction
 
 function automatic void push_beat(logic [31:0] data, logic last);
@@ -205,6 +208,7 @@ endtask
 task automatic test_mixed();
   int depths [8] = '{1, 16, 3, 2, 7, 1, 4, 2};
   stream_junk = 1'b1;
+  header_spare = 1'b1;
   bench_start(1'b1);
   watchdog_cycles = cycle + 120000;
   for (int stack = 0; stack < 8; stack++) begin
@@ -331,6 +335,7 @@ task automatic test_framing();
   bench_start(1'b1);
   watchdog_cycles = cycle + 90000;
   stream_junk = 1'b1;
+  header_spare = 1'b1;
   write_vector(0, rotation(0.01, 0.5, 0.25, 100, 200));
   write_vector(1, rotation(-0.02, -1.25, 0.75, 100, 200));
   write_vector(2, plain_shift(40.0, 3.0));
