@@ -1,0 +1,46 @@
+# Deveron-TDI layout picture
+
+import os
+import pya
+
+# read the placed design with its cells' and macros' abstracts
+options = pya.LoadLayoutOptions()
+options.lefdef_config.lef_files = os.environ["PICTURE_LEFS"].split()
+options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.macro_resolution_mode = 1
+options.lefdef_config.produce_cell_outlines = True
+options.lefdef_config.cell_outline_layer = "OUTLINE"
+view = pya.LayoutView()
+index = view.load_layout(os.environ["PICTURE_DEF"], options, True)
+layout = view.cellview(index).layout()
+print(f"picture: read {os.environ['PICTURE_DEF']}")
+
+# Draw cell and macro outlines, macro obstructions and the top supply stripes, without labels.
+styles = {
+    "OUTLINE": (0x1b5e20, 0x66bb6a, 1),
+    "PLACEMENT_BLK": (0xf57f17, 0xfff59d, 5),
+    "TopMetal1": (0xb71c1c, 0xe57373, 1),
+    "Metal2.PIN": (0x0d47a1, 0x1e88e5, 0),
+    "Metal3.PIN": (0x0d47a1, 0x1e88e5, 0),
+}
+view.clear_layers()
+for layer in layout.layer_indexes():
+    info = layout.get_info(layer)
+    name = info.name if info.name else str(info)
+    if name not in styles:
+        continue
+    frame, fill, pattern = styles[name]
+    node = pya.LayerPropertiesNode()
+    node.source = f"{info.layer}/{info.datatype}@{index + 1}"
+    node.frame_color = frame
+    node.fill_color = fill
+    node.dither_pattern = pattern
+    view.insert_layer(view.end_layers(), node)
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.set_config("min-inst-label-size", "100000")
+view.max_hier()
+view.zoom_fit()
+view.save_image(os.environ["PICTURE_FILE"], 1000, 720)
+print(f"picture: wrote {os.environ['PICTURE_FILE']}")

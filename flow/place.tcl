@@ -1,0 +1,100 @@
+# Deveron-TDI placement
+
+source flow/session.tcl
+open_stage grid
+set block [ord::get_db_block]
+
+# Leave the test controls free while repairing, so that scan_en and the test-mode bypass get
+# buffer trees and shift paths get repaired too; the resizer skips nets held constant.
+unset_case_analysis [get_ports {test_mode scan_en}]
+
+# Give each tie load its own tie cell, and drop the buffers that synthesis chained onto
+# high-fanout nets, so that the resizer buffers them again from placed positions.
+repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
+repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
+remove_buffers
+
+# buffer every port
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
+# global placement
+global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driven
+
+# electrical and setup repair
+estimate_parasitics -placement
+repair_design -max_utilization 80
+repair_timing -setup -repair_tns 100 -max_utilization 80
+
+# Bypass every repair buffer that drives nothing but another buffer, then resize. The resizer's
+# rebuffering leaves chains of up to 35 single-load buffers on some critical nets, which add
+# about 0.12 ns each and made up most of the worst paths.
+set bypassed 0
+foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} continue
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    [lindex $loads 0] disconnect
+    [lindex $loads 0] connect $input
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr bypassed
+}
+puts "place: bypassed $bypassed chained buffers"
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_utilization 80 -skip_buffering
+
+# detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Connect the supply pins of the cells that this stage added.
+global_connect
+
+save_stage place
+
+# timing at both corners, in functional mode
+read_constraints $::env(SDC_FILE)
+estimate_parasitics -placement
+set report_dir $build_dir/place
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew capacitance fanout} \
+    -format full_clock_expanded > $report_dir/setup_slow.txt
+report_checks -path_delay max -scenes fast -group_path_count 5 > $report_dir/setup_fast.txt
+report_checks -path_delay min -scenes slow -group_path_count 5 > $report_dir/hold_slow.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 > $report_dir/hold_fast.txt
+report_checks -path_delay max -scenes slow -group_path_count 200 -format end > $report_dir/setup_endpoints.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.txt
+
+set report [open $report_dir/report.txt w]
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} check {setup hold} {
+        puts $report [format "%-5s %-5s WNS %8.3f ns  TNS %10.3f ns" $corner $check \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+    }
+}
+set cell_area 0.0
+set cell_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        incr cell_count
+    }
+}
+puts $report [format "placed cells %d, %.0f um2" $cell_count $cell_area]
+close $report
+
+# Route globally for the congestion report only; the saved database stays unrouted.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.3
+file delete $report_dir/congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $report_dir/congestion.rpt
