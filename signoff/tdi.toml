@@ -1,9 +1,13 @@
 include = "signoff/tdi.limits.toml"
 design = "design.json"
 
+# The layout stage that the layout checks read; -D stage=place judges an earlier database while working.
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/synth/tdi.v"
-odb = "build/flow/final/tdi.odb"
+odb = "build/flow/$stage/tdi.odb"
 gds = "build/flow/final/tdi.gds"
 
 [[macro]]
@@ -47,3 +51,58 @@ name = "reg_*"
 modes = ["shift"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 8.0]
+
+# register handshake levels, each through a two-flop tdi_sync
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_regs.acknowledge"]
+reason = "request and acknowledge levels of the four-phase register handshake"
+
+# request fields, loaded on the compute side from the synchronized request level
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_we", "u_reg_port.hold_wdata", "u_reg_port.hold_addr"]
+to = ["u_regs.we_q", "u_regs.wdata_q", "u_regs.addr_q"]
+reason = "held still from the request level's rise until the acknowledge falls"
+
+# read data, loaded on the configuration side from the synchronized acknowledge level
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+to = ["u_reg_port.reg_rdata"]
+reason = "held still by the compute side from the acknowledge's rise until the next request"
+
+# reset bridges
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_reset_sync.sync_stage1", "u_reset_sync.sync_stage2"]
+reason = "compute reset, asserted asynchronously and released through its bridge"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_reg_port.u_compute_reset_bridge.sync_stage1"]
+reason = "compute reset seen by the configuration side, synchronized on both edges"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.sync_stage1", "u_cfg_reset_sync.sync_stage2"]
+reason = "configuration reset, asserted asynchronously and released through its bridge"
+
+# Header beats leave bit 30 free and pixel beats carry no data there.
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[30]"]
+reason = "bit 30 is unused in both header and pixel beats"
+
+# scan added by the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after synthesis and stitched after global placement"
