@@ -288,9 +288,10 @@ noted.
 #. At edge 0 the pin registers sample ``reg_req`` high with its fields.
 #. At edge 1, if the port is idle and its synchronized acknowledge is low, the holding registers take
    the fields and the request level rises. Otherwise the request waits at the pins.
-#. The request level crosses a two-flop ``tdi_sync`` on ``clk``. At the ``clk`` edge at which the
-   synchronized level rises, the compute side performs the access once. A write updates its register.
-   A read loads the read-data hold register. The acknowledge level then rises.
+#. The request level crosses a two-flop ``tdi_sync`` on ``clk``. At the first ``clk`` edge after the
+   synchronized level rises, the compute side copies the request fields into its own registers. At the
+   next ``clk`` edge it performs the access once. A write updates its register, a read loads the
+   read-data hold register, and the acknowledge level rises.
 #. The acknowledge level crosses a two-flop ``tdi_sync`` on ``cfg_clk``. At the edge at which the
    synchronized acknowledge rises, ``reg_ack`` goes high for one cycle, ``reg_rdata`` is loaded for a
    read, and the request level falls.
@@ -306,7 +307,7 @@ noted.
    * - Interval
      - ``cfg_clk`` cycles
    * - ``reg_req`` sampled high to ``reg_ack`` high, fewest and most
-     - to be filled from the RTL
+     - 5 and 6 (6 only for a request already present in the cycle after the previous ``reg_ack``)
    * - ``reg_ack`` high to the next request's holding-register load, fewest and most
      - to be filled from the RTL
 

@@ -58,10 +58,12 @@ module tdi #(
   logic [31:0]  frame_oy;
   logic [17:0]  frame_cos;
   logic [17:0]  frame_sin;
+  logic [19:0]  frame_cos3;
+  logic [19:0]  frame_sin3;
   logic         token_pixel;
   logic [11:0]  token_value;
-  logic [4:0]   token_column;
-  logic [4:0]   token_row;
+  logic         token_row_first;
+  logic         token_frame_first;
   logic         token_end;
   logic         token_header;
   logic [10:0]  token_origin_x;
@@ -90,6 +92,7 @@ module tdi #(
   logic [31:0]  lane_addr;
   logic [35:0]  lane_weight;
   logic [11:0]  weight_pixel;
+  logic [13:0]  weight_pixel3;
   logic         weight_end;
   logic         weight_busy;
 
@@ -238,10 +241,12 @@ module tdi #(
     .frame_oy      (frame_oy),
     .frame_cos     (frame_cos),
     .frame_sin     (frame_sin),
+    .frame_cos3    (frame_cos3),
+    .frame_sin3    (frame_sin3),
     .pixel_valid   (token_pixel),
     .pixel         (token_value),
-    .column        (token_column),
-    .row           (token_row),
+    .row_first     (token_row_first),
+    .frame_first   (token_frame_first),
     .token_end     (token_end),
     .header_valid  (token_header),
     .origin_x      (token_origin_x),
@@ -264,8 +269,8 @@ module tdi #(
     .test_enable  (scan_en),
     .pixel_valid  (token_pixel),
     .pixel        (token_value),
-    .column       (token_column),
-    .row          (token_row),
+    .row_first    (token_row_first),
+    .frame_first  (token_frame_first),
     .token_end    (token_end),
     .header_valid (token_header),
     .origin_x     (token_origin_x),
@@ -275,6 +280,8 @@ module tdi #(
     .frame_oy     (frame_oy),
     .frame_cos    (frame_cos),
     .frame_sin    (frame_sin),
+    .frame_cos3   (frame_cos3),
+    .frame_sin3   (frame_sin3),
     .out_valid    (coord_valid),
     .out_u        (coord_u),
     .out_v        (coord_v),
@@ -296,6 +303,7 @@ module tdi #(
     .lane_addr   (lane_addr),
     .lane_weight (lane_weight),
     .pixel       (weight_pixel),
+    .pixel3      (weight_pixel3),
     .stack_end   (weight_end),
     .busy        (weight_busy)
   );
@@ -308,6 +316,7 @@ module tdi #(
     .lane_addr     (lane_addr),
     .lane_weight   (lane_weight),
     .pixel         (weight_pixel),
+    .pixel3        (weight_pixel3),
     .end_in        (weight_end),
     .maint_mode    (maint_mode),
     .maint_addr    (maint_addr),

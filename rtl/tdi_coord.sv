@@ -6,8 +6,8 @@ module tdi_coord (
   input  logic        test_enable,
   input  logic        pixel_valid,
   input  logic [11:0] pixel,
-  input  logic [4:0]  column,
-  input  logic [4:0]  row,
+  input  logic        row_first,
+  input  logic        frame_first,
   input  logic        token_end,
   input  logic        header_valid,
   input  logic [10:0] origin_x,
@@ -17,6 +17,8 @@ module tdi_coord (
   input  logic [31:0] frame_oy,
   input  logic [17:0] frame_cos,
   input  logic [17:0] frame_sin,
+  input  logic [19:0] frame_cos3,
+  input  logic [19:0] frame_sin3,
   output logic        out_valid,
   output logic [31:8] out_u,
   output logic [31:8] out_v,
@@ -34,53 +36,56 @@ module tdi_coord (
   logic [10:0] tile_y;
   logic [17:0] cos_q;
   logic [17:0] sin_q;
-  logic [10:0] frame_x_q;
-  logic [10:0] frame_y_q;
   logic [31:0] offset_u_q;
   logic [31:0] offset_v_q;
+  logic [11:0] digits_x;
+  logic [11:0] digits_y;
+  logic signed [19:0] cos_times [4];
+  logic signed [19:0] sin_times [4];
+  logic signed [21:0] cos_x_part_q [3];
+  logic signed [21:0] sin_y_part_q [3];
+  logic signed [21:0] sin_x_part_q [3];
+  logic signed [21:0] cos_y_part_q [3];
 
   logic        header1_q;
   logic        product_clk;
-  logic signed [28:0] cos_x_q;
-  logic signed [28:0] sin_y_q;
-  logic signed [28:0] sin_x_q;
-  logic signed [28:0] cos_y_q;
+  logic [31:0] cos_x_q;
+  logic [31:0] sin_y_q;
+  logic [31:0] sin_x_q;
+  logic [31:0] cos_y_q;
+
+  logic        header2_q;
+  logic        base_clk;
+  logic [31:0] base_u_q;
+  logic [31:0] base_v_q;
+
+  logic        wait_clk;
+  logic        valid0_q;
+  logic        end0_q;
+  logic [11:0] pixel0_q;
+  logic        row_first0_q;
+  logic        frame_first0_q;
 
   logic [31:0] cos_wide;
   logic [31:0] sin_wide;
-  logic        first_column;
-  logic        first_row;
-  logic [31:0] row_u_next;
-  logic [31:0] row_v_next;
   logic [31:0] along_u;
   logic [31:0] along_v;
+  logic [31:0] start_u;
+  logic [31:0] start_v;
   logic [31:0] step_u_d;
   logic [31:0] step_v_d;
   logic        step_clk;
-  logic        row_load;
-  logic        row_clk;
   logic [31:0] step_u_q;
   logic [31:0] step_v_q;
-  logic [31:0] row_u_q;
-  logic [31:0] row_v_q;
+  logic        row_first1_q;
+  logic        next_row_load;
+  logic        next_row_clk;
+  logic [31:0] next_row_u_q;
+  logic [31:0] next_row_v_q;
   logic        valid1_q;
   logic        end1_q;
   logic [11:0] pixel1_q;
 
-  logic [31:0] u_a;
-  logic [31:0] u_b;
-  logic [31:0] u_c;
-  logic [31:0] u_sum1;
-  logic [31:0] u_carry1;
-  logic [31:0] u_sum2;
-  logic [31:0] u_carry2;
-  logic [31:0] v_a;
-  logic [31:0] v_b;
-  logic [31:0] v_c;
-  logic [31:0] v_sum1;
-  logic [31:0] v_carry1;
-  logic [31:0] v_sum2;
-  logic [31:0] v_carry2;
   logic        coord_clk;
   logic        valid2_q;
   logic        end2_q;
@@ -107,7 +112,20 @@ module tdi_coord (
     stack_y_q <= origin_y;
   end
 
-  // Frame vector and offsets
+  // Frame vector, offsets and the parts of the origin products.
+  // Each pair of radix-4 origin digits selects 0, 1, 2 or 3 times cos or sin twice, so every
+  // part is one two-row sum. The parts cover origin bits 3 to 0, 7 to 4 and 10 to 8.
+  assign digits_x = {1'b0, origin_x};
+  assign digits_y = {1'b0, origin_y};
+  assign cos_times[0] = 20'sd0;
+  assign cos_times[1] = {{2{frame_cos[17]}}, frame_cos};
+  assign cos_times[2] = {frame_cos[17], frame_cos, 1'b0};
+  assign cos_times[3] = frame_cos3;
+  assign sin_times[0] = 20'sd0;
+  assign sin_times[1] = {{2{frame_sin[17]}}, frame_sin};
+  assign sin_times[2] = {frame_sin[17], frame_sin, 1'b0};
+  assign sin_times[3] = frame_sin3;
+
   tdi_clock_gate u_frame_gate (
     .clk         (clk),
     .enable      (header_valid),
@@ -118,13 +136,17 @@ module tdi_coord (
   always_ff @(posedge frame_clk) begin
     cos_q <= frame_cos;
     sin_q <= frame_sin;
-    frame_x_q <= origin_x;
-    frame_y_q <= origin_y;
     offset_u_q <= frame_ox - {5'd0, tile_x, 16'd0};
     offset_v_q <= frame_oy - {5'd0, tile_y, 16'd0};
+    for (int part = 0; part < 3; part++) begin
+      cos_x_part_q[part] <= 22'(cos_times[digits_x[4 * part +: 2]]) + (22'(cos_times[digits_x[4 * part + 2 +: 2]]) <<< 2);
+      sin_y_part_q[part] <= 22'(sin_times[digits_y[4 * part +: 2]]) + (22'(sin_times[digits_y[4 * part + 2 +: 2]]) <<< 2);
+      sin_x_part_q[part] <= 22'(sin_times[digits_x[4 * part +: 2]]) + (22'(sin_times[digits_x[4 * part + 2 +: 2]]) <<< 2);
+      cos_y_part_q[part] <= 22'(cos_times[digits_y[4 * part +: 2]]) + (22'(cos_times[digits_y[4 * part + 2 +: 2]]) <<< 2);
+    end
   end
 
-  // Origin products while the header moves on
+  // Join the parts into the four products
   tdi_clock_gate u_product_gate (
     .clk         (clk),
     .enable      (header1_q),
@@ -133,38 +155,54 @@ module tdi_coord (
   );
 
   always_ff @(posedge product_clk) begin
-    cos_x_q <= $signed(cos_q) * $signed({1'b0, frame_x_q});
-    sin_y_q <= $signed(sin_q) * $signed({1'b0, frame_y_q});
-    sin_x_q <= $signed(sin_q) * $signed({1'b0, frame_x_q});
-    cos_y_q <= $signed(cos_q) * $signed({1'b0, frame_y_q});
+    cos_x_q <= 32'(cos_x_part_q[0]) + (32'(cos_x_part_q[1]) <<< 4) + (32'(cos_x_part_q[2]) <<< 8);
+    sin_y_q <= 32'(sin_y_part_q[0]) + (32'(sin_y_part_q[1]) <<< 4) + (32'(sin_y_part_q[2]) <<< 8);
+    sin_x_q <= 32'(sin_x_part_q[0]) + (32'(sin_x_part_q[1]) <<< 4) + (32'(sin_x_part_q[2]) <<< 8);
+    cos_y_q <= 32'(cos_y_part_q[0]) + (32'(cos_y_part_q[1]) <<< 4) + (32'(cos_y_part_q[2]) <<< 8);
   end
 
-  // Step along a row by cos and sin, and between rows by -sin and cos
+  // Add offset and products into the frame's first coordinates
+  tdi_clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (header2_q),
+    .test_enable (test_enable),
+    .gated_clk   (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    base_u_q <= offset_u_q + cos_x_q - sin_y_q;
+    base_v_q <= offset_v_q + sin_x_q + cos_y_q;
+  end
+
+  // Hold each pixel for one cycle, so that the three setup cycles of a header
+  // finish before its first pixel reaches the step
+  tdi_clock_gate u_wait_gate (
+    .clk         (clk),
+    .enable      (pixel_valid),
+    .test_enable (test_enable),
+    .gated_clk   (wait_clk)
+  );
+
+  always_ff @(posedge wait_clk) begin
+    pixel0_q <= pixel;
+    row_first0_q <= row_first;
+    frame_first0_q <= frame_first;
+  end
+
+  // Step along a row by cos and sin. The start of the next row, one step of -sin and cos
+  // below the current row start, is formed in the cycle after that start.
   assign cos_wide = {{14{cos_q[17]}}, cos_q};
   assign sin_wide = {{14{sin_q[17]}}, sin_q};
-  assign first_column = column == 5'd0;
-  assign first_row = row == 5'd0;
-  assign row_u_next = row_u_q - sin_wide;
-  assign row_v_next = row_v_q + cos_wide;
   assign along_u = step_u_q + cos_wide;
   assign along_v = step_v_q + sin_wide;
-
-  always_comb begin
-    if (first_column && first_row) begin
-      step_u_d = 32'd0;
-      step_v_d = 32'd0;
-    end else if (first_column) begin
-      step_u_d = row_u_next;
-      step_v_d = row_v_next;
-    end else begin
-      step_u_d = along_u;
-      step_v_d = along_v;
-    end
-  end
+  assign start_u = frame_first0_q ? 32'd0 : next_row_u_q;
+  assign start_v = frame_first0_q ? 32'd0 : next_row_v_q;
+  assign step_u_d = row_first0_q ? start_u : along_u;
+  assign step_v_d = row_first0_q ? start_v : along_v;
 
   tdi_clock_gate u_step_gate (
     .clk         (clk),
-    .enable      (pixel_valid),
+    .enable      (valid0_q),
     .test_enable (test_enable),
     .gated_clk   (step_clk)
   );
@@ -172,41 +210,25 @@ module tdi_coord (
   always_ff @(posedge step_clk) begin
     step_u_q <= step_u_d;
     step_v_q <= step_v_d;
-    pixel1_q <= pixel;
+    row_first1_q <= row_first0_q;
+    pixel1_q <= pixel0_q;
   end
 
-  assign row_load = pixel_valid && first_column;
+  assign next_row_load = valid1_q && row_first1_q;
 
-  tdi_clock_gate u_row_gate (
+  tdi_clock_gate u_next_row_gate (
     .clk         (clk),
-    .enable      (row_load),
+    .enable      (next_row_load),
     .test_enable (test_enable),
-    .gated_clk   (row_clk)
+    .gated_clk   (next_row_clk)
   );
 
-  always_ff @(posedge row_clk) begin
-    row_u_q <= step_u_d;
-    row_v_q <= step_v_d;
+  always_ff @(posedge next_row_clk) begin
+    next_row_u_q <= step_u_q - sin_wide;
+    next_row_v_q <= step_v_q + cos_wide;
   end
 
-  // Add offset, origin products and step in two carry-save levels and one adder.
-  // The spare carry-in bit of the first level completes the negation of sin * Y0.
-  assign u_a = offset_u_q;
-  assign u_b = {{3{cos_x_q[28]}}, cos_x_q};
-  assign u_c = ~{{3{sin_y_q[28]}}, sin_y_q};
-  assign u_sum1 = u_a ^ u_b ^ u_c;
-  assign u_carry1 = {(u_a[30:0] & u_b[30:0]) | (u_a[30:0] & u_c[30:0]) | (u_b[30:0] & u_c[30:0]), 1'b1};
-  assign u_sum2 = u_sum1 ^ u_carry1 ^ step_u_q;
-  assign u_carry2 = {(u_sum1[30:0] & u_carry1[30:0]) | (u_sum1[30:0] & step_u_q[30:0]) | (u_carry1[30:0] & step_u_q[30:0]), 1'b0};
-
-  assign v_a = offset_v_q;
-  assign v_b = {{3{sin_x_q[28]}}, sin_x_q};
-  assign v_c = {{3{cos_y_q[28]}}, cos_y_q};
-  assign v_sum1 = v_a ^ v_b ^ v_c;
-  assign v_carry1 = {(v_a[30:0] & v_b[30:0]) | (v_a[30:0] & v_c[30:0]) | (v_b[30:0] & v_c[30:0]), 1'b0};
-  assign v_sum2 = v_sum1 ^ v_carry1 ^ step_v_q;
-  assign v_carry2 = {(v_sum1[30:0] & v_carry1[30:0]) | (v_sum1[30:0] & step_v_q[30:0]) | (v_carry1[30:0] & step_v_q[30:0]), 1'b0};
-
+  // Add the frame's first coordinates to the step
   tdi_clock_gate u_coord_gate (
     .clk         (clk),
     .enable      (valid1_q),
@@ -214,8 +236,8 @@ module tdi_coord (
     .gated_clk   (coord_clk)
   );
 
-  assign u_full = u_sum2 + u_carry2;
-  assign v_full = v_sum2 + v_carry2;
+  assign u_full = base_u_q + step_u_q;
+  assign v_full = base_v_q + step_v_q;
 
   // Keep only the integer part and the eight fraction bits that the weights use
   always_ff @(posedge coord_clk) begin
@@ -227,14 +249,20 @@ module tdi_coord (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       header1_q <= 1'b0;
+      header2_q <= 1'b0;
+      valid0_q <= 1'b0;
+      end0_q <= 1'b0;
       valid1_q <= 1'b0;
       end1_q <= 1'b0;
       valid2_q <= 1'b0;
       end2_q <= 1'b0;
     end else begin
       header1_q <= header_valid;
-      valid1_q <= pixel_valid;
-      end1_q <= token_end;
+      header2_q <= header1_q;
+      valid0_q <= pixel_valid;
+      end0_q <= token_end;
+      valid1_q <= valid0_q;
+      end1_q <= end0_q;
       valid2_q <= valid1_q;
       end2_q <= end1_q;
     end
@@ -245,6 +273,6 @@ module tdi_coord (
   assign out_v = v_q;
   assign out_pixel = pixel2_q;
   assign out_end = end2_q;
-  assign busy = header1_q || valid1_q || valid2_q || end1_q || end2_q;
+  assign busy = header1_q || header2_q || valid0_q || end0_q || valid1_q || valid2_q || end1_q || end2_q;
 
 endmodule

@@ -1,4 +1,4 @@
-// Divider stage, two quotient bits for each column
+// Divider stage, one quotient bit for each column
 
 module tdi_divide_stage (
   input  logic        clk,
@@ -23,42 +23,22 @@ module tdi_divide_stage (
 );
 
   logic        stage_clk;
-  logic [17:0] even_divisor;
-  logic [17:0] even_partial1;
-  logic [18:0] even_difference1;
-  logic        even_fits1;
-  logic [16:0] even_remainder1;
-  logic [17:0] even_partial2;
-  logic [18:0] even_difference2;
-  logic        even_fits2;
-  logic [17:0] odd_divisor;
-  logic [17:0] odd_partial1;
-  logic [18:0] odd_difference1;
-  logic        odd_fits1;
-  logic [16:0] odd_remainder1;
-  logic [17:0] odd_partial2;
-  logic [18:0] odd_difference2;
-  logic        odd_fits2;
+  logic [17:0] even_partial;
+  logic [18:0] even_difference;
+  logic        even_fits;
+  logic [17:0] odd_partial;
+  logic [18:0] odd_difference;
+  logic        odd_fits;
 
-  // Two restoring steps against the divisor 2W.
-  // The remainder stays below 2W, so it fits in 17 bits.
-  assign even_divisor = {1'b0, even_weight_in, 1'b0};
-  assign even_partial1 = {even_remainder_in, even_bits_in[15]};
-  assign even_difference1 = {1'b0, even_partial1} - {1'b0, even_divisor};
-  assign even_fits1 = !even_difference1[18];
-  assign even_remainder1 = even_fits1 ? even_difference1[16:0] : even_partial1[16:0];
-  assign even_partial2 = {even_remainder1, even_bits_in[14]};
-  assign even_difference2 = {1'b0, even_partial2} - {1'b0, even_divisor};
-  assign even_fits2 = !even_difference2[18];
+  // One restoring step against the divisor D = 2W.
+  // The remainder stays below D, so it fits in 17 bits.
+  assign even_partial = {even_remainder_in, even_bits_in[15]};
+  assign even_difference = {1'b0, even_partial} - {2'd0, even_weight_in, 1'b0};
+  assign even_fits = !even_difference[18];
 
-  assign odd_divisor = {1'b0, odd_weight_in, 1'b0};
-  assign odd_partial1 = {odd_remainder_in, odd_bits_in[15]};
-  assign odd_difference1 = {1'b0, odd_partial1} - {1'b0, odd_divisor};
-  assign odd_fits1 = !odd_difference1[18];
-  assign odd_remainder1 = odd_fits1 ? odd_difference1[16:0] : odd_partial1[16:0];
-  assign odd_partial2 = {odd_remainder1, odd_bits_in[14]};
-  assign odd_difference2 = {1'b0, odd_partial2} - {1'b0, odd_divisor};
-  assign odd_fits2 = !odd_difference2[18];
+  assign odd_partial = {odd_remainder_in, odd_bits_in[15]};
+  assign odd_difference = {1'b0, odd_partial} - {2'd0, odd_weight_in, 1'b0};
+  assign odd_fits = !odd_difference[18];
 
   tdi_clock_gate u_stage_gate (
     .clk         (clk),
@@ -69,12 +49,12 @@ module tdi_divide_stage (
 
   // The dividend bits leave on the left as the quotient bits enter on the right
   always_ff @(posedge stage_clk) begin
-    even_remainder <= even_fits2 ? even_difference2[16:0] : even_partial2[16:0];
-    even_bits <= {even_bits_in[13:0], even_fits1, even_fits2};
+    even_remainder <= even_fits ? even_difference[16:0] : even_partial[16:0];
+    even_bits <= {even_bits_in[14:0], even_fits};
     even_weight <= even_weight_in;
     even_flags <= even_flags_in;
-    odd_remainder <= odd_fits2 ? odd_difference2[16:0] : odd_partial2[16:0];
-    odd_bits <= {odd_bits_in[13:0], odd_fits1, odd_fits2};
+    odd_remainder <= odd_fits ? odd_difference[16:0] : odd_partial[16:0];
+    odd_bits <= {odd_bits_in[14:0], odd_fits};
     odd_weight <= odd_weight_in;
     odd_flags <= odd_flags_in;
   end

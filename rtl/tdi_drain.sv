@@ -24,7 +24,7 @@ module tdi_drain (
   output logic         busy
 );
 
-  localparam int STAGES = 8;
+  localparam int STAGES = 16;
 
   logic        advance;
   logic        read_active_q;
@@ -59,6 +59,10 @@ module tdi_drain (
   logic [37:0] odd_numerator;
   logic        first_load;
   logic        first_clk;
+  logic [4:0]  even_top_q;
+  logic        even_zero_q;
+  logic [4:0]  odd_top_q;
+  logic        odd_zero_q;
 
   logic [STAGES:0] stage_valid_q;
   logic [STAGES:0] stage_last_q;
@@ -192,7 +196,7 @@ module tdi_drain (
   assign odd_sum = capture_parity_q ? sum_data[127:96] : sum_data[63:32];
   assign odd_weight = capture_parity_q ? weight_data[63:48] : weight_data[31:16];
 
-  // Form 32 S + W and detect a quotient above 16 bits
+  // Form 32 S + W
   assign even_numerator = {1'b0, even_sum, 5'd0} + {22'd0, even_weight};
   assign odd_numerator = {1'b0, odd_sum, 5'd0} + {22'd0, odd_weight};
   assign first_load = capture_valid_q && advance;
@@ -205,17 +209,23 @@ module tdi_drain (
   );
 
   always_ff @(posedge first_clk) begin
+    even_top_q <= even_numerator[37:33];
     even_remainder[0] <= even_numerator[32:16];
     even_bits[0] <= even_numerator[15:0];
     even_divisor[0] <= even_weight;
-    even_flags[0] <= {even_weight == 16'd0, even_numerator[37:16] >= {5'd0, even_weight, 1'b0}};
+    even_zero_q <= even_weight == 16'd0;
+    odd_top_q <= odd_numerator[37:33];
     odd_remainder[0] <= odd_numerator[32:16];
     odd_bits[0] <= odd_numerator[15:0];
     odd_divisor[0] <= odd_weight;
-    odd_flags[0] <= {odd_weight == 16'd0, odd_numerator[37:16] >= {5'd0, odd_weight, 1'b0}};
+    odd_zero_q <= odd_weight == 16'd0;
   end
 
-  // Eight stages of two quotient bits
+  // Compare for saturation in the first divider stage, after the sum is registered
+  assign even_flags[0] = {even_zero_q, {even_top_q, even_remainder[0]} >= {5'd0, even_divisor[0], 1'b0}};
+  assign odd_flags[0] = {odd_zero_q, {odd_top_q, odd_remainder[0]} >= {5'd0, odd_divisor[0], 1'b0}};
+
+  // Sixteen stages of one quotient bit
   for (genvar stage = 1; stage <= STAGES; stage++) begin : g_stage
     tdi_divide_stage u_stage (
       .clk               (clk),

@@ -44,7 +44,14 @@ module tdi_egress (
 
   always_ff @(posedge out_clk) begin
     out_data_q <= skid_valid_q ? skid_data_q : beat_data;
-    out_last_q <= skid_valid_q ? skid_last_q : beat_last;
+  end
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_last_q <= 1'b0;
+    end else begin
+      out_last_q <= skid_valid_q ? skid_last_q : beat_last;
+    end
   end
 
   // Skid entry, whose valid bit stalls the drain
@@ -57,7 +64,14 @@ module tdi_egress (
 
   always_ff @(posedge skid_clk) begin
     skid_data_q <= beat_data;
-    skid_last_q <= beat_last;
+  end
+
+  always_ff @(posedge skid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_last_q <= 1'b0;
+    end else begin
+      skid_last_q <= beat_last;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -27,10 +27,12 @@ module tdi_ingress #(
   output logic [31:0] frame_oy,
   output logic [17:0] frame_cos,
   output logic [17:0] frame_sin,
+  output logic [19:0] frame_cos3,
+  output logic [19:0] frame_sin3,
   output logic        pixel_valid,
   output logic [11:0] pixel,
-  output logic [4:0]  column,
-  output logic [4:0]  row,
+  output logic        row_first,
+  output logic        frame_first,
   output logic        token_end,
   output logic        header_valid,
   output logic [10:0] origin_x,
@@ -84,6 +86,10 @@ module tdi_ingress #(
   logic [31:0] vector_oy_q;
   logic [17:0] vector_cos_q;
   logic [17:0] vector_sin_q;
+  logic        vector_ready_q;
+  logic        triple_clk;
+  logic [19:0] triple_cos_q;
+  logic [19:0] triple_sin_q;
   logic        beat_first;
   logic        beat_stack_last;
   logic        take_header;
@@ -140,8 +146,8 @@ module tdi_ingress #(
   logic        token_end_q;
   logic        pixel_clk;
   logic [11:0] pixel_q;
-  logic [4:0]  column_q;
-  logic [4:0]  row_q;
+  logic        row_first_q;
+  logic        frame_first_q;
   logic        header_clk;
   logic [10:0] origin_x_q;
   logic [10:0] origin_y_q;
@@ -257,6 +263,27 @@ module tdi_ingress #(
     vector_oy_q <= slot_oy;
     vector_cos_q <= slot_cos;
     vector_sin_q <= slot_sin;
+  end
+
+  // Triple cos and sin in the next cycle, for the radix-4 origin products of the frame setup
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vector_ready_q <= 1'b0;
+    end else begin
+      vector_ready_q <= take_header;
+    end
+  end
+
+  tdi_clock_gate u_triple_gate (
+    .clk         (clk),
+    .enable      (vector_ready_q),
+    .test_enable (test_enable),
+    .gated_clk   (triple_clk)
+  );
+
+  always_ff @(posedge triple_clk) begin
+    triple_cos_q <= {{2{vector_cos_q[17]}}, vector_cos_q} + {vector_cos_q[17], vector_cos_q, 1'b0};
+    triple_sin_q <= {{2{vector_sin_q[17]}}, vector_sin_q} + {vector_sin_q[17], vector_sin_q, 1'b0};
   end
 
   // Count pixel beats within the frame
@@ -471,8 +498,8 @@ module tdi_ingress #(
 
   always_ff @(posedge pixel_clk) begin
     pixel_q <= pixel_index_q[0] ? head[27:16] : head[11:0];
-    column_q <= pixel_index_q[4:0];
-    row_q <= pixel_index_q[9:5];
+    row_first_q <= pixel_index_q[4:0] == 5'd0;
+    frame_first_q <= pixel_index_q == 10'd0;
   end
 
   tdi_clock_gate u_header_gate (
@@ -490,14 +517,16 @@ module tdi_ingress #(
 
   assign pixel_valid = token_pixel_q;
   assign pixel = pixel_q;
-  assign column = column_q;
-  assign row = row_q;
+  assign row_first = row_first_q;
+  assign frame_first = frame_first_q;
   assign token_end = token_end_q;
   assign header_valid = token_header_q;
   assign frame_ox = vector_ox_q;
   assign frame_oy = vector_oy_q;
   assign frame_cos = vector_cos_q;
   assign frame_sin = vector_sin_q;
+  assign frame_cos3 = triple_cos_q;
+  assign frame_sin3 = triple_sin_q;
   assign origin_x = origin_x_q;
   assign origin_y = origin_y_q;
   assign opens_stack = opens_stack_q;
@@ -505,6 +534,6 @@ module tdi_ingress #(
   assign awaiting_drain = (hold_count_q != 2'd0) || (state_q == HANDOFF);
   assign clear_scheduled = restart_hold_q || (state_q == FLUSH) || (state_q == CLEARING);
   assign resync = parse_resync_q;
-  assign busy = beat_valid_q || token_pixel_q || token_header_q || token_end_q || (head_valid && ((state_q == PIXELS) || ((state_q == IDLE) && enable))) || (state_q == FLUSH) || (state_q == CLEARING) || clear_pending_q;
+  assign busy = beat_valid_q || vector_ready_q || token_pixel_q || token_header_q || token_end_q || (head_valid && ((state_q == PIXELS) || ((state_q == IDLE) && enable))) || (state_q == FLUSH) || (state_q == CLEARING) || clear_pending_q;
 
 endmodule

@@ -39,8 +39,13 @@ module tdi_regs #(
   localparam logic [11:0] IDENT = 12'h103;
   localparam logic [23:0] IDENT_CODE = 24'h544449;
 
+  logic        capture;
+  logic        capture_clk;
+  logic        we_q;
+  logic [11:0] addr_q;
+  logic [31:0] wdata_q;
+  logic        access_q;
   logic        ack_q;
-  logic        access;
   logic        write_access;
   logic        read_access;
   logic        slot_space;
@@ -73,21 +78,39 @@ module tdi_regs #(
   logic        read_clk;
   logic [31:0] read_data_q;
 
-  // One access per rising request level, acknowledged on the next edge
-  assign access = request && !ack_q;
-  assign write_access = access && hold_we;
-  assign read_access = access && !hold_we;
-  assign addr_slot = hold_addr[7:2];
-  assign addr_word = hold_addr[1:0];
-  assign slot_space = hold_addr[11:8] == 4'd0;
+  // Copy the request fields on the rising request level.
+  // Only these registers sample the configuration side, so every crossing path ends at a flop.
+  assign capture = request && !access_q && !ack_q;
 
+  tdi_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    we_q <= hold_we;
+    addr_q <= hold_addr;
+    wdata_q <= hold_wdata;
+  end
+
+  // Perform the access in the next cycle, then hold the acknowledge until the request falls
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      access_q <= 1'b0;
       ack_q <= 1'b0;
     end else begin
-      ack_q <= request;
+      access_q <= capture;
+      ack_q <= access_q || (ack_q && request);
     end
   end
+
+  assign write_access = access_q && we_q;
+  assign read_access = access_q && !we_q;
+  assign addr_slot = addr_q[7:2];
+  assign addr_word = addr_q[1:0];
+  assign slot_space = addr_q[11:8] == 4'd0;
 
   // Motion-vector slots, each word behind its own write strobe
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
@@ -116,7 +139,7 @@ module tdi_regs #(
       if (!rst_n) begin
         ox_q <= 32'd0;
       end else begin
-        ox_q <= hold_wdata;
+        ox_q <= wdata_q;
       end
     end
 
@@ -124,7 +147,7 @@ module tdi_regs #(
       if (!rst_n) begin
         oy_q <= 32'd0;
       end else begin
-        oy_q <= hold_wdata;
+        oy_q <= wdata_q;
       end
     end
 
@@ -132,7 +155,7 @@ module tdi_regs #(
       if (!rst_n) begin
         cos_q <= 18'd0;
       end else begin
-        cos_q <= hold_wdata[17:0];
+        cos_q <= wdata_q[17:0];
       end
     end
 
@@ -140,7 +163,7 @@ module tdi_regs #(
       if (!rst_n) begin
         sin_q <= 18'd0;
       end else begin
-        sin_q <= hold_wdata[17:0];
+        sin_q <= wdata_q[17:0];
       end
     end
 
@@ -167,7 +190,7 @@ module tdi_regs #(
   end
 
   // Control
-  assign control_load = write_access && (hold_addr == CONTROL);
+  assign control_load = write_access && (addr_q == CONTROL);
 
   tdi_clock_gate u_control_gate (
     .clk         (clk),
@@ -180,7 +203,7 @@ module tdi_regs #(
     if (!rst_n) begin
       enable_q <= 1'b0;
     end else begin
-      enable_q <= hold_wdata[0];
+      enable_q <= wdata_q[0];
     end
   end
 
@@ -188,15 +211,15 @@ module tdi_regs #(
     if (!rst_n) begin
       clear_command_q <= 1'b0;
     end else begin
-      clear_command_q <= control_load && hold_wdata[1];
+      clear_command_q <= control_load && wdata_q[1];
     end
   end
 
   // Sticky errors, cleared by writing ones.
   // A new error wins over a clear in the same cycle.
   assign errors = {overflow, slot_error, orphan_error, restart_error, framing_error};
-  assign status_write = write_access && (hold_addr == STATUS);
-  assign sticky_d = (sticky_q & ~(hold_wdata[12:8] & {5{status_write}})) | errors;
+  assign status_write = write_access && (addr_q == STATUS);
+  assign sticky_d = (sticky_q & ~(wdata_q[12:8] & {5{status_write}})) | errors;
   assign sticky_load = status_write || (|errors);
 
   tdi_clock_gate u_sticky_gate (
@@ -236,14 +259,10 @@ module tdi_regs #(
   always_comb begin
     slot_word = 32'd0;
     for (int s = 0; s < SLOTS; s++) begin
-      if (addr_slot == 6'(s)) begin
-        case (addr_word)
-          2'd0: slot_word = ox_words[s];
-          2'd1: slot_word = oy_words[s];
-          2'd2: slot_word = {{14{cos_words[s][17]}}, cos_words[s]};
-          default: slot_word = {{14{sin_words[s][17]}}, sin_words[s]};
-        endcase
-      end
+      slot_word |= {32{addr_slot == 6'(s) && addr_word == 2'd0}} & ox_words[s];
+      slot_word |= {32{addr_slot == 6'(s) && addr_word == 2'd1}} & oy_words[s];
+      slot_word |= {32{addr_slot == 6'(s) && addr_word == 2'd2}} & {{14{cos_words[s][17]}}, cos_words[s]};
+      slot_word |= {32{addr_slot == 6'(s) && addr_word == 2'd3}} & {{14{sin_words[s][17]}}, sin_words[s]};
     end
   end
 
@@ -251,7 +270,7 @@ module tdi_regs #(
     if (slot_space) begin
       read_word = slot_word;
     end else begin
-      case (hold_addr)
+      case (addr_q)
         CONTROL: read_word = {31'd0, enable_q};
         STATUS: read_word = status_word;
         STACKS: read_word = stacks_q;
@@ -276,6 +295,6 @@ module tdi_regs #(
   assign read_data = read_data_q;
   assign enable = enable_q;
   assign clear_command = clear_command_q;
-  assign busy = ack_q || request || clear_command_q;
+  assign busy = access_q || ack_q || request || clear_command_q;
 
 endmodule

@@ -8,6 +8,7 @@ module tdi_splat (
   input  logic [31:0]  lane_addr,
   input  logic [35:0]  lane_weight,
   input  logic [11:0]  pixel,
+  input  logic [13:0]  pixel3,
   input  logic         end_in,
   input  logic         maint_mode,
   input  logic [7:0]   maint_addr,
@@ -21,27 +22,10 @@ module tdi_splat (
   output logic         busy
 );
 
-  logic        pixel_load;
-  logic        pixel_clk;
-  logic [11:0] pixel1_q;
   logic        end1_q;
   logic        end2_q;
   logic [3:0]  lane_overflow;
   logic [3:0]  lane_busy;
-
-  // Shared pixel operand
-  assign pixel_load = |lane_enable;
-
-  tdi_clock_gate u_pixel_gate (
-    .clk         (clk),
-    .enable      (pixel_load),
-    .test_enable (test_enable),
-    .gated_clk   (pixel_clk)
-  );
-
-  always_ff @(posedge pixel_clk) begin
-    pixel1_q <= pixel;
-  end
 
   // Track the stack end to the accumulate stage
   always_ff @(posedge clk or negedge rst_n) begin
@@ -62,7 +46,8 @@ module tdi_splat (
     .read_enable   (lane_enable[0]),
     .read_addr     (lane_addr[7:0]),
     .read_weight   (lane_weight[8:0]),
-    .pixel         (pixel1_q),
+    .pixel         (pixel),
+    .pixel3        (pixel3),
     .maint_mode    (maint_mode),
     .maint_addr    (maint_addr),
     .maint_read    (maint_read[0]),
@@ -81,7 +66,8 @@ module tdi_splat (
     .read_enable   (lane_enable[1]),
     .read_addr     (lane_addr[15:8]),
     .read_weight   (lane_weight[17:9]),
-    .pixel         (pixel1_q),
+    .pixel         (pixel),
+    .pixel3        (pixel3),
     .maint_mode    (maint_mode),
     .maint_addr    (maint_addr),
     .maint_read    (maint_read[1]),
@@ -100,7 +86,8 @@ module tdi_splat (
     .read_enable   (lane_enable[2]),
     .read_addr     (lane_addr[23:16]),
     .read_weight   (lane_weight[26:18]),
-    .pixel         (pixel1_q),
+    .pixel         (pixel),
+    .pixel3        (pixel3),
     .maint_mode    (maint_mode),
     .maint_addr    (maint_addr),
     .maint_read    (maint_read[2]),
@@ -119,7 +106,8 @@ module tdi_splat (
     .read_enable   (lane_enable[3]),
     .read_addr     (lane_addr[31:24]),
     .read_weight   (lane_weight[35:27]),
-    .pixel         (pixel1_q),
+    .pixel         (pixel),
+    .pixel3        (pixel3),
     .maint_mode    (maint_mode),
     .maint_addr    (maint_addr),
     .maint_read    (maint_read[3]),

@@ -8,6 +8,7 @@ module tdi_splat_lane (
   input  logic [7:0]  read_addr,
   input  logic [8:0]  read_weight,
   input  logic [11:0] pixel,
+  input  logic [13:0] pixel3,
   input  logic        maint_mode,
   input  logic [7:0]  maint_addr,
   input  logic        maint_read,
@@ -27,6 +28,9 @@ module tdi_splat_lane (
   logic        read1_q;
   logic [7:0]  read1_addr_q;
   logic [8:0]  weight1_q;
+  logic [13:0] pixel_times [4];
+  logic [15:0] product_low_q;
+  logic [15:0] product_high_q;
   logic        read1_clk;
 
   logic        write_d;
@@ -34,25 +38,29 @@ module tdi_splat_lane (
   logic        write2_q;
   logic [7:0]  write2_addr_q;
   logic        write2_clk;
-  logic        accumulate_q;
+  logic [5:0]  accumulate_q;
   logic [19:0] sum_addend_q;
   logic [8:0]  weight_addend_q;
   logic        addend_clk;
   logic        newer_match;
   logic        older_match;
-  logic        take_newer_q;
-  logic        take_older_q;
-  logic        take_read_q;
+  logic [5:0]  take_newer_q;
+  logic [5:0]  take_older_q;
+  logic [5:0]  take_read_q;
   logic        capture_load;
   logic        capture_clk;
   logic [31:0] sum_read_q;
   logic [15:0] weight_read_q;
 
   logic [31:0] sum_base;
-  logic [31:0] sum_addend;
+  logic [19:0] sum_addend;
+  logic [20:0] sum_low;
+  logic [11:0] sum_high_next;
   logic [31:0] sum_next;
   logic [15:0] weight_base;
-  logic [15:0] weight_addend;
+  logic [8:0]  weight_addend;
+  logic [9:0]  weight_low;
+  logic [6:0]  weight_high_next;
   logic [15:0] weight_next;
   logic        weight_carry;
 
@@ -99,9 +107,19 @@ module tdi_splat_lane (
     .gated_clk   (read1_clk)
   );
 
+  // Start the products while the read is under way, from radix-4 digits of the weight that
+  // select 0, 1, 2 or 3 times the pixel. A weight is at most 256, so bit 8 is set only when
+  // bits 7 to 0 are clear, and both halves fit in 16 bits.
+  assign pixel_times[0] = 14'd0;
+  assign pixel_times[1] = {2'd0, pixel};
+  assign pixel_times[2] = {1'b0, pixel, 1'b0};
+  assign pixel_times[3] = pixel3;
+
   always_ff @(posedge read1_clk) begin
     read1_addr_q <= read_addr;
     weight1_q <= read_weight;
+    product_low_q <= {2'd0, pixel_times[read_weight[1:0]]} + {pixel_times[read_weight[3:2]], 2'd0};
+    product_high_q <= ({2'd0, pixel_times[read_weight[5:4]]} | {pixel & {12{read_weight[8]}}, 4'd0}) + {pixel_times[read_weight[7:6]], 2'd0};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -127,7 +145,7 @@ module tdi_splat_lane (
     write2_addr_q <= write_addr_d;
   end
 
-  // Form the products while the read is under way
+  // Finish the products in the read-data cycle
   tdi_clock_gate u_addend_gate (
     .clk         (clk),
     .enable      (read1_q),
@@ -136,7 +154,7 @@ module tdi_splat_lane (
   );
 
   always_ff @(posedge addend_clk) begin
-    sum_addend_q <= pixel * weight1_q;
+    sum_addend_q <= {4'd0, product_low_q} + {product_high_q, 4'd0};
     weight_addend_q <= weight1_q;
   end
 
@@ -147,16 +165,28 @@ module tdi_splat_lane (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write2_q <= 1'b0;
-      accumulate_q <= 1'b0;
-      take_newer_q <= 1'b0;
-      take_older_q <= 1'b0;
-      take_read_q <= 1'b0;
     end else begin
       write2_q <= write_d;
-      accumulate_q <= read1_q;
-      take_newer_q <= read1_q && newer_match;
-      take_older_q <= read1_q && !newer_match && older_match;
-      take_read_q <= read1_q && !newer_match && !older_match;
+    end
+  end
+
+  // Keep a copy of every select for each byte of the sums (groups 0 to 3) and of the
+  // weights (groups 4 and 5), so that no select drives more than eight loads. The keep
+  // attribute stops synthesis from merging the copies.
+  for (genvar group = 0; group < 6; group++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        accumulate_q[group] <= 1'b0;
+        take_newer_q[group] <= 1'b0;
+        take_older_q[group] <= 1'b0;
+        take_read_q[group] <= 1'b0;
+      end else begin
+        accumulate_q[group] <= read1_q;
+        take_newer_q[group] <= read1_q && newer_match;
+        take_older_q[group] <= read1_q && !newer_match && older_match;
+        take_read_q[group] <= read1_q && !newer_match && !older_match;
+      end
     end
   end
 
@@ -177,13 +207,34 @@ module tdi_splat_lane (
 
   // Select the newest matching write or the read data, then add into port B.
   // No select is active on a drain or clear write, so zeros are written.
-  assign sum_base = ({32{take_read_q}} & sum_read_q) | ({32{take_newer_q}} & sum_newer_q) | ({32{take_older_q}} & sum_older_q);
-  assign sum_addend = {12'd0, sum_addend_q} & {32{accumulate_q}};
-  assign sum_next = sum_base + sum_addend;
+  always_comb begin
+    for (int index = 0; index < 32; index++) begin
+      sum_base[index] = (take_read_q[index / 8] && sum_read_q[index])
+                     || (take_newer_q[index / 8] && sum_newer_q[index])
+                     || (take_older_q[index / 8] && sum_older_q[index]);
+    end
+    for (int index = 0; index < 16; index++) begin
+      weight_base[index] = (take_read_q[4 + index / 8] && weight_read_q[index])
+                        || (take_newer_q[4 + index / 8] && weight_newer_q[index])
+                        || (take_older_q[4 + index / 8] && weight_older_q[index]);
+    end
+    for (int index = 0; index < 20; index++) begin
+      sum_addend[index] = accumulate_q[index / 8] && sum_addend_q[index];
+    end
+    for (int index = 0; index < 9; index++) begin
+      weight_addend[index] = accumulate_q[4 + index / 8] && weight_addend_q[index];
+    end
+  end
 
-  assign weight_base = ({16{take_read_q}} & weight_read_q) | ({16{take_newer_q}} & weight_newer_q) | ({16{take_older_q}} & weight_older_q);
-  assign weight_addend = {7'd0, weight_addend_q} & {16{accumulate_q}};
-  assign {weight_carry, weight_next} = {1'b0, weight_base} + {1'b0, weight_addend};
+  // Add the addend to the low bits, and pick the upper bits or their increment by the carry
+  assign sum_low = {1'b0, sum_base[19:0]} + {1'b0, sum_addend};
+  assign sum_high_next = sum_low[20] ? sum_base[31:20] + 12'd1 : sum_base[31:20];
+  assign sum_next = {sum_high_next, sum_low[19:0]};
+
+  assign weight_low = {1'b0, weight_base[8:0]} + {1'b0, weight_addend};
+  assign weight_high_next = weight_low[9] ? weight_base[15:9] + 7'd1 : weight_base[15:9];
+  assign weight_next = {weight_high_next, weight_low[8:0]};
+  assign weight_carry = weight_low[9] && (&weight_base[15:9]);
 
   // Keep the last two writes for forwarding
   tdi_clock_gate u_newer_gate (
@@ -217,7 +268,7 @@ module tdi_splat_lane (
       overflow_q <= 1'b0;
     end else begin
       write3_q <= write2_q;
-      overflow_q <= accumulate_q && weight_carry;
+      overflow_q <= accumulate_q[5] && weight_carry;
     end
   end
 
