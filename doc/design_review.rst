@@ -7,8 +7,8 @@ it. Every finding below has a failing case that can be shown, and its fix is now
 specification. R1 to R9 come from the first review, and C1 to C3 from a second reading of the plan.
 Later changes to the architecture get the same review and add rows here.
 
-The covering runs are testbench runs (``+test=NAME``). Items marked planned are checks on layout
-databases that do not exist yet.
+The covering runs are testbench runs (``+test=NAME``), flow stages and the project's own scripts.
+Items marked planned are checks on layout databases that do not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +61,7 @@ databases that do not exist yet.
        previous stack or meets the clear unforwarded.
      - high
      - The ingress drops ``s_axis_tready`` after the last beat of a last frame and raises it only at
-       the stack hand-off, which costs about 24 cycles a stack.
+       the stack hand-off. Flush, drain start and hand-off cost 14 cycles a stack in the sustained run.
      - ``workload`` (different pixels in successive stacks, every tile bit-exact against the model)
    * - R6
      - With the root gate closed, the only ``s_axis_tvalid`` register is in the gated ingress, so the
@@ -69,8 +69,9 @@ databases that do not exist yet.
        about 2 ns for a path from the west pin to the root gate.
      - high
      - A free-running ``s_axis_tvalid`` register beside the west pin feeds the sequencer. Waking costs
-       one cycle.
-     - ``idle`` (wake-up), ``quarter`` (a wake-up after every gap)
+       two cycles.
+     - ``idle`` (a job after 20,000 idle cycles). The quarter-load run's gaps stay within the
+       16-cycle ready window, so it no longer wakes the block between beats.
    * - R7
      - Chains stitched by location leave the ``cfg_clk`` flip-flops at the acknowledge synchronizer's
        first stage, which then feeds both the second stage and the lockup latch, and the crossings
@@ -78,8 +79,10 @@ databases that do not exist yet.
      - medium
      - Each synchronizer's stages stay adjacent and in order within a chain, a chain leaves a
        synchronizer only from its last stage, and no chain ends on a first stage.
-     - planned: the crossings check in both modes on the first stitched database, and the chain-order
-       check in the scan shift simulation
+     - the scan stitching, which keeps each synchronizer's stages adjacent and in order and stops with
+       an error otherwise, and its chain report (``build/flow/place/chains.txt``).
+       ``scripts/scan_shift`` shifts through all six chains of the placed and the clock-tree netlists
+       without a mismatch. Planned: the crossings check in both modes on the routed database.
    * - R8
      - At a quarter load the root gate stays open. With 10% of about 4,900 flip-flops behind the root
        gate alone, their clock pins and the always-running tree cost about 35 of 152 pJ a cycle at both
@@ -87,8 +90,10 @@ databases that do not exist yet.
      - medium
      - Aim at 95% of flip-flops behind a local gate and hold the always-running clock to 15% of
        full-load standard-cell power.
-     - ``quarter`` and ``idle`` give the activity. Planned: the clock-gate coverage count and the
-       power estimate on the first placed netlist, then the idle and quarter-load power figures.
+     - ``quarter`` and ``idle`` give the activity. ``scripts/gate_coverage.tcl`` counts 95.2% of
+       6,806 flip-flops behind a local gate on the synthesized netlist (commit 413bd20), and
+       ``scripts/power_ratio`` gives the idle and quarter-load ratios; the figures on the routed design
+       are in the README.
    * - R9
      - With the root gate in the south-west, the farthest sinks in lane (0, 0) are about 2.4 mm away.
        With repeaters every 200 um the insertion delay comes to about 2.7 ns, and about 3.0 ns with the
@@ -97,8 +102,9 @@ databases that do not exist yet.
      - The ``clk`` pin, root gate and sequencer sit at the middle of the south edge, the tree has a
        stage-by-stage budget of 2.4 ns with repeaters about 340 um apart, and the trunk may use
        TopMetal1 with a non-default rule.
-     - planned: a trial clock tree on the first placed database and the insertion-delay check at
-       every corner
+     - the production clock tree (``make cts``), measured at every corner by
+       ``scripts/clock_latency.tcl``, which passes with parasitics estimated from placement. Planned: the
+       same check on the routed database.
    * - C1
      - A result stall at the end of a drain holds the last read's data in the read-data registers. If
        the next stack were let in at the final clear write alone, its first reads would overwrite that

@@ -225,12 +225,21 @@ At full rate the block accepts one pixel beat every second cycle, and a header b
 ``s_axis_tready`` comes from a register and is low in these cases:
 
 * while ``rst_n`` is low, and from its release until the clear pass that follows has ended,
-* during any other clear pass,
+* during any other clear pass, and from the clear or the restarting first header until that pass
+  begins,
 * while enable is 0 and the ingress is at header position or in resync,
 * from the last beat of a frame with the last flag until the stack hand-off (the drain's final clear
   write is done and its last read has left the read-data registers),
 * while a clear waits for a drain to finish,
-* whenever the skid buffer needs it.
+* from the 17th edge after the last edge at which ``s_axis_tvalid`` was high, until a beat is offered
+  again,
+* for the cycle after each accepted beat, except between pixel beats in the middle of a frame that
+  does not carry the last flag, while enable is 1,
+* whenever the four-entry beat queue could not take both the beat in flight and the next one.
+
+A beat offered while ``s_axis_tready`` is low only because no beat was offered for 16 cycles is
+accepted at the third edge at which it is offered. A beat offered within those 16 cycles meets
+``s_axis_tready`` still high.
 
 Framing
 -------
@@ -265,9 +274,9 @@ A tile is 512 beats, row 0 first. Within row j (0 to 31), beat k (0 to 15) carri
      - result of column 2k, unsigned 12.4
 
 ``m_axis_tvalid``, ``m_axis_tdata`` and ``m_axis_tlast`` hold until the beat is accepted. The block
-can offer a beat in every cycle. When you hold ``m_axis_tready`` low, the drain stops behind a
-two-entry skid buffer and no beat is lost or repeated. ``m_axis_tdata`` has no meaning while
-``m_axis_tvalid`` is low.
+can offer a beat in every cycle. When you hold ``m_axis_tready`` low, the drain stops behind the
+output register and one skid entry, and no beat is lost or repeated. ``m_axis_tdata`` has no meaning
+while ``m_axis_tvalid`` is low.
 
 Register port
 =============
@@ -292,13 +301,13 @@ noted.
    synchronized level rises, the compute side copies the request fields into its own registers. At the
    next ``clk`` edge it performs the access once. A write updates its register, a read loads the
    read-data hold register, and the acknowledge level rises.
-#. The acknowledge level crosses a two-flop ``tdi_sync`` on ``cfg_clk``. At the edge at which the
+#. The acknowledge level crosses a two-flop ``tdi_sync`` on ``cfg_clk``. At the first edge after the
    synchronized acknowledge rises, ``reg_ack`` goes high for one cycle, ``reg_rdata`` is loaded for a
    read, and the request level falls.
 #. The transfer completes at the end of the ``reg_ack`` cycle.
-#. The falling request level crosses to ``clk``, the compute side drops the acknowledge level, and
-   that crosses back. The next request is taken at the first edge at which the synchronized
-   acknowledge is low again.
+#. The falling request level crosses to ``clk``, the compute side drops the acknowledge level at the
+   first ``clk`` edge after the synchronized request falls, and that level crosses back. The holding
+   registers take the next request at the first edge after the synchronized acknowledge has fallen.
 
 .. list-table::
    :header-rows: 1
@@ -309,7 +318,11 @@ noted.
    * - ``reg_req`` sampled high to ``reg_ack`` high, fewest and most
      - 5 and 6 (6 only for a request already present in the cycle after the previous ``reg_ack``)
    * - ``reg_ack`` high to the next request's holding-register load, fewest and most
-     - to be filled from the RTL
+     - 3 and 4
+
+Which of the two figures applies depends on the phase between the clocks. The figures are those of
+the RTL, in which a synchronizer never resolves late. In silicon a synchronizer can take one more
+cycle of its own clock when its input changes close to an edge, so you always wait for ``reg_ack``.
 
 Register map
 ------------
@@ -423,7 +436,8 @@ Bits not listed read 0.
    * - 2
      - clear pass
      - RO
-     - a clear pass runs
+     - a clear pass runs, or a clear or a restarting first header waits for the pixels in flight to
+       finish their writes before it
    * - 3
      - drain running
      - RO
@@ -531,6 +545,10 @@ is free, the table says so.
      - held until the tile's ``m_axis_tlast`` beat is accepted, then as above. The tile is complete.
    * - Clear during a clear pass (after a reset, a restart or a clear)
      - ignored. The running pass ends normally.
+   * - Clear after a restarting first header, while pixels in flight finish their writes before its
+       clear pass (status bit clear pass already set)
+     - acts as a clear. The restarting header is discarded with the rest of the stream, and after the
+       pass the ingress enters resync.
    * - Clear and enable in one write
      - both act
    * - First header while a stack is open

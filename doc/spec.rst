@@ -35,13 +35,13 @@ The data flow follows the units below, in order.
      - motion-vector slots, control and status in the ``clk`` domain
    * - Sequencer
      - ``tdi_sequencer``
-     - root clock gate enable, ``s_axis_tready``, job state
+     - root clock gate enable and ``s_axis_tready``
    * - Ingress
      - ``tdi_ingress``
-     - skid buffer, header decode, one pixel per cycle
+     - beat queue, header decode, slot copy, job state, one pixel per cycle
    * - Coordinate generator
      - ``tdi_coord``
-     - frame setup from the slot, then u and v for every pixel
+     - frame setup from the slot copy, then u and v for every pixel
    * - Weight unit
      - ``tdi_weight``
      - four weights, bank addresses and in-tile enables
@@ -54,10 +54,10 @@ The data flow follows the units below, in order.
        ``RM_IHPSG13_2P_256x16_c2_bm_bist``
    * - Drain
      - ``tdi_drain``
-     - two pipelined dividers, clear behind the read
+     - two pipelined dividers of 16 one-bit stages, clear behind the read
    * - Egress
      - ``tdi_egress``
-     - two-entry skid buffer on the result stream
+     - output register and one skid entry on the result stream
    * - Wrappers
      - ``tdi_clock_gate``, ``tdi_sync``, ``tdi_reset_sync``
      - ``sg13g2_slgcp_1`` clock gate, two-flop synchronizer, reset bridge
@@ -175,8 +175,9 @@ The drain reads row j, beat k (0 to 15) from banks (j mod 2, 0) and (j mod 2, 1)
 16 * (j >> 1) + k. The first bank gives column 2k and the second column 2k + 1.
 
 Port A of every macro only reads and port B only writes. The bit masks are tied high, the BIST pins
-low, and ``A_DLY`` and ``B_DLY`` high (which the macro's datasheet requires). Port A enables (``A_MEN``,
-``A_REN``) are driven only for reads and port B enables (``B_MEN``, ``B_WEN``) only for writes.
+low, and ``A_DLY`` and ``B_DLY`` high (which the macro's datasheet requires). ``A_REN`` and ``B_WEN``
+are tied high and ``A_WEN`` and ``B_REN`` low, so that ``A_MEN`` alone starts a read and ``B_MEN``
+alone a write.
 
 Pipeline
 ========
@@ -185,41 +186,80 @@ The engine accepts one source pixel per cycle. A pixel beat carries two pixels, 
 sustains one beat every second cycle, and a header beat costs one cycle. The stages are listed below in
 order. Every stage register is clock-gated on its own valid bit.
 
+The edge column counts ``clk`` edges from the edge at which a pixel beat is accepted at the pins
+(edge 0). It holds for the beat's first pixel when the beat queue is empty. The second pixel follows
+one edge later at every stage from the ingress token on, and a beat that waits in the queue moves all
+later edges by its wait.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 18 14 8 60
 
    * - Stage
      - Unit
+     - Edge
      - Work
    * - Pin
      - ``tdi_ingress``
-     - ``s_axis_tdata``, ``s_axis_tvalid`` and ``s_axis_tlast`` registered next to the pin. A second
-       ``s_axis_tvalid`` register on the free-running branch feeds the sequencer.
-   * - Ingress
+     - 0
+     - ``s_axis_tdata`` and ``s_axis_tlast`` registered next to the pins, behind a local gate enabled
+       by ``s_axis_tready``, and the accepted beat's valid bit. A second ``s_axis_tvalid`` register on
+       the free-running branch feeds the sequencer.
+   * - Beat queue
      - ``tdi_ingress``
-     - two-entry skid buffer (because ``s_axis_tready`` is registered), header decode, framing count,
-       beat split into two pixels
+     - 1
+     - beat classified as header, pixel beat or stray beat, framing count, beat written into a
+       four-entry queue. A header's slot is copied at this edge.
+   * - Ingress token
+     - ``tdi_ingress``
+     - 2
+     - one pixel a cycle from the beat at the head of the queue, with its row-start and frame-start
+       flags. A header leaves as a header token (tile origin, opens-stack flag) and the end of a last
+       frame as an end token.
+   * - Coordinate wait
+     - ``tdi_coord``
+     - 3
+     - pixel held for one cycle, so that the frame setup ends before the pixel needs its result
+   * - Coordinate step
+     - ``tdi_coord``
+     - 4
+     - the pixel's offset from the frame's first pixel, stepped by ``cos`` and ``sin`` along a row, or
+       the next row start at a row's first pixel
    * - Coordinate
      - ``tdi_coord``
-     - u and v of the pixel
-   * - Weight
+     - 5
+     - u and v, the frame's first coordinates plus the step, of which bits 31 to 8 are kept
+   * - Weight split
      - ``tdi_weight``
-     - four weights, per-bank addresses and in-tile enables, registered and sent to port A of all
-       eight macros
+     - 6
+     - in-tile enables of the four banks, the two halves of fx * fy, and 256 - fx - fy
+   * - Weight join
+     - ``tdi_weight``
+     - 7
+     - the product fx * fy
+   * - Weight lanes
+     - ``tdi_weight``
+     - 8
+     - each bank's weight and address, registered and sent to port A of both macros of the bank, and the
+       pixel and three times the pixel for the products
    * - Read
-     - macros
-     - port A latches the address. The products pixel * w are formed in this and the next cycle from
-       clock-gated registers, so no isolation gates sit on the multiplier inputs.
+     - macros, ``tdi_splat``
+     - 9
+     - port A latches the address. The product pixel * w is started in two halves, and the read
+       address is compared with the last two writes.
    * - Read data
      - ``tdi_splat``
-     - read-data registers, one per macro
+     - 10
+     - read-data registers, one per macro, the joined product, and the registered forward selects
    * - Accumulate
      - ``tdi_splat``
-     - select forwarded data or read data, add, drive port B, which writes at the next edge
+     - 11
+     - port B writes the sum and the weight that were selected and added in the cycle before
 
-The cycle figures below depend on the RTL and are filled in from it. Only the marked figures are fixed
-by this specification.
+The products pixel * w are formed in the read and read-data cycles from clock-gated registers, so no
+isolation gates sit on the multiplier inputs.
+
+The cycle figures below depend on the RTL, except the marked figures, which this specification fixes.
 
 .. list-table::
    :header-rows: 1
@@ -230,19 +270,20 @@ by this specification.
    * - Header accepted to slot read
      - 1 (fixed)
    * - Pixel beat accepted to its first pixel in the weight registers
-     - to be filled from the RTL
+     - 8
    * - Weight registers loaded to port B write
      - 3 (fixed, the read, read-data and write edges)
    * - Last pixel of a last frame written to the first drain read
-     - to be filled from the RTL
+     - 1
    * - Drain read to the result beat at ``m_axis_tdata``
-     - to be filled from the RTL (divider depth)
+     - 19
    * - Drain final clear write to ``s_axis_tready`` high
-     - to be filled from the RTL
+     - 1
    * - Clear pass
      - 256 (fixed)
-   * - Root gate closed to first accepted beat (wake-up)
-     - to be filled from the RTL (one extra cycle planned)
+   * - First edge at which a beat is offered to the edge at which it is accepted, when no beat was
+       offered in the 16 cycles before (wake-up)
+     - 2
 
 Accumulate loop
 ---------------
@@ -256,17 +297,69 @@ the two writes landed after the read. The older one landed at the same edge as t
 leaves the data of such a read undefined, so both must be forwarded. A write whose in-tile enable was
 low takes no part in the compare.
 
-This select and 32-bit add, four banks wide, is the longest path of the design. Its budget is given
-under Timing budgets.
+Each select is registered in six copies, one for each byte of the sum (four) and of the weight (two),
+so that no select drives more than eight loads. The copies carry a keep attribute, because synthesis
+would otherwise merge them. A product is at most 4095 * 256, which fits in 20 bits. The sum is
+therefore formed by a 20-bit add whose carry picks either the upper 12 bits of the base or their
+increment. The weight is formed in the same way from a 9-bit add and the upper 7 bits. The drain's
+and the clear pass's writes use the same port B path with every select low, so they write zeros.
+
+This select and add, four banks wide, is a loop that cannot be pipelined, which makes it the hardest
+path of the design. Its budget is given under Timing budgets.
+
+Weight unit
+-----------
+
+The weight unit forms all four weights from one product P = fx * fy, split over two stages. The split
+stage forms fx times each half of fy (fy bits 3 to 0 and 7 to 4) and 256 - fx - fy. The join stage
+adds the halves. The lane stage forms the weights and gives each bank the weight and address of the
+neighbor whose column and row have the bank's parity::
+
+    w11 = (P + 128) >> 8
+    w00 = 256 - fx - fy + w11
+    w10 = fx - ((P + 127) >> 8)
+    w01 = fy - ((P + 127) >> 8)
+
+These are exactly the weights under Weights. The term (P + 127) >> 8 differs from w11 only when
+P mod 256 is 128, which is the tie case of fx * ay and ax * fy.
 
 Frame setup
 -----------
 
-The header reads its slot in the cycle after its beat is accepted. The coordinate generator copies the
-four words and keeps the copy for the whole frame. While the header moves down the pipeline it computes
-u and v of the frame's first pixel with four 18 x 12 bit products. Later pixels step u and v by ``cos``
-and ``sin`` along a row and by ``-sin`` and ``cos`` from one row start to the next. Modulo 2^32 the
-stepping is bit-exact with the products, and the header costs no more than its own cycle.
+The header reads its slot in the cycle after its beat is accepted. The ingress copies the slot's four
+words at that edge and takes no further header until the header token has left it, so the copy stays
+intact while the setup reads it. The coordinate generator then keeps ``cos``, ``sin`` and the offsets
+less the tile origin for the whole frame. While the header moves down the pipeline, the generator
+computes u and v of the frame's first pixel, at (X0, Y0), from four 18 x 11 bit products. Each product
+is formed from radix-4 digits of the origin, each of which selects 0, 1, 2 or 3 times ``cos`` or ``sin``.
+The pixels then add their step, ``cos`` and ``sin`` along a row and ``-sin`` and ``cos`` from one row
+start to the next. Modulo 2^32 the stepping is bit-exact with the products, and the header costs no
+more than its own cycle.
+
+The edges below count from the edge at which the header beat is accepted. The header token leaves
+the ingress at edge 2 when the ingress is idle and enabled, and the setup follows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Work
+   * - 1
+     - ingress copies the slot's ``ox``, ``oy``, ``cos`` and ``sin``
+   * - 2
+     - ingress forms three times ``cos`` and ``sin``, and sends the header token
+   * - 3
+     - coordinate generator registers ``cos``, ``sin``, ``ox`` - (U0 << 16), ``oy`` - (V0 << 16) and,
+       for each of ``cos`` * X0, ``sin`` * Y0, ``sin`` * X0 and ``cos`` * Y0, three partial products of
+       two radix-4 digits each
+   * - 4
+     - the four products, each joined from its partial products
+   * - 5
+     - the frame's first coordinates, offset plus products
+
+The frame's first pixel leaves the ingress at edge 3 at the earliest, so it reaches the coordinate
+register at edge 6, one edge after the first coordinates.
 
 Jobs, flags and errors
 ======================
@@ -312,15 +405,51 @@ Drain start
 -----------
 
 The drain starts when the last frame has ended at the ingress and its last pixel slot has passed the
-write stage, whatever that slot's bank enables were. A header-only frame or a dropped frame sends an end
-token down the pipeline instead. A last frame that writes nothing (bad slot, header only, or wholly
+write stage, whatever that slot's bank enables were. The ingress sends an end token with the last pixel
+of every last frame. It goes alone for a header-only frame and for a dropped frame, whose pixels leave
+no token. The end token follows the pixels down the pipeline, and the drain takes it at the edge at
+which the last pixel is written. A last frame that writes nothing (bad slot, header only, or wholly
 outside the tile) therefore still closes its stack. From the end of the last frame at the ingress until
 the tile's ``m_axis_tlast`` beat is accepted, the drain counts as running (status bit drain running).
 
-The drain reads 512 addresses, one a cycle, divides both results in two dividers of one result per
-cycle, and writes zeros to the entries it has read one cycle after each read. The result port has a
-two-entry skid buffer. When it fills, the drain stalls as a whole from a registered stall flag, which is
-the skid entry's valid bit.
+The drain reads 512 addresses, one a cycle, from the two banks of the row's parity, and writes zeros
+to the entries it has read one cycle after each read. The even column's bank and the odd column's bank
+each feed one of two dividers, which take one result a cycle. A divider has a numerator stage and 16
+stages of one quotient bit each, a restoring subtract of 2W. The saturation compare is made in the
+first quotient stage, on the registered numerator, and travels with the quotient as a flag. The edges
+below count from the edge R at which port A latches a drain read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Stage
+     - Edge
+     - Work
+   * - Read
+     - R
+     - port A of both banks of the row parity latches the address. Port B writes zero to it at R + 1.
+   * - Read data
+     - R + 1
+     - read-data registers, shared with the splat engine
+   * - Numerator
+     - R + 2
+     - 32 * S + W, the divisor W and a flag for W = 0
+   * - Quotient stage 1
+     - R + 3
+     - first quotient bit, and a saturation flag for floor((32 * S + W) / 2^16) >= 2 * W, which is
+       exactly the case where the quotient exceeds 65,535
+   * - Quotient stages 2 to 16
+     - R + 4 to R + 18
+     - one quotient bit each
+   * - Output register
+     - R + 19
+     - the egress output register at ``m_axis_tdata`` takes 0 for W = 0, else 65,535 for a saturated
+       quotient, else the quotient
+
+The result port holds an output register and one skid entry. When the skid entry fills, the drain
+stalls as a whole from a registered stall flag, which is the skid entry's valid bit. A stall stops the
+reads, and with them the clear writes, and holds every divider stage.
 
 Stack hand-off
 --------------
@@ -335,6 +464,22 @@ The second condition matters under a result stall at the end of a drain. The sta
 read's data in the read-data registers, which the splat engine shares with the drain, so the next
 stack's first reads would overwrite it. After the hand-off the next header can be accepted, and the
 divider tail and the egress empty in parallel with the next stack.
+
+Without a stall, the hand-off takes these edges, counted from the edge R at which port A latches the
+drain's last read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Event
+   * - R + 1
+     - final clear write
+   * - R + 2
+     - the last read leaves the read-data registers, and ``s_axis_tready`` is high from this edge
+   * - R + 3
+     - the next header is accepted, at the earliest
 
 Control
 -------
@@ -365,22 +510,32 @@ compute reset bridge, the request synchronizer, the free-running ``s_axis_tvalid
 gate while any of these holds:
 
 * a beat is offered (registered ``s_axis_tvalid``),
-* any pipeline, drain or egress stage holds a valid item,
-* a clear pass runs,
-* the register handshake is not at rest (synchronized request or acknowledge high).
+* ``s_axis_tready`` is high,
+* the synchronized register request is high,
+* at the edge before, a unit was busy: a pipeline, drain or egress stage held an item, a clear pass
+  ran or was pending, or the register handshake was not at rest.
 
-The acknowledge level therefore always falls before the gate closes, and the divider tail always
-empties. ``s_axis_tready`` rises only while the gated domain runs and falls one cycle before the gate
-closes, so no beat is accepted while the gated clock is stopped. The enable comes from free-running
-flip-flops through at most three logic levels, because its path gets the period less the insertion
-delay (see Timing budgets).
+Because busy is registered, a unit that is busy before an edge keeps the gate open for the edge after
+it. The acknowledge level therefore always falls before the gate closes, and the divider tail always
+empties. ``s_axis_tready`` is itself one of the terms and falls at least one cycle before the gate
+closes, so no beat is accepted while the gated clock is stopped. The enable is an OR of four
+free-running flip-flops, which keeps within the limit of three logic levels that its path allows,
+because that path gets the period less the insertion delay (see Timing budgets).
+
+``s_axis_tready`` stays high for 16 cycles after the last edge at which ``s_axis_tvalid`` was high, as
+long as the ingress can take a beat, and then falls. This keeps the root gate open through short gaps
+in the pixel stream, so that a beat after a gap of up to 16 cycles is taken at once, as in a
+quarter-load stream. After a longer gap the gate can close, and the next beat is accepted at the third
+edge at which it is offered. The free-running ``s_axis_tvalid`` register opens the gate at the first
+edge, ``s_axis_tready`` rises at the second, and the beat is taken at the third.
 
 Below the root gate every register group with an enable has its own local gate: each pipeline stage on
-its valid bit, each slot on its write strobe, each drain stage, and the register port's holding
-registers. The macros are clocked from the root-gated clock and enabled only for an access. The
-requirement is 90% of flip-flops behind a clock gate. The design aims at 95% behind a local gate,
-because at a quarter load the root gate stays open (a beat every 8 cycles, a pixel in flight for 6 to
-7 of them), and every flip-flop behind the root gate alone would be clocked on every cycle.
+its valid bit, each slot word on its write strobe, each drain stage, and the register port's pin,
+holding and read-data registers. The macros are clocked from the root-gated clock and enabled only for
+an access. The requirement is 90% of flip-flops behind a clock gate. The design aims at 95% behind a
+local gate, because at a quarter load the root gate stays open (a beat every 8 cycles keeps
+``s_axis_tready`` high, and a beat's pixels are in flight for 12 cycles), and every flip-flop behind
+the root gate alone would be clocked on every cycle.
 
 The always-running clock is the tree from the root gate to the local gates, the local gates' clock
 pins, the free-running branch and the configuration clock. Its budget is at most 15% of full-load
@@ -414,12 +569,18 @@ the register handshake and the resets.
 
 The request and acknowledge levels cross through ``tdi_sync``. The request fields (held in
 ``cfg_clk`` registers) and the read data (held in a ``clk`` register) are sampled only when the
-synchronized level says they are stable. Each crossing path carries ``set_max_delay
--ignore_clock_latency`` of one compute period with ``set_false_path -hold``, never a clock group. The
-qualifying level needs at least two destination clock edges, which is longer than one compute period,
-so the data has settled before it is sampled.
+synchronized level says they are stable. The compute side copies the request fields into registers of
+its own at the first edge after the synchronized request rises, and decodes and performs the access
+from that copy at the next edge. Every crossing path therefore runs from a flip-flop straight to a
+flip-flop. The sequence and its latency are given in the interface document (section Register port).
 
-The resets reach only their bridges. In test mode each bridge is bypassed by its reset port.
+Each crossing path carries ``set_max_delay -ignore_clock_latency`` of one compute period with
+``set_false_path -hold``, never a clock group. The qualifying level needs at least two destination
+clock edges, which is longer than one compute period, so the data has settled before it is sampled.
+
+The resets reach only their bridges. In test mode each of the two reset bridges (``u_reset_sync``
+and ``u_cfg_reset_sync``) is bypassed by its reset port. The copy of ``rst_n`` that the
+configuration side synchronizes to block ``reg_ack`` drives no reset, so it is not bypassed.
 
 Resets
 ======
@@ -459,9 +620,10 @@ Scan
 ====
 
 The design has full scan in six chains, balanced within one flip-flop and stitched by location after
-global placement. With the planned 4,900 flip-flops a chain holds about 817. The chains run in shift
-mode (``test_mode`` = 1, ``scan_en`` = 1) with both clocks at 25 MHz. The clock gates' test enable is
-``scan_en``. The scan ports stand in the RTL with ``scan_out`` tied low until stitching.
+global placement. With the 6,806 flip-flops of the synthesized design a chain holds 1,134 or 1,135.
+The chains run in shift mode (``test_mode`` = 1, ``scan_en`` = 1) with both clocks at 25 MHz. The
+clock gates' test enable is ``scan_en``. The scan ports stand in the RTL with ``scan_out`` tied low
+until stitching.
 
 The stitching keeps these rules:
 
@@ -480,7 +642,8 @@ Outline
 
 The outline is a 1.4 : 1 rectangle (width to height) at 54% starting utilization, which counts the
 synthesized standard cells after scan replacement and the macros over the core. The cell area is
-estimated at 570,000 um^2 until the first synthesis replaces it, and the outline is fixed at RTL freeze.
+that of the synthesis at commit 413bd20, and the outline is fixed at RTL freeze. The core is inset in
+the die by whole sites and rows, and the die has the outline's aspect ratio.
 
 .. list-table::
    :header-rows: 1
@@ -494,18 +657,18 @@ estimated at 570,000 um^2 until the first synthesis replaces it, and the outline
      - 57,520.6 um^2, four: 230,082.2 um^2
    * - Macros
      - 615,148.7 um^2
-   * - Standard cells (estimate)
-     - 570,000 um^2
+   * - Standard cells after scan replacement
+     - 754,212 um^2
    * - Core area at 54%
-     - (615,148.7 + 570,000) / 0.54 = 2,194,720 um^2
-   * - Core at 1.4 : 1
-     - sqrt(2,194,720 / 1.4) = 1,252 um high, 1,753 um wide
+     - (615,148.7 + 754,212) / 0.54 = 2,535,854 um^2
+   * - Core inset
+     - 42 sites (20.16 um) west and east, 5 rows (18.90 um) south and north
+   * - Die height H at 1.4 : 1
+     - (1.4 H - 40.32) (H - 37.80) = 2,535,854, so H = 1,379.2 um
    * - Core on the site grid (0.48 x 3.78 um)
-     - 3,665 sites x 330 rows = 1,759.20 x 1,247.40 um, 54.01%
-   * - Die, 1.4 : 1
-     - 1,792.0 x 1,280.0 um, core inset by 16.4 um (west, east) and 16.3 um (south, north)
-
-When the first synthesis gives the cell area, the same steps are repeated with that figure.
+     - 3,939 sites x 355 rows = 1,890.72 x 1,341.90 um, 53.97%
+   * - Die
+     - 1,931.04 x 1,379.70 um, 1.3996 : 1
 
 Macro block
 -----------
@@ -514,10 +677,10 @@ Each lane is one row holding its sum macro and its weight macro side by side, un
 22 um between them for a supply stripe. That row is 702.83 + 22 + 419.95 = about 1,145 um wide. The
 macros' pins sit on their bottom edge, with the data bits spread along it and the address, controls
 and clock near the middle. Below each row a channel of 24 cell rows (90.72 um) holds the lane's
-read-data registers, forward selects, adders and hold buffers. One lane is 136.97 + 90.72 =
+products, read-data registers, forward selects, adders and hold buffers. One lane is 136.97 + 90.72 =
 227.69 um high and the four lanes form a block of about 1,145 x 911 um against the north and east core
-edges. This leaves a western band 614 um wide and a southern band 337 um high. The area outside the
-macros is 1,579,277 um^2, so the estimated cells fill 36% of it.
+edges. This leaves a western band 746 um wide and a southern band 431 um high. The area outside the
+macros is 1,922,028 um^2, so the cells fill 39% of it.
 
 ::
 
@@ -526,7 +689,7 @@ macros is 1,579,277 um^2, so the estimated cells fill 36% of it.
     |  ingress         |   lane (0,0) channel                                 |
     |  coordinate      | SUM (0,1)                       | WGT (0,1)          |
     |  weight unit     |   lane (0,1) channel                                 |
-    |  products        | SUM (1,0)                       | WGT (1,0)          |
+    |                  | SUM (1,0)                       | WGT (1,0)          |
     |                  |   lane (1,0) channel                                 |
     |                  | SUM (1,1)                       | WGT (1,1)          |
     |                  |   lane (1,1) channel                                 |
@@ -535,8 +698,8 @@ macros is 1,579,277 um^2, so the estimated cells fill 36% of it.
     +------------------------------------------------------------------------+
        west: pixel stream       south: register port, clocks, resets, test     east: results
 
-The ingress, coordinate generator, weight unit and products sit in the western band, where the pixel
-stream enters, and feed each lane channel from its west end. The register port logic and the slots sit
+The ingress, coordinate generator and weight unit sit in the western band, where the pixel stream
+enters, and feed each lane channel from its west end. The register port logic and the slots sit
 in the south-west next to the register port pins. The ``clk`` pin, the root gate and the sequencer sit
 at the middle of the south edge. The drain and egress sit south of the macro block, next to the result
 pins. Macros are placed by script in R0 or MX only, on the manufacturing grid. Because every channel
@@ -679,10 +842,10 @@ Timing Characteristics, rising output at the slow corner). The Liberty table rea
 largest load, which the 1.3 ns must also cover. The accumulate loop does not count on the macro's
 negative data setup time (about -0.8 ns), which is kept as margin.
 
-``m_axis_tready`` drives the load enables of the egress output register and its skid entry through
-multiplexers. A local clock gate may still gate those registers on a registered enable, but
-``m_axis_tready`` must not drive a gate's enable, because a gate captures its enable ahead of the leaf
-clock.
+``m_axis_tready`` drives the load enables of the egress output register and its skid entry, which
+are the enables of their local clock gates. A gate samples its enable at its own clock pin, which the
+tree reaches ahead of the leaves, so this path is the tightest use of the 4.3 ns input budget and is
+timed against the gate's clock pin.
 
 The SDC drives inputs with ``sg13g2_buf_4`` and loads outputs with 10 fF. Placed timing with scan
 flip-flops, clock gates, 5% OCV and uncertainty must come within about 5% of the period (0.38 ns)
@@ -695,8 +858,9 @@ At the slow corner the macro's Liberty asks for about 0.85 ns of hold on the add
 and about 1.0 ns on the data pins (at small slews), against 0.34 to 0.40 ns at the fast corner. A
 flip-flop's clock to Q covers about 0.35 ns, so every driven macro input needs hold buffers in the lane
 channel. This is why port A only reads, port B only writes and the masks are tied. A lane then drives
-10 pins on each port A, 42 pins on the sum macro's port B and 26 on the weight macro's. That is 88 pins
-to fix, against about 240 with both ports reading and writing through driven masks.
+9 pins on each port A (``A_MEN`` and the address), 41 pins on the sum macro's port B and 25 on the
+weight macro's. That is 84 pins to fix, against about 240 with both ports reading and writing through
+driven masks.
 
 Throughput
 ==========
@@ -720,7 +884,9 @@ first header beats of successive 16-frame stacks with the result port always rea
    * - Headers, 16 x 1
      - 16
    * - Pipeline flush, drain start and hand-off
-     - to be filled from the RTL (at most 88)
+     - 14
+   * - Total, measured by the sustained run
+     - 16,926
    * - Goal
      - 17,000
 
@@ -744,8 +910,8 @@ and selects a run with ``+test=NAME``.
      - sustained 16-frame stacks with different pixels in successive stacks, every tile bit-exact,
        ``stack_cycles``, activity for full-load power
    * - ``quarter``
-     - a pixel beat every 8 cycles (a quarter of full load), a wake-up after every gap, activity for
-       quarter-load power
+     - a pixel beat every 8 cycles on average (a quarter of full load), activity for quarter-load
+       power. Its gaps of up to 14 cycles stay within the ready window, so the root gate stays open.
    * - ``idle``
      - idle with clocks running, wake-up, one stack then idle with all 512 beats checked
    * - ``mixed``
