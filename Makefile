@@ -2,7 +2,7 @@
 
 SIGNOFF_CONFIG := signoff/tdi.toml
 
-.PHONY: all ci ci-function ci-checks model-test bench
+.PHONY: all ci ci-function ci-checks model-test bench signoff own-checks
 all: place
 
 # Everything that CI runs on a landing
@@ -21,8 +21,33 @@ ci-checks: synth
 	scripts/four_state_sim build/flow/synth/tdi.v
 	NETLIST=build/flow/synth/tdi.v sta -no_splash -exit scripts/gate_coverage.tcl
 
+# The whole sign-off: rebuild to GDS and views, run signoff on every check, then the project's own
+# checks on the routed design. Every step runs, and the target fails if any of them failed.
+FINAL_DB := build/flow/final/tdi.odb
+FINAL_NETLIST := build/flow/views/tdi.v
+FINAL_SPEF := build/flow/views/tdi_typical.spef
+signoff: final gds views
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/tdi || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: passed"
+
+own-checks:
+	@failed=""; \
+	scripts/four_state_sim $(FINAL_NETLIST) || failed="$$failed four_state_sim"; \
+	scripts/scan_shift $(FINAL_NETLIST) 6 || failed="$$failed scan_shift"; \
+	NETLIST=$(FINAL_NETLIST) sta -no_splash -exit scripts/gate_coverage.tcl || failed="$$failed gate_coverage"; \
+	NETLIST=$(FINAL_NETLIST) sta -no_splash -exit scripts/clock_review.tcl || failed="$$failed clock_review"; \
+	LIMIT_NS=2.7 openroad -no_init -threads 2 -db $(FINAL_DB) -exit scripts/clock_latency.tcl || failed="$$failed clock_latency"; \
+	scripts/power_ratio $(FINAL_DB) $(FINAL_SPEF) || failed="$$failed power_ratio"; \
+	CHECK_DB=$(FINAL_DB) $(MAKE) --no-print-directory check-floorplan || failed="$$failed check_floorplan"; \
+	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
+	echo "own-checks: passed"
+
 # the testbench alone, while working
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff-bench
 
 include flow/flow.mk
+-include flow/route.mk

@@ -54,11 +54,17 @@ set_output_delay {*}$config_arrival -max 8.0 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$config_arrival -min 0.0 [get_ports {reg_ack reg_rdata*}]
 
 # The tester drives and strobes the scan chains a quarter of the shift cycle from the clock, which
-# leaves half the cycle for the wire between a south pin and its chain end. Chains end in the
-# compute domain, so in functional mode the same quarter period keeps their outputs timed.
+# leaves half the cycle for the wire between a south pin and its chain end. Chain 0 starts with the
+# cfg_clk flip-flops, so its input counts from cfg_clk, and every chain ends on clk. In functional
+# mode the same quarter period keeps the chain outputs timed.
 set scan_budget [expr {0.25 * $compute_period}]
-set_input_delay {*}$compute_arrival -max $scan_budget [get_ports scan_in*]
-set_input_delay {*}$compute_arrival -min 0.0 [get_ports scan_in*]
+set config_scan_budget [expr {0.25 * $config_period}]
+set config_scan_input [get_ports {scan_in[0]}]
+set compute_scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set_input_delay {*}$config_arrival -max $config_scan_budget $config_scan_input
+set_input_delay {*}$config_arrival -min 0.0 $config_scan_input
+set_input_delay {*}$compute_arrival -max $scan_budget $compute_scan_inputs
+set_input_delay {*}$compute_arrival -min 0.0 $compute_scan_inputs
 set_output_delay {*}$compute_arrival -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$compute_arrival -min 0.0 [get_ports scan_out*]
 

@@ -70,16 +70,23 @@ export GRID_TOPMETAL1_OFFSET := 13.6
 GRID_SETTINGS := GRID_METAL5_WIDTH GRID_METAL5_PITCH GRID_METAL5_OFFSET GRID_BANK_PITCH GRID_BANK_OFFSET \
     GRID_TOPMETAL1_WIDTH GRID_TOPMETAL1_PITCH GRID_TOPMETAL1_OFFSET
 
-# placement
+# placement and scan
 export PLACE_DENSITY := 0.62
+export SCAN_CHAINS := 6
 PLACE_SETTINGS := DONT_USE_CELLS PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
-# trial clock tree
+# clock tree
+# The first buffer builds the tree, and the last drives the port and the trunk. Sinks more than
+# CTS_SPREAD below the latest one get delay cells.
 export CTS_BUFFERS := sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE := 8
 export CTS_CLUSTER_DIAMETER := 100
 export CTS_BUFFER_DISTANCE := 250
+export CTS_TRUNK_SPACING := 340
+export CTS_SPREAD := 0.15
+export HOLD_MARGIN := 0.05
 CTS_SETTINGS := CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE
+TREE_SETTINGS := $(CTS_SETTINGS) CTS_TRUNK_SPACING CTS_SPREAD HOLD_MARGIN
 
 # Each stage keeps the checksums of its inputs and settings, and rewrites them only when
 # some content changed. A stage restarts when its checksum file is newer than its database,
@@ -104,7 +111,7 @@ ORFS_RESULTS := $(FLOW_DIR)/synth/orfs/results/ihp-sg13g2/tdi/base
 ORFS_REPORTS := $(FLOW_DIR)/synth/orfs/reports/ihp-sg13g2/tdi/base
 SESSION := flow/session.tcl
 
-.PHONY: synth floorplan place gate check-floorplan signoff-early flow-ci cts-trial power-estimate clean-flow FORCE
+.PHONY: synth floorplan place gate check-floorplan signoff-early flow-ci cts-trial cts power-estimate clean-flow FORCE
 FORCE:
 
 # synthesis
@@ -137,8 +144,16 @@ $(FLOW_DIR)/grid/tdi.odb: $(FLOW_DIR)/grid/inputs.md5
 	$(call openroad_stage,grid,grid)
 floorplan: $(FLOW_DIR)/grid/tdi.odb
 
-# placement
-$(eval $(call checksums,place,$(SESSION) flow/place.tcl $(SDC_FILES) $(FLOW_DIR)/grid/tdi.odb,$(PLACE_SETTINGS)))
+# global placement, scan stitching by location, then repair and detailed placement
+$(eval $(call checksums,global,$(SESSION) flow/global_place.tcl $(SDC_FILES) $(FLOW_DIR)/grid/tdi.odb,$(PLACE_SETTINGS)))
+$(FLOW_DIR)/global/tdi.odb: $(FLOW_DIR)/global/inputs.md5
+	$(call openroad_stage,global,global_place)
+
+$(eval $(call checksums,scan,$(SESSION) flow/scan_stitch.tcl $(SDC_FILES) $(FLOW_DIR)/global/tdi.odb,SCAN_CHAINS))
+$(FLOW_DIR)/scan/tdi.odb: $(FLOW_DIR)/scan/inputs.md5
+	$(call openroad_stage,scan,scan_stitch)
+
+$(eval $(call checksums,place,$(SESSION) flow/place.tcl $(SDC_FILES) $(FLOW_DIR)/scan/tdi.odb,$(PLACE_SETTINGS)))
 $(FLOW_DIR)/place/tdi.odb: $(FLOW_DIR)/place/inputs.md5
 	$(call openroad_stage,place,place)
 
@@ -173,6 +188,12 @@ $(eval $(call checksums,cts-trial,$(SESSION) flow/cts_trial.tcl $(SDC_FILES) $(F
 $(FLOW_DIR)/cts-trial/tdi.odb: $(FLOW_DIR)/cts-trial/inputs.md5
 	$(call openroad_stage,cts-trial,cts_trial)
 cts-trial: $(FLOW_DIR)/cts-trial/tdi.odb
+
+# production clock tree, with setup and hold repair
+$(eval $(call checksums,cts,$(SESSION) flow/cts.tcl $(SDC_FILES) $(FLOW_DIR)/place/tdi.odb,$(TREE_SETTINGS)))
+$(FLOW_DIR)/cts/tdi.odb: $(FLOW_DIR)/cts/inputs.md5
+	$(call openroad_stage,cts,cts)
+cts: $(FLOW_DIR)/cts/tdi.odb
 
 $(eval $(call checksums,power-estimate,$(SESSION) flow/power_estimate.tcl $(SDC_FILES) $(FLOW_DIR)/cts-trial/tdi.odb,TYPICAL_LIBS))
 $(FLOW_DIR)/power-estimate/report.txt: $(FLOW_DIR)/power-estimate/inputs.md5

@@ -1,24 +1,12 @@
 # Deveron-TDI placement
 
 source flow/session.tcl
-open_stage grid
+open_stage scan
 set block [ord::get_db_block]
 
 # Leave the test controls free while repairing, so that scan_en and the test-mode bypass get
 # buffer trees and shift paths get repaired too; the resizer skips nets held constant.
 unset_case_analysis [get_ports {test_mode scan_en}]
-
-# Give each tie load its own tie cell, and drop the buffers that synthesis chained onto
-# high-fanout nets, so that the resizer buffers them again from placed positions.
-repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
-repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
-remove_buffers
-
-# buffer every port
-buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
-
-# global placement
-global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driven
 
 # electrical and setup repair
 estimate_parasitics -placement
@@ -93,6 +81,7 @@ foreach inst [$block getInsts] {
 }
 puts $report [format "placed cells %d, %.0f um2" $cell_count $cell_area]
 close $report
+file copy -force $build_dir/scan/chains.txt $report_dir/chains.txt
 
 # Route globally for the congestion report only; the saved database stays unrouted.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.3

@@ -201,5 +201,133 @@ foreach inst [$block getInsts] {
 verdict scan_flops [expr {$scan > 0 && ![llength $plain]}] \
     [expr {[llength $plain] ? "[llength $plain] flip-flops without scan, such as [lindex $plain 0]" : "$scan scan flip-flops, none without scan"}]
 
+# Walk back from a clock pin through buffers and clock gates to the clock port.
+proc clock_port {iterm} {
+    while {1} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set iterm [$driver findITerm CLK]
+        if {$iterm eq "NULL"} {
+            set iterm [$driver findITerm A]
+        }
+        if {$iterm eq "NULL"} {
+            return ""
+        }
+    }
+}
+
+# Follow a net through buffers and inverters to its chain loads: scan inputs of flip-flops,
+# data inputs of latches and scan output ports, each as {kind object}.
+proc chain_loads {net} {
+    set loads {}
+    set frontier [list $net]
+    while {[llength $frontier]} {
+        set frontier [lassign $frontier net]
+        if {$net eq "NULL"} continue
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend loads [list port $bterm]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+                lappend frontier [[$inst findITerm [expr {[string match sg13g2_inv* $master] ? "Y" : "X"}]] getNet]
+            } elseif {($pin eq "SCD" && [string match sg13g2_sdf* $master]) || ($pin eq "D" && [string match sg13g2_dl* $master])} {
+                lappend loads [list cell $inst]
+            }
+        }
+    }
+    return $loads
+}
+
+# scan chains: count, balance, order of the clock domains, lockups and synchronizers
+set chain_faults {}
+set lengths {}
+set on_chain {}
+set scan_inputs {}
+foreach bterm [$block getBTerms] {
+    if {[string match scan_in* [$bterm getName]]} {
+        lappend scan_inputs [$bterm getName]
+    }
+}
+foreach name [lsort -dictionary $scan_inputs] {
+    set loads [chain_loads [[$block findBTerm $name] getNet]]
+    set flops 0
+    set domain ""
+    set previous ""
+    while {1} {
+        if {[llength $loads] != 1} {
+            lappend chain_faults "$name breaks or forks after $flops flip-flops"
+            break
+        }
+        lassign [lindex $loads 0] kind element
+        if {$kind eq "port"} {
+            break
+        }
+        if {[dict exists $on_chain $element]} {
+            lappend chain_faults "$name meets [$element getName] twice"
+            break
+        }
+        dict set on_chain $element $name
+        set master [[$element getMaster] getName]
+        if {[string match sg13g2_sdf* $master]} {
+            incr flops
+            set clock [clock_port [$element findITerm CLK]]
+            if {$domain ne "" && $clock ne $domain} {
+                if {$previous eq "" || ![string match sg13g2_dl* [[$previous getMaster] getName]]} {
+                    lappend chain_faults "$name passes from $domain to $clock at [$element getName] without a lockup latch"
+                }
+                if {$domain eq "clk"} {
+                    lappend chain_faults "$name returns from clk to $clock at [$element getName]"
+                }
+            }
+            set domain $clock
+            if {$previous ne "" && [string match *sync_stage1* [$previous getName]] &&
+                [[$previous findITerm Q] getNet] ne [[$element findITerm D] getNet]} {
+                lappend chain_faults "$name leaves [$previous getName] before its second stage"
+            }
+        } elseif {[clock_port [$element findITerm GATE_N]] ne $domain} {
+            lappend chain_faults "$name has a lockup latch [$element getName] off the clock before it"
+        }
+        set previous $element
+        set loads [chain_loads [[$element findITerm Q] getNet]]
+    }
+    if {$previous ne "" && [string match *sync_stage1* [$previous getName]]} {
+        lappend chain_faults "$name ends on [$previous getName]"
+    }
+    lappend lengths $flops
+}
+set loose 0
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![dict exists $on_chain $inst]} {
+        incr loose
+    }
+}
+if {$loose} {
+    lappend chain_faults "$loose scan flip-flops on no chain"
+}
+set balance [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
+verdict scan_chains [expr {[llength $lengths] == $::env(SCAN_CHAINS) && $balance <= 1 && ![llength $chain_faults]}] \
+    [format "%d chains of %s flip-flops, %d expected within one%s" [llength $lengths] [join $lengths ", "] \
+        $::env(SCAN_CHAINS) [expr {[llength $chain_faults] ? "; [join [lrange $chain_faults 0 4] {; }]" : ""}]]
+
 puts "check_floorplan: $failures failed"
 exit [expr {$failures ? 1 : 0}]

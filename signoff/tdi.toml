@@ -52,6 +52,12 @@ modes = ["shift"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 8.0]
 
+# The tester drives and strobes the scan chains a quarter of the shift cycle from the clock.
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 25]
+output_pct = [0, 25]
+
 # register handshake levels, each through a two-flop tdi_sync
 [[crossing]]
 scheme = "synchroniser"
@@ -99,6 +105,12 @@ reason = "configuration reset, asserted asynchronously and released through its 
 what = "unread_input"
 names = ["s_axis_tdata[30]"]
 reason = "bit 30 is unused in both header and pixel beats"
+
+# scan lockup latch
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "scan chain 0 passes from its cfg_clk flip-flops to its clk flip-flops through this latch, which is open while cfg_clk is low"
 
 # scan added by the flow
 [[inserted]]

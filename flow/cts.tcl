@@ -1,0 +1,307 @@
+# Deveron-TDI clock tree
+
+source flow/session.tcl
+open_stage place
+set block [ord::get_db_block]
+set root_gate [sta::sta_to_db_inst [get_cells u_root_gate.*]]
+
+# Slow-corner latency of a clock pin in ns, midway between its early and late arrival
+proc latency {pin} {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    return [sta::time_sta_ui [dict get [lindex $arrivals 1] slow]]
+}
+
+proc timer_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc centroid {iterms} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] pin_x pin_y
+        set x [expr {$x + [ord::dbu_to_microns $pin_x] / [llength $iterms]}]
+        set y [expr {$y + [ord::dbu_to_microns $pin_y] / [llength $iterms]}]
+    }
+    return [list $x $y]
+}
+
+# Put delay cells ahead of pins that share a net, for about the given delay in ns. Each step is
+# the cell's slow-corner delay in place, less what it saves the driver before it.
+proc add_delay {iterms delay} {
+    set cells 0
+    foreach {cell step share} {sg13g2_dlygate4sd3_1 0.60 1.0 sg13g2_dlygate4sd1_1 0.24 1.0 sg13g2_buf_2 0.13 0.5} {
+        while {$delay > $share * $step} {
+            insert_buffer -load_pins [lmap iterm $iterms {timer_pin $iterm}] -buffer_cell $cell \
+                -buffer_name clock_delay -location [centroid $iterms]
+            set delay [expr {$delay - $step}]
+            incr cells
+        }
+    }
+    return $cells
+}
+
+proc clock_buffer {iterm} {
+    return [regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]
+}
+
+# Take the free-running sinks off both clock nets while the tree is built. The builder would
+# balance them against the whole gated tree with a chain of 28 sg13g2_buf_16, which runs in
+# every cycle, idle or not.
+set free_pins {}
+foreach clock {clk cfg_clk} {
+    set sinks {}
+    foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+        if {[[$iterm getInst] findITerm GCLK] eq "NULL"} {
+            lappend sinks $iterm
+        }
+    }
+    foreach iterm $sinks {
+        $iterm disconnect
+    }
+    dict set free_pins $clock $sinks
+    puts "cts: [llength $sinks] free-running sinks taken off $clock"
+}
+
+# Build the tree of the smaller buffer, without balancing the gates' own delay. The builder's
+# balancing padded late branches with up to eight sg13g2_buf_16 each, ahead of the local gates,
+# where they run whenever the root gate is open. The smaller buffer took a fifth off the clock
+# power for 0.05 ns more insertion delay.
+set tree_buffer [lindex $::env(CTS_BUFFERS) 0]
+set trunk_buffer [lindex $::env(CTS_BUFFERS) end]
+clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer \
+    -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -no_insertion_delay -repair_clock_nets
+
+# Split the loads of every clock buffer over the fanout limit among new buffers beside them. The
+# builder gave the roots of eleven gated trees 16 loads, and closer buffers took the insertion
+# delay over 2.8 ns.
+sta::worst_slack_cmd max
+set split 0
+foreach inst [$block getInsts] {
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || ![clock_buffer $output]
+        || ![sta::is_clock [timer_pin [$inst findITerm A]]]} continue
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] <= $::env(CTS_CLUSTER_SIZE)} continue
+    set loads [lsort -command {apply {{a b} {expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}}}} $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first $::env(CTS_CLUSTER_SIZE)} {
+        set part [lrange $loads $first [expr {$first + $::env(CTS_CLUSTER_SIZE) - 1}]]
+        insert_buffer -load_pins [lmap iterm $part {timer_pin $iterm}] -buffer_cell $tree_buffer \
+            -buffer_name clock_split -location [centroid $part]
+    }
+    incr split
+}
+puts "cts: loads of $split clock buffers split"
+
+# Drive the trunk to the tree's root from repeaters, the first beside the root gate. The builder
+# leaves this wire unbuffered, and the root gate took 0.7 ns to drive it, with a 0.87 ns slew.
+set trunk [[$root_gate findITerm GCLK] getNet]
+set roots {}
+foreach iterm [$trunk getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend roots $iterm
+    }
+}
+lassign [centroid [list [$root_gate findITerm GCLK]]] start_x start_y
+lassign [centroid $roots] end_x end_y
+set trunk_length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+set repeaters [expr {max(1, round($trunk_length / $::env(CTS_TRUNK_SPACING)))}]
+for {set index 0} {$index < $repeaters} {incr index} {
+    set fraction [expr {double($index) / $repeaters}]
+    insert_buffer -net [$trunk getName] -buffer_cell $trunk_buffer -buffer_name clock_trunk_$index \
+        -location [list [expr {$start_x + $fraction * ($end_x - $start_x)}] [expr {$start_y + $fraction * ($end_y - $start_y)}]]
+    set trunk [[lindex $roots 0] getNet]
+}
+puts [format "cts: trunk of %d repeaters over %.0f um" $repeaters $trunk_length]
+
+# port buffer for the root gate and the free-running branch
+set clock_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+insert_buffer -net clk -buffer_cell $trunk_buffer -buffer_name clock_port_buffer \
+    -location [list [ord::dbu_to_microns [$clock_box xMin]] [ord::dbu_to_microns [[$block getCoreArea] yMin]]]
+
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# Bring every group of compute sinks to within the allowed spread of the latest sink. A group is
+# a local gate's registers, delayed behind the gate when it drives buffers and ahead of it when
+# it drives registers, or the registers and macros behind the root gate alone on one leaf buffer.
+# Those get a leaf buffer of their own in the first pass, because the builder mixes them with
+# local gates, and their delay in the next. Later passes add to the groups left short.
+foreach pass {1 2 3} {
+    set latest_of {}
+    set sinks_of {}
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set leaf [[[$iterm getNet] getFirstOutput] getInst]
+        set group $leaf
+        while {[$group findITerm GCLK] eq "NULL"} {
+            set group [[[[$group findITerm A] getNet] getFirstOutput] getInst]
+        }
+        if {$group eq $root_gate} {
+            set group $leaf
+            dict lappend sinks_of $group $iterm
+        }
+        set time [latency $pin]
+        if {![dict exists $latest_of $group] || [dict get $latest_of $group] < $time} {
+            dict set latest_of $group $time
+        }
+    }
+    if {$pass == 1} {
+        set target [expr {[tcl::mathfunc::max {*}[dict values $latest_of]] - $::env(CTS_SPREAD)}]
+    }
+    set padded 0
+    set cells 0
+    dict for {group time} $latest_of {
+        if {$time >= $target - 0.05} continue
+        if {[dict exists $sinks_of $group]} {
+            set sinks [dict get $sinks_of $group]
+            if {[llength [[[$group findITerm X] getNet] getITerms]] > [llength $sinks] + 1} {
+                insert_buffer -load_pins [lmap iterm $sinks {timer_pin $iterm}] -buffer_cell $tree_buffer \
+                    -buffer_name clock_leaf -location [centroid $sinks]
+                continue
+            }
+            set loads [list [$group findITerm A]]
+        } else {
+            set loads {}
+            foreach iterm [[[$group findITerm GCLK] getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads $iterm
+                }
+            }
+            if {[lsearch [lmap iterm $loads {clock_buffer $iterm}] 0] >= 0} {
+                set loads [list [$group findITerm CLK]]
+            }
+        }
+        set added [add_delay $loads [expr {$target - $time}]]
+        incr cells $added
+        incr padded [expr {$added > 0}]
+    }
+    puts [format "cts: pass %d, latest sink %.3f ns, %d of %d groups delayed toward %.3f ns with %d cells" \
+        $pass [tcl::mathfunc::max {*}[dict values $latest_of]] $padded [dict size $latest_of] $target $cells]
+    detailed_placement
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+}
+
+# Hang each clock's free-running sinks on a branch beside its pin, on leaf buffers of eight
+# sinks at most, with delay cells ahead of each leaf up to the mean latency of the clock's
+# registers.
+foreach clock {clk cfg_clk} {
+    set target [sta::time_sta_ui [dict get [lindex [::clock_arrival::measure $clock] 2] slow]]
+    set feed [[$block findBTerm $clock] getNet]
+    foreach iterm [$feed getITerms] {
+        if {[clock_buffer $iterm]} {
+            set feed [[[$iterm getInst] findITerm X] getNet]
+        }
+    }
+    set sinks [lsort -command {apply {{a b} {expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}}}} \
+        [dict get $free_pins $clock]]
+    foreach iterm $sinks {
+        $iterm connect $feed
+    }
+    estimate_parasitics -placement
+    set leaves {}
+    for {set first 0} {$first < [llength $sinks]} {incr first $::env(CTS_CLUSTER_SIZE)} {
+        set cluster [lrange $sinks $first [expr {$first + $::env(CTS_CLUSTER_SIZE) - 1}]]
+        insert_buffer -load_pins [lmap iterm $cluster {timer_pin $iterm}] -buffer_cell $tree_buffer \
+            -buffer_name ${clock}_free_leaf -location [centroid $cluster]
+        lappend leaves [list [[[[[lindex $cluster 0] getNet] getFirstOutput] getInst] findITerm A] [lindex $cluster 0]]
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set cells 0
+    foreach leaf $leaves {
+        lassign $leaf input sink
+        foreach pass {1 2 3} {
+            set early [expr {$target - [latency [timer_pin $sink]]}]
+            if {$early < 0.06} break
+            incr cells [add_delay [list $input] $early]
+            estimate_parasitics -placement
+            sta::worst_slack_cmd max
+        }
+    }
+    set times [lmap iterm $sinks {latency [timer_pin $iterm]}]
+    puts [format "cts: %s free-running branch, %d sinks on %d leaf buffers behind %d delay cells, %.3f to %.3f ns against a mean of %.3f ns" \
+        $clock [llength $sinks] [llength $leaves] $cells [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $target]
+}
+detailed_placement
+
+# Read the constraints again as they stand once the tree is built, and leave the test controls
+# free, so that shift paths get hold repair too.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+unset_case_analysis [get_ports {test_mode scan_en}]
+estimate_parasitics -placement
+
+# Repair setup, hold, then setup again once the hold buffers are legalized, because they took up
+# to 0.03 ns of setup slack on shared paths.
+repair_timing -setup -repair_tns 100 -max_utilization 80
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 80
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_utilization 80
+
+# detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+save_stage cts
+
+# timing at both corners, in functional mode
+read_constraints $::env(SDC_FILE)
+estimate_parasitics -placement
+set report_dir $build_dir/cts
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew capacitance fanout} \
+    -format full_clock_expanded > $report_dir/setup_slow.txt
+report_checks -path_delay max -scenes fast -group_path_count 5 > $report_dir/setup_fast.txt
+report_checks -path_delay min -scenes slow -group_path_count 20 -format full_clock_expanded > $report_dir/hold_slow.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded > $report_dir/hold_fast.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.txt
+
+# Registers on port paths, whose latency signoff holds to the clock's mean
+set inputs [get_ports {s_axis_* m_axis_tready reg_req reg_we reg_addr* reg_wdata* scan_in*}]
+set outputs [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast s_axis_tready reg_ack reg_rdata* scan_out*}]
+set port_registers {}
+foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+    [get_fanin -to $outputs -startpoints_only -only_cells]] {
+    dict set port_registers [get_full_name $cell] 1
+}
+
+set report [open $report_dir/report.txt w]
+foreach clock {clk cfg_clk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    dict for {corner mean} $means {
+        set times {}
+        set offsets {}
+        dict for {pin corners} $pins {
+            set time [sta::time_sta_ui [dict get $corners $corner]]
+            lappend times $time
+            if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
+                lappend offsets [expr {$time - [sta::time_sta_ui $mean]}]
+            }
+        }
+        puts $report [format "%-7s %-4s latency mean %6.3f ns, %6.3f to %6.3f over %4d registers, port registers %+.3f to %+.3f" \
+            $clock $corner [sta::time_sta_ui $mean] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+            [llength $times] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+    }
+}
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} check {setup hold} {
+        puts $report [format "%-5s %-5s WNS %8.3f ns  TNS %10.3f ns" $corner $check \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+    }
+}
+close $report
