@@ -99,6 +99,7 @@ module tdi_tb;
   // pixel stream driver
   typedef struct {
     int gap;
+    longint not_before;
     logic last;
     logic [31:0] data;
   } beat_t;
@@ -163,6 +164,11 @@ module tdi_tb;
   int reset_edges;
   bit last_ack_in_reset;
   bit trace_registers;
+  longint pending_lands;
+
+  // latest clk rising edge, numbered by the cycle count of the falling edge before it
+  realtime clk_rise_time;
+  longint clk_rise_cycle;
 
   `include "tdi_tb_model.svh"
   `include "tdi_tb_tests.svh"
@@ -219,7 +225,8 @@ module tdi_tb;
       void'(stream_q.pop_front());
       s_axis_tvalid = 1'b0;
     end
-    if (!s_axis_tvalid && stream_q.size() > 0 && cycle > last_offer_cycle + stream_q[0].gap) begin
+    if (!s_axis_tvalid && stream_q.size() > 0 && cycle > last_offer_cycle + stream_q[0].gap
+        && cycle >= stream_q[0].not_before) begin
       s_axis_tdata = stream_q[0].data;
       s_axis_tlast = stream_q[0].last;
       s_axis_tvalid = 1'b1;
@@ -370,6 +377,12 @@ module tdi_tb;
     end
   end
 
+  // note each rising compute edge
+  always @(posedge clk) begin
+    clk_rise_time = $realtime;
+    clk_rise_cycle = cycle;
+  end
+
   // resets seen at the compute edge itself
   always @(posedge clk) begin
     if (checking && !rst_n && (s_axis_tready || m_axis_tvalid))
@@ -417,6 +430,7 @@ module tdi_tb;
     reg_we = write;
     reg_addr = address;
     reg_wdata = data;
+    pending_lands = -1;
     request_active = 1'b1;
     request_read = !write;
     if (write) begin
@@ -455,6 +469,7 @@ module tdi_tb;
     if (acked && write && rst_n)
       model_reg_write(address, data);
     pending_write = 1'b0;
+    pending_lands = -1;
     if (acked) begin
       @(negedge cfg_clk);
       #0.1;
@@ -675,6 +690,9 @@ module tdi_tb;
     rdata_before = 32'h0;
     reset_edges = 0;
     last_ack_in_reset = 1'b0;
+    pending_lands = -1;
+    clk_rise_time = 0.0;
+    clk_rise_cycle = 0;
     model_init();
 
     // run options

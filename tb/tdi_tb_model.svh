@@ -212,11 +212,18 @@ function automatic void model_header(logic [31:0] data, logic last);
   end
   other_vector = frame_vector;
   if (frame_valid && pending_write && is_slot_address(pending_addr) && int'(pending_addr[6:2]) == slot) begin
-    other_vector[pending_addr[1:0]] = pending_addr[1] ? sign18(pending_data[17:0]) : pending_data;
-    if (!other_active) begin
-      other_active = 1'b1;
-      other_sum = plane_sum;
-      other_weight = plane_weight;
+    if (pending_lands >= 0) begin
+      // A write with a known landing edge reaches the copy only if it lands by the acceptance edge.
+      if (pending_lands <= cycle)
+        frame_vector[pending_addr[1:0]] = pending_addr[1] ? sign18(pending_data[17:0]) : pending_data;
+      other_vector = frame_vector;
+    end else begin
+      other_vector[pending_addr[1:0]] = pending_addr[1] ? sign18(pending_data[17:0]) : pending_data;
+      if (!other_active) begin
+        other_active = 1'b1;
+        other_sum = plane_sum;
+        other_weight = plane_weight;
+      end
     end
   end
 

@@ -56,6 +56,7 @@ endfunction
 function automatic void push_beat(logic [31:0] data, logic last);
   beat_t beat;
   beat.gap = gap_high > 0 ? random_range(gap_low, gap_high) : 0;
+  beat.not_before = 0;
   beat.last = last;
   beat.data = data;
   stream_q.push_back(beat);
@@ -459,6 +460,25 @@ task automatic test_overflow();
   if (!model_sticky[OVERFLOW])
     fail("second overflow case did not wrap a weight in the model");
   sticky_clear_all("after the wrapped sums");
+
+  // shrink frames eight times, so that inner entries collect exactly 64 pixel weights (0x4000)
+  point.cosine = 32'h0000_2000;
+  point.sine = 32'h0;
+  point.ox = ((32'd6 + 32'd437) << 16) | 32'h8000;
+  point.oy = (32'd6 + 32'd525) << 16;
+  write_vector(4, point);
+  point.ox = ((32'd20 + 32'd437) << 16) | 32'h8000;
+  point.oy = (32'd20 + 32'd525) << 16;
+  write_vector(5, point);
+
+  // add two frames of full-scale pixels on 0x8000 entries, whose results sit just below saturation
+  push_frame(4, 1'b1, 1'b0, 500, 600, BEATS, BEATS, 3000, 1095);
+  push_frame(5, 1'b0, 1'b0, 500, 600, BEATS, BEATS, 4095, 0);
+  push_frame(5, 1'b0, 1'b1, 500, 600, BEATS, BEATS, 4095, 0);
+  wait_quiet();
+  status_expect(5'h0, 5'h1f, "after the large unsaturated weights");
+  if (model_sticky[OVERFLOW])
+    fail("the large unsaturated weights wrapped a weight in the model");
   reg_expect(ADDR_STACKS, model_stacks, " (drained stacks)");
 endtask
 
@@ -827,6 +847,7 @@ task automatic test_registers();
 
   // slot writes against the header that reads the slot
   slot_write_timing();
+  slot_write_edges();
   status_expect(5'h0, 5'h1f, "at the end");
   reg_expect(ADDR_STACKS, model_stacks, " (drained stacks)");
 endtask
@@ -885,6 +906,72 @@ task automatic slot_write_timing();
   end
   $display("PROGRESS slot writes meeting a header checked");
   sticky_clear_all("after the slot timing cases");
+endtask
+
+// Land a write to every slot word at the edge that copies the slot, then one edge earlier.
+// The bench predicts the landing edge from the register sequence, whose synchronizers never resolve late in RTL.
+task automatic slot_write_edges();
+  for (int slot = 0; slot < slots; slot++) begin
+    write_vector(slot, plain_shift(8.0 + 1.5 * (slot % 8), 20.0 - 2.25 * (slot % 6)));
+    for (int trial = 0; trial < 8; trial++)
+      slot_edge_trial(slot, trial % 4, trial < 4, trial == 0, trial == 7);
+    wait_quiet();
+    $display("PROGRESS slot %0d written at the copy edge and one edge before it", slot);
+  end
+  sticky_clear_all("after the slot edge cases");
+endtask
+
+task automatic slot_edge_trial(input int slot, input int word, input bit at_copy, input bit first, input bit last);
+  logic [11:0] address;
+  logic [31:0] data;
+  real period;
+  realtime level_time;
+  realtime edge_time;
+  longint steps;
+  longint land_edge;
+  longint accept_edge;
+  longint seen;
+
+  // new word that keeps both pixels of the frame inside the tile
+  address = 12'(4 * slot + word);
+  if (word < 2)
+    data = (32'(random_range(3, 26)) << 16) | 32'(random32() % 65536);
+  else
+    data = 32'(random_range(-120000, 120000));
+
+  // let the stream fall asleep and the handshake come to rest
+  wait_stream(2000);
+  repeat (8) @(posedge cfg_clk);
+
+  // find a configuration edge whose request level, four half periods on, is clear of the clk edges
+  period = 2.0 * clk_half;
+  forever begin
+    @(posedge cfg_clk);
+    level_time = $realtime + 4.0 * cfg_half;
+    steps = longint'($floor((level_time - clk_rise_time) / period)) + 1;
+    edge_time = clk_rise_time + steps * period;
+    if (edge_time - level_time > 0.2 && level_time - (edge_time - period) > 0.2)
+      break;
+  end
+
+  // synchronized at the second clk edge, fields copied at the third, write at the fourth
+  land_edge = clk_rise_cycle + steps + 3;
+  accept_edge = at_copy ? land_edge - 1 : land_edge;
+
+  // a header offered to a sleeping port is accepted at the third edge
+  push_frame(slot, first, last, 0, 0, 1, 1, 200, 3800);
+  stream_q[stream_q.size() - 2].not_before = accept_edge - 2;
+  seen = headers_seen;
+  fork
+    reg_write(address, data);
+    begin
+      wait (request_active);
+      pending_lands = land_edge;
+    end
+  join
+  wait (headers_seen > seen);
+  if (frame_header_cycle != accept_edge)
+    fail($sformatf("slot %0d header accepted at edge %0d, aimed at edge %0d", slot, frame_header_cycle, accept_edge));
 endtask
 
 // replay of cases from the reference model
