@@ -276,7 +276,7 @@ The cycle figures below depend on the RTL, except the marked figures, which this
    * - Last pixel of a last frame written to the first drain read
      - 1
    * - Drain read to the result beat at ``m_axis_tdata``
-     - 19
+     - 20
    * - Drain final clear write to ``s_axis_tready`` high
      - 1
    * - Clear pass
@@ -414,10 +414,13 @@ the tile's ``m_axis_tlast`` beat is accepted, the drain counts as running (statu
 
 The drain reads 512 addresses, one a cycle, from the two banks of the row's parity, and writes zeros
 to the entries it has read one cycle after each read. The even column's bank and the odd column's bank
-each feed one of two dividers, which take one result a cycle. A divider has a numerator stage and 16
-stages of one quotient bit each, a restoring subtract of 2W. The saturation compare is made in the
-first quotient stage, on the registered numerator, and travels with the quotient as a flag. The edges
-below count from the edge R at which port A latches a drain read.
+each feed one of two dividers, which take one result a cycle. The sum and weight of the row's parity
+are first registered at the drain's input, because the read-data registers sit in the lane channels up
+to about 900 um north of the drain, and that wire leaves no time for arithmetic in the same cycle. A
+divider then has a numerator stage and 16 stages of one quotient bit each, a restoring subtract of
+2W. The saturation compare is made in the first quotient stage, on the registered numerator, and
+travels with the quotient as a flag. The edges below count from the edge R at which port A latches a
+drain read.
 
 .. list-table::
    :header-rows: 1
@@ -432,24 +435,27 @@ below count from the edge R at which port A latches a drain read.
    * - Read data
      - R + 1
      - read-data registers, shared with the splat engine
-   * - Numerator
+   * - Operand
      - R + 2
+     - the drain's operand registers take S and W of both columns from the lanes of the row parity
+   * - Numerator
+     - R + 3
      - 32 * S + W, the divisor W and a flag for W = 0
    * - Quotient stage 1
-     - R + 3
+     - R + 4
      - first quotient bit, and a saturation flag for floor((32 * S + W) / 2^16) >= 2 * W, which is
        exactly the case where the quotient exceeds 65,535
    * - Quotient stages 2 to 16
-     - R + 4 to R + 18
+     - R + 5 to R + 19
      - one quotient bit each
    * - Output register
-     - R + 19
+     - R + 20
      - the egress output register at ``m_axis_tdata`` takes 0 for W = 0, else 65,535 for a saturated
        quotient, else the quotient
 
 The result port holds an output register and one skid entry. When the skid entry fills, the drain
 stalls as a whole from a registered stall flag, which is the skid entry's valid bit. A stall stops the
-reads, and with them the clear writes, and holds every divider stage.
+reads, and with them the clear writes, and holds the operand registers and every divider stage.
 
 Stack hand-off
 --------------
@@ -458,7 +464,7 @@ The ingress drops ``s_axis_tready`` after the last beat of a frame with the last
 again when both of these hold:
 
 * the drain's final clear write is done, and
-* the drain's last read has left the read-data registers into the dividers.
+* the drain's last read has left the read-data registers into the drain's operand registers.
 
 The second condition matters under a result stall at the end of a drain. The stall holds the last
 read's data in the read-data registers, which the splat engine shares with the drain, so the next

@@ -48,6 +48,8 @@ module tdi_drain (
   logic        capture_valid_q;
   logic        capture_parity_q;
   logic        capture_last_q;
+  logic        operand_valid_q;
+  logic        operand_last_q;
   logic        flags_load;
   logic        flags_clk;
 
@@ -55,6 +57,12 @@ module tdi_drain (
   logic [15:0] even_weight;
   logic [31:0] odd_sum;
   logic [15:0] odd_weight;
+  logic        operand_load;
+  logic        operand_clk;
+  logic [31:0] even_sum_q;
+  logic [15:0] even_weight_q;
+  logic [31:0] odd_sum_q;
+  logic [15:0] odd_weight_q;
   logic [37:0] even_numerator;
   logic [37:0] odd_numerator;
   logic        first_load;
@@ -159,7 +167,7 @@ module tdi_drain (
   end
 
   // Stage flags move only when the drain advances
-  assign flags_load = advance && (read_active_q || out_valid_q || capture_valid_q || (|stage_valid_q));
+  assign flags_load = advance && (read_active_q || out_valid_q || capture_valid_q || operand_valid_q || (|stage_valid_q));
 
   tdi_clock_gate u_flags_gate (
     .clk         (clk),
@@ -176,6 +184,8 @@ module tdi_drain (
       capture_valid_q <= 1'b0;
       capture_parity_q <= 1'b0;
       capture_last_q <= 1'b0;
+      operand_valid_q <= 1'b0;
+      operand_last_q <= 1'b0;
       stage_valid_q <= '0;
       stage_last_q <= '0;
     end else begin
@@ -185,8 +195,10 @@ module tdi_drain (
       capture_valid_q <= out_valid_q;
       capture_parity_q <= out_parity_q;
       capture_last_q <= out_last_q;
-      stage_valid_q <= {stage_valid_q[STAGES-1:0], capture_valid_q};
-      stage_last_q <= {stage_last_q[STAGES-1:0], capture_last_q};
+      operand_valid_q <= capture_valid_q;
+      operand_last_q <= capture_last_q;
+      stage_valid_q <= {stage_valid_q[STAGES-1:0], operand_valid_q};
+      stage_last_q <= {stage_last_q[STAGES-1:0], operand_last_q};
     end
   end
 
@@ -196,10 +208,28 @@ module tdi_drain (
   assign odd_sum = capture_parity_q ? sum_data[127:96] : sum_data[63:32];
   assign odd_weight = capture_parity_q ? weight_data[63:48] : weight_data[31:16];
 
+  // Register the selected read data at the drain before any arithmetic. The read-data
+  // registers sit in the lane channels up to 900 um away, and that wire takes most of a cycle.
+  assign operand_load = capture_valid_q && advance;
+
+  tdi_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (operand_load),
+    .test_enable (test_enable),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    even_sum_q <= even_sum;
+    even_weight_q <= even_weight;
+    odd_sum_q <= odd_sum;
+    odd_weight_q <= odd_weight;
+  end
+
   // Form 32 S + W
-  assign even_numerator = {1'b0, even_sum, 5'd0} + {22'd0, even_weight};
-  assign odd_numerator = {1'b0, odd_sum, 5'd0} + {22'd0, odd_weight};
-  assign first_load = capture_valid_q && advance;
+  assign even_numerator = {1'b0, even_sum_q, 5'd0} + {22'd0, even_weight_q};
+  assign odd_numerator = {1'b0, odd_sum_q, 5'd0} + {22'd0, odd_weight_q};
+  assign first_load = operand_valid_q && advance;
 
   tdi_clock_gate u_first_gate (
     .clk         (clk),
@@ -212,13 +242,13 @@ module tdi_drain (
     even_top_q <= even_numerator[37:33];
     even_remainder[0] <= even_numerator[32:16];
     even_bits[0] <= even_numerator[15:0];
-    even_divisor[0] <= even_weight;
-    even_zero_q <= even_weight == 16'd0;
+    even_divisor[0] <= even_weight_q;
+    even_zero_q <= even_weight_q == 16'd0;
     odd_top_q <= odd_numerator[37:33];
     odd_remainder[0] <= odd_numerator[32:16];
     odd_bits[0] <= odd_numerator[15:0];
-    odd_divisor[0] <= odd_weight;
-    odd_zero_q <= odd_weight == 16'd0;
+    odd_divisor[0] <= odd_weight_q;
+    odd_zero_q <= odd_weight_q == 16'd0;
   end
 
   // Compare for saturation in the first divider stage, after the sum is registered
@@ -259,6 +289,6 @@ module tdi_drain (
   assign beat_last = stage_last_q[STAGES];
   assign clear_busy = clear_busy_q;
   assign running = read_active_q || (tiles_q != 2'd0);
-  assign busy = read_active_q || out_valid_q || capture_valid_q || (|stage_valid_q) || clear_busy_q;
+  assign busy = read_active_q || out_valid_q || capture_valid_q || operand_valid_q || (|stage_valid_q) || clear_busy_q;
 
 endmodule
