@@ -8,9 +8,9 @@ all: place
 # Everything that CI runs on a landing
 ci: ci-function ci-checks flow-ci
 
-# lock, design, bench and mutants on the RTL
+# lock, design, bench, coverage and mutants on the RTL
 ci-function: model-test
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # reference model self-test
 model-test:

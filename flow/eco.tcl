@@ -1,0 +1,139 @@
+# Deveron-TDI ECO round
+
+source flow/session.tcl
+open_stage final 1
+set block [ord::get_db_block]
+set report_dir $build_dir/eco
+file mkdir $report_dir
+
+# Time on sign-off's parasitics where a sign-off run left them, else on the final stage's own.
+set signoff_slow $::env(ECO_PARASITICS)/slow_1p08V_125C.spef
+set signoff_fast $::env(ECO_PARASITICS)/fast_1p32V_m40C.spef
+if {[file exists $signoff_slow] && [file exists $signoff_fast]} {
+    read_spef -corner slow $signoff_slow
+    read_spef -corner fast $signoff_fast
+    puts "eco: timing on $::env(ECO_PARASITICS)"
+} else {
+    read_spef -corner slow $build_dir/final/tdi_slow.spef
+    read_spef -corner fast $build_dir/final/tdi_fast.spef
+    puts "eco: timing on the final stage's extraction"
+}
+set before {}
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} {
+        lappend before [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+    }
+}
+
+# Note every cell's master and place, and lock them, so that only new and resized cells move.
+set original {}
+foreach inst [$block getInsts] {
+    dict set original [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+
+# repair
+remove_fillers
+global_route -start_incremental
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -max_utilization 85
+repair_timing -setup -repair_tns 100 -max_utilization 85
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 85
+
+# Put a delay cell ahead of every hold miss that the resizer leaves (RSZ-0064).
+detailed_placement
+for {set round 1} {$round <= 3} {incr round} {
+    set pins {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
+        lappend pins [get_full_name [[$path_end vertex] pin]]
+    }
+    puts "eco: [llength $pins] hold misses left after the resizer, round $round"
+    if {![llength $pins]} break
+    foreach pin [lsort -unique $pins] {
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] \
+            -buffer_name hold_mend -net_name hold_mend
+    }
+}
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Drop the wires of every net that touches a new, resized or moved cell, so that the routers
+# take them again.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $original $name]} {
+        lassign [dict get $original $name] master location
+        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: [dict size $touched] nets to route again"
+
+# route the touched nets
+global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+set route_options [list -output_drc $report_dir/route_drc.rpt -verbose 1]
+detailed_route {*}$route_options
+
+# Rerouted long nets can break the antenna rule again.
+set round 0
+while {[check_antennas -report_file $report_dir/antennas_$round.txt] && $round < 3} {
+    incr round
+    repair_antennas sg13g2_antennanp -iterations 5
+    detailed_route {*}$route_options
+}
+set violations [drt::detailed_route_num_drvs]
+set antennas [ant::antenna_violation_count]
+
+# fill and connect
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+# Write the database and the DEF before extraction, which drops the router's patches.
+save_stage eco
+write_def $build_dir/eco/tdi.def
+
+# Extract as the final stage does, with the capacitance spread for each corner.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $report_dir/tdi_slow.spef
+adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $report_dir/tdi_fast.spef
+file delete tdi.totCap
+read_spef -corner slow $report_dir/tdi_slow.spef
+read_spef -corner fast $report_dir/tdi_fast.spef
+
+# report
+set report [open $report_dir/report.txt w]
+puts $report "nets routed again [dict size $touched]"
+puts $report "router violations $violations"
+puts $report "antenna violations $antennas after $round repair rounds"
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} check {setup hold} {
+        set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+        puts $report [format "%-5s %-5s WNS %8.3f ns before, %8.3f ns after" $corner $check [lindex $before 0] $worst]
+        set before [lrange $before 1 end]
+    }
+}
+close $report

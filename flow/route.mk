@@ -1,0 +1,74 @@
+# Deveron-TDI routing, finishing and hand-off views
+
+.PHONY: groute droute final gds views eco
+
+# Route from the production clock tree. CTS_STAGE=cts-trial routes the trial tree instead.
+CTS_STAGE ?= cts
+export CTS_STAGE
+
+# global routing
+export GROUTE_ADJUSTMENTS := Metal2 0.5 Metal3 0.3 Metal4 0.0 Metal5 0.1
+export HOLD_MARGIN := 0.1
+export ANTENNA_MARGIN := 30
+GROUTE_SETTINGS := CTS_STAGE GROUTE_ADJUSTMENTS HOLD_MARGIN \
+    ANTENNA_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS
+
+$(eval $(call checksums,groute,$(SESSION) flow/route_global.tcl $(SDC_FILES) $(FLOW_DIR)/$(CTS_STAGE)/tdi.odb,$(GROUTE_SETTINGS)))
+$(FLOW_DIR)/groute/tdi.odb: $(FLOW_DIR)/groute/inputs.md5
+	$(call openroad_stage,groute,route_global)
+groute: $(FLOW_DIR)/groute/tdi.odb
+
+# detailed routing
+export DROUTE_ANTENNA_ROUNDS := 3
+DROUTE_SETTINGS := DROUTE_ANTENNA_ROUNDS NUM_CORES
+
+$(eval $(call checksums,droute,$(SESSION) flow/route_detail.tcl $(FLOW_DIR)/groute/tdi.odb,$(DROUTE_SETTINGS)))
+$(FLOW_DIR)/droute/tdi.odb: $(FLOW_DIR)/droute/inputs.md5
+	$(call openroad_stage,droute,route_detail)
+droute: $(FLOW_DIR)/droute/tdi.odb
+
+# Fill with plain filler cells only, because the kit's decap cells break rule M1.b.
+export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+FINAL_SETTINGS := FILL_CELLS RCX_RULES
+
+$(eval $(call checksums,final,$(SESSION) flow/finish.tcl $(SDC_FILES) $(FLOW_DIR)/droute/tdi.odb,$(FINAL_SETTINGS)))
+$(FLOW_DIR)/final/tdi.odb: $(FLOW_DIR)/final/inputs.md5
+	$(call openroad_stage,final,finish)
+final: $(FLOW_DIR)/final/tdi.odb
+
+# layout stream
+GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
+GDS_INPUTS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS) \
+    $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map $(GDS_FILES)
+
+$(eval $(call checksums,gds,flow/gds.py $(GDS_INPUTS) $(FLOW_DIR)/final/tdi.odb,))
+$(FLOW_DIR)/final/tdi.gds: $(FLOW_DIR)/gds/inputs.md5
+	@echo "stage gds"
+	@set -o pipefail; GDS_DEF=$(FLOW_DIR)/final/tdi.def GDS_OUTPUT=$@ GDS_TECH=$(PLATFORM_DIR)/sg13g2.lyt \
+	    GDS_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)" \
+	    GDS_CELLS="$(GDS_FILES)" klayout -zz -r flow/gds.py 2>&1 | tee $(FLOW_DIR)/gds/gds.log \
+	    | grep "^gds:" || { rm -f $@; exit 1; }
+gds: $(FLOW_DIR)/final/tdi.gds
+
+# Write each timing view in a session of its own, because with several corners loaded the
+# fast view takes the slow corner's clock to output.
+VIEW_CORNERS := slow typical fast
+$(eval $(call checksums,views,$(SESSION) flow/views.tcl $(SDC_FILES) $(FLOW_DIR)/final/tdi.odb,VIEW_CORNERS RCX_RULES))
+$(FLOW_DIR)/views/passed: $(FLOW_DIR)/views/inputs.md5
+	@echo "stage views"
+	@rm -f $@
+	@set -o pipefail; for corner in $(VIEW_CORNERS); do \
+	    CORNERS=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/views/views_$$corner.log | grep "^views:" \
+	        || exit 1; \
+	done
+	@cp $(SDC_FILES) $(FLOW_DIR)/views/
+	@touch $@
+views: $(FLOW_DIR)/views/passed
+
+# ECO round on the finished database, with sign-off's parasitics where they exist
+export ECO_PARASITICS ?= build/signoff/parasitics
+$(eval $(call checksums,eco,$(SESSION) flow/eco.tcl $(SDC_FILES) $(FLOW_DIR)/final/tdi.odb,ECO_PARASITICS FILL_CELLS HOLD_MARGIN))
+$(FLOW_DIR)/eco/tdi.odb: $(FLOW_DIR)/eco/inputs.md5
+	$(call openroad_stage,eco,eco)
+eco: $(FLOW_DIR)/eco/tdi.odb

@@ -1,0 +1,187 @@
+# Deveron-TDI global routing
+
+source flow/session.tcl
+open_stage $::env(CTS_STAGE)
+set block [ord::get_db_block]
+set report_dir $build_dir/groute
+file mkdir $report_dir
+
+# Count the overflowing gcells that global_route marked in its congestion report.
+proc congestion_markers {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set markers [open $report]
+    set count [regexp -all -line {^violation type} [read $markers]]
+    close $markers
+    return $count
+}
+
+# Repair setup, then remove every repair buffer that drives nothing but another repair buffer
+# and repair again without buffering. The resizer strings dozens of single-load buffers onto
+# some side paths, which then miss setup by over a nanosecond.
+proc repair_setup {} {
+    repair_timing -setup -repair_tns 100 -max_utilization 80
+    set chained {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        set output [[$inst findITerm X] getNet]
+        if {$output eq "NULL" || [llength [$output getBTerms]]} continue
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [[$iterm getInst] getName]
+            }
+        }
+        if {[llength $loads] == 1 && [string match rebuffer* [lindex $loads 0]]} {
+            lappend chained [$inst getName]
+        }
+    }
+    puts "groute: removing [llength $chained] chained repair buffers"
+    if {[llength $chained]} {
+        remove_buffers {*}$chained
+        estimate_parasitics -global_routing
+        repair_timing -setup -repair_tns 100 -max_utilization 80 -skip_buffering
+    }
+}
+
+# Hold back part of Metal2 and Metal3 for pin access, which shortens detailed routing.
+# Metal4 stays open, because every vertical crossing between the lane channels passes the
+# gap between the bank columns, and a tighter Metal4 left overflow over the banks.
+foreach {layer adjustment} $::env(GROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route with congestion allowed, so that an overflow is counted and mapped before the stage
+# stops on it.
+file delete $report_dir/congestion_first.rpt
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion_first.rpt -allow_congestion -verbose
+set first_overflow [congestion_markers $report_dir/congestion_first.rpt]
+puts "groute: $first_overflow overflowing gcells after the first route"
+if {$first_overflow > 0} {
+    error "global routing leaves $first_overflow overflowing gcells, see $report_dir/congestion_first.rpt"
+}
+
+# Time against the built tree from here on, with the constraints read again so that the
+# port budgets follow the tree's mean arrival.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "groute: before repair %-4s setup %7.3f ns, hold %7.3f ns" $corner \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+
+# Leave the test controls free while repairing, so that shift paths get hold repair too.
+unset_case_analysis [get_ports {test_mode scan_en}]
+
+# repair slew and capacitance
+repair_design -max_utilization 80
+
+# repair setup
+estimate_parasitics -global_routing
+repair_setup
+
+# Repair slew and fanout again, because the setup repair removes buffers and leaves some long
+# nets weakly driven.
+repair_design -max_utilization 80
+
+# Repair hold at both corners. The margin covers the change from route estimates to extracted
+# parasitics at the fast corner and on the banks' inputs, which need about 1 ns of hold at the
+# slow corner.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 80
+
+# Put a delay cell ahead of every hold miss that the resizer leaves (RSZ-0064), until none is
+# left. insert_buffer needs the placer's rows, which detailed_placement sets up.
+detailed_placement
+for {set round 1} {$round <= 3} {incr round} {
+    set pins {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
+        lappend pins [get_full_name [[$path_end vertex] pin]]
+    }
+    puts "groute: [llength $pins] hold misses left after the resizer, round $round"
+    if {![llength $pins]} break
+    foreach pin [lsort -unique $pins] {
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] \
+            -buffer_name hold_mend -net_name hold_mend
+    }
+    estimate_parasitics -global_routing
+}
+
+# Legalize, and route every net again. An incremental route left overflow over the banks
+# where the repairs had moved cells near the gap between the bank columns.
+detailed_placement
+check_placement -verbose
+file delete $report_dir/congestion.rpt
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -allow_congestion -verbose
+set overflow [congestion_markers $report_dir/congestion.rpt]
+puts "groute: $overflow overflowing gcells after repair"
+if {$overflow > 0} {
+    error "global routing leaves $overflow overflowing gcells after repair, see $report_dir/congestion.rpt"
+}
+
+# Repair what the new routes changed, and route the touched nets. An incremental route writes
+# the congestion report only when it leaves overflow.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_setup
+repair_design -max_utilization 80
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 80
+detailed_placement
+global_route -end_incremental -allow_congestion
+set overflow [congestion_markers $report_dir/congestion.rpt]
+puts "groute: $overflow overflowing gcells after the second repair"
+
+# Put diodes on nets over the antenna ratio, with a margin for the detailed router's detours.
+# Its own incremental route rewrites the congestion report when it leaves overflow.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+check_placement -verbose
+set overflow [congestion_markers $report_dir/congestion.rpt]
+check_antennas -report_file $report_dir/antennas.txt
+set antennas [ant::antenna_violation_count]
+
+# Connect the supply pins of the cells that this stage added.
+global_connect
+
+save_stage groute
+
+# timing at both corners, in functional mode
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew capacitance fanout} \
+    -format full_clock_expanded > $report_dir/setup_slow.txt
+report_checks -path_delay max -scenes fast -group_path_count 5 > $report_dir/setup_fast.txt
+report_checks -path_delay min -scenes slow -group_path_count 20 > $report_dir/hold_slow.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 > $report_dir/hold_fast.txt
+report_checks -path_delay max -scenes slow -group_path_count 200 -format end > $report_dir/setup_endpoints.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.txt
+report_wire_length -global_route -summary > $report_dir/wire_length.txt
+
+set hold_buffers 0
+set cell_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    incr cell_count
+    if {[string match hold* [$inst getName]]} {
+        incr hold_buffers
+    }
+}
+set report [open $report_dir/report.txt w]
+puts $report "overflowing gcells $first_overflow after the first route, $overflow after repair and antenna diodes"
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} check {setup hold} {
+        puts $report [format "%-5s %-5s WNS %8.3f ns  TNS %10.3f ns" $corner $check \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+    }
+}
+puts $report "antenna violations $antennas"
+puts $report "cells $cell_count, of which $hold_buffers hold buffers"
+close $report
+
+# Stop on overflow, so that the detailed router never starts on a congested route.
+if {$overflow > 0} {
+    error "global routing ends with $overflow overflowing gcells, see $report_dir/congestion.rpt"
+}

@@ -1,0 +1,101 @@
+Runs
+====
+
+One row for each flow run that decided something. Timing is at the slow corner for setup and
+the worse of both corners for hold, in ns, from the stage's own report (both corners loaded, 5%
+derates; ideal clocks before the tree, placement or global-route parasitics after it). Area is
+placed standard-cell area. A dash marks a figure the run did not produce.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - slot count
+     - 5094132
+     - synthesis, 8 to 24 slots
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r01_slot_count.rst
+   * - first placement
+     - 1977536
+     - placement
+     - -1.434
+     - -245.4
+     - -0.372
+     - -
+     - -
+     - 597,473
+     - r02_first_placement.rst
+   * - trial tree
+     - RTL between 1977536 and 413bd20
+     - trial clock tree
+     - -0.087
+     - -
+     - -0.49
+     - -
+     - -
+     - -
+     - r03_clock_tree.rst
+   * - pipelined RTL with drain operand stage
+     - 37227c2
+     - placement
+     - -0.063
+     - -0.167
+     - -0.398
+     - -
+     - -
+     - 737,942
+     - r02_first_placement.rst
+   * - production tree
+     - 21d9474
+     - clock tree
+     - +0.042
+     - 0
+     - +0.089
+     - -
+     - -
+     - -
+     - r03_clock_tree.rst
+   * - first global route
+     - 21d9474
+     - global route
+     - -1.027
+     - -11.60
+     - -0.046
+     - 0
+     - -
+     - -
+     - r05_routing.rst
+   * - global route, buffer chains bypassed
+     - 21d9474
+     - detailed route (not converged)
+     - -0.124
+     - -0.695
+     - +0.056
+     - 0
+     - 110 router markers
+     - -
+     - r05_routing.rst
+   * - drain operand stage
+     - 37227c2
+     - clock tree
+     - -1.040
+     - -1.239
+     - +0.088
+     - -
+     - -
+     - 737,942
+     - r05_routing.rst
