@@ -22,8 +22,9 @@ resizes again, which brought the same database to -0.124 ns (TNS -0.695 ns) with
 
 Detailed routing of that database (``flow/route_detail.tcl``, 8 threads) went from 23,768
 markers after the first pass to 8,149, 7,072, then 1,366, 628, 337, 174 and 123, and then held
-at about 110 to 121 from the tenth iteration on, mostly Metal2 spacing. It had not converged when
-this record was written, so no GDS or sign-off run rests on it yet.
+at about 110 to 121 from the tenth iteration on, mostly Metal2 spacing. A later revision of the
+global-route stage, which holds back part of Metal2 and Metal3 for pin access, routed the same
+clock-tree database to no router marker; ``runs/r06_first_signoff.rst`` judges that layout.
 
 The layout of commit 37227c2 reached the clock tree with insertion delay 2.27 to 2.56 ns at the
 slow corner, but setup of -1.040 ns at ``u_coord.cos_x_q[12]``, again through a chain of about

@@ -81,7 +81,7 @@ placed standard-cell area. A dash marks a figure the run did not produce.
      - r05_routing.rst
    * - global route, buffer chains bypassed
      - 21d9474
-     - detailed route (not converged)
+     - detailed route, stalled near 110 markers
      - -0.124
      - -0.695
      - +0.056
@@ -99,3 +99,13 @@ placed standard-cell area. A dash marks a figure the run did not produce.
      - -
      - 737,942
      - r05_routing.rst
+   * - first whole sign-off
+     - 21d9474 layout, routing stages of c7d4233 in revision
+     - GDS and sign-off
+     - -1.894
+     - -51.59
+     - -0.503
+     - 0
+     - 8,579 (KLayout deck), 0 router
+     - 810,882
+     - r06_first_signoff.rst

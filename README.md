@@ -17,46 +17,51 @@ ingress, coordinate and weight units in the west; the drain and egress in the so
 ## Targets
 
 Figures come from the runs named in the table; a commit marks the RTL and scripts they ran on.
-Only SIGNOFF PASS from `signoff run signoff/tdi.toml` is signed off, and no whole sign-off run has
-completed yet, so the block is **not signed off**.
+Only SIGNOFF PASS from `signoff run signoff/tdi.toml` is signed off. The first whole sign-off run
+(runs/r06_first_signoff.rst, layout of 21d9474) is open on the rows of `signoff/pending`, so the
+block is **not signed off**.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Compute clock, slow corner | 7.518 ns | setup WNS -0.063 ns placed; -0.124 ns after global route; -1.040 ns after the tree at 37227c2 | `place` (37227c2), `groute` (21d9474), `cts` (37227c2) |
-| Configuration clock | 20 ns | met in every placed and routed report | same |
+| Compute clock, slow corner | 7.518 ns | setup WNS -1.894 ns, hold -0.503 ns (routed, extracted) | sign-off r06 (21d9474 layout) |
+| Compute clock, placed | within 5% (-0.38 ns) | -0.063 ns | `place` (37227c2) |
+| Configuration clock | 20 ns | met at every corner | sign-off r06 |
 | Stack throughput, 16 frames | at most 17,000 cycles | 16,926 | bench `workload` (37227c2) |
-| Compute insertion delay, slow | at most 2.7 ns | 2.27 to 2.56 ns (placement parasitics) | `cts`, `scripts/clock_latency.tcl` (37227c2) |
-| Flip-flops behind clock gates | at least 90% | 99.7%, of which 95.2% behind a local gate | `scripts/gate_coverage.tcl` on the synthesized netlist (37227c2) |
-| Idle standard-cell power | at most 15% of full load | 0.8% (estimate, trial tree) | `scripts/power_ratio`, runs/r04 (413bd20 in progress) |
-| Quarter-load standard-cell power | at most 40% of full load | 37.8% (estimate, trial tree) | same |
-| Static IR drop per rail | at most 2.5% | not measured yet | |
+| Compute insertion delay, slow | at most 2.7 ns | 2.253 to 2.545 ns, late-derated 2.672 ns | `scripts/clock_latency.tcl`, r06 |
+| Static IR drop per rail | at most 2.5% | 2.00% (24.0 mV) | sign-off `ir`, r06 |
+| Flip-flops behind clock gates | at least 90% | 99.7%, 95.2% behind a local gate | `scripts/gate_coverage.tcl` (37227c2 synthesis; 21d9474 routed) |
+| Idle standard-cell power | at most 15% of full load | 0.9% | `scripts/power_ratio`, r06 |
+| Quarter-load standard-cell power | at most 40% of full load | **41.7%** (12.34 of 29.57 mW) | `scripts/power_ratio`, r06 |
 | Starting utilization, outline | 54%, 1.4:1 | 54.00%, die 1926.24 x 1375.92 um | `floorplan` (37227c2) |
-| Scan | six chains within one flip-flop | 1,150 and 1,151 flip-flops, one lockup latch; `scripts/scan_shift` passes | `scan` (37227c2 chains; shift simulation at 21d9474) |
+| Scan | six chains within one flip-flop | 1,134 and 1,135 (21d9474), one lockup latch; shift simulation passes | `scripts/scan_shift`, r06 |
+| DRC and LVS | clean | 8,579 DRC markers; LVS faults at the bank edges | sign-off r06 |
 | Logic cells | about 30,000 at `SLOTS` = 24 | 28,068 logic cells, 38,775 with buffers and ties | `synth` (37227c2) |
-| Bench, coverage, mutants | every run; 90% lines and branches; 26 of 30 and 14 of 20 | 11 of 11 runs; 99.6% and 98.4%; 29 of 30 and 20 of 20 | signoff `bench`, `coverage`, `mutants` (40ebb32) |
+| Bench, coverage, mutants | every run; 90% lines and branches; 26 of 30 and 14 of 20 | 11 of 11 runs; 99.6% and 99.0%; 29 of 30 and 20 of 20 | sign-off r06 |
 
 ## Status
 
 Closed: the specification, interface and review documents; the bit-exact reference model; the
 full RTL at 24 slots; the self-checking testbench with its eleven runs; coverage and mutants; the
 constraints of both modes with every crossing bounded; synthesis, floorplan, macro and pin
-placement, power grid, scan stitching and placement with their CI gate; the production clock
-tree; the project's own checks (four-state reset, clock review, insertion delay, gate coverage,
-power ratios, scan shift, floorplan check), each seen to fail on a bad case. The early sign-off
-passes lock, sdc, constrained and exceptions on the placed database.
+placement, power grid, scan stitching, placement, the production clock tree, routing, GDS; and
+the project's own checks (four-state reset, clock review, insertion delay, gate coverage, power
+ratios, scan shift, floorplan check), each seen to fail on a bad case. In the first whole
+sign-off run, gate-level simulation, equivalence with the synthesized netlist and with the RTL,
+structure, crossings, placement, macros, grid, routing, antennas, power and IR drop pass.
 
-Open, in `signoff/pending` where the command judges them:
+Open, each a row of `signoff/pending` with its figure (runs/r06_first_signoff.rst):
 
-* Detailed routing has not converged: about 110 Metal2 spacing markers remain on the layout of
-  21d9474, so there is no final database, GDS or hand-off view yet, and no whole sign-off run.
-  DRC, LVS, antennas, power, IR drop and extracted timing are therefore unmeasured.
-* Setup after the clock tree at 37227c2 is -1.040 ns, caused by chains of single-load buffers
-  that `repair_timing` builds in the tree stage; the global-route stage of that layout stops
-  with GRT-0229 in its incremental route (runs/r05_routing.rst).
-* The idle and quarter-load power ratios are estimates on the trial tree with placement
-  parasitics; the always-running clock share inferred from them (about 17%) is above the
-  specification's 15% budget, while the quarter-load target itself is met by 2.2 points.
-* RTL freeze is not declared yet.
+* Setup and hold at the slow corner, clock-pin slew on the drain, and slew and capacitance
+  misses. The drain's worst input path was fixed in the RTL at 37227c2, whose layout is not
+  routed yet: its clock-tree stage lets `repair_timing` build chains of single-load buffers
+  (-1.040 ns) and its global route stopped with GRT-0229 (runs/r05_routing.rst).
+* DRC (Metal5 grid spacing and well and implant rules beside the banks) and LVS (Metal1 rails
+  touching the banks' edges).
+* Quarter-load power at 41.7% against 40%: the ready window keeps the root gate open between
+  beats, so half the quarter-load power is clock.
+* `scan_out[1..5]` unknown after reset in the four-state simulation (chains end on flip-flops
+  without reset), and the floorplan check's chain tracer on the routed database.
+* `runs/signoff.csv` is not recorded yet, and RTL freeze is not declared.
 * One mutant survives: `u_splat.end2_q` without its reset is overwritten at the first gated edge
   inside every compute reset and changes no output that the specification fixes.
 
