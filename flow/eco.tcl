@@ -3,6 +3,12 @@
 source flow/session.tcl
 open_stage final 1
 set block [ord::get_db_block]
+
+# Estimate new wires as global routing does.
+foreach {layer capacitance} $::env(LAYER_CAPACITANCE) {
+    set_layer_rc -layer $layer -capacitance [expr {$capacitance * 1.12}] -corner slow
+    set_layer_rc -layer $layer -capacitance [expr {$capacitance * 0.88}] -corner fast
+}
 set report_dir $build_dir/eco
 file mkdir $report_dir
 
@@ -26,21 +32,65 @@ foreach corner {slow fast} {
     }
 }
 
-# Note every cell's master and place, and lock them, so that only new and resized cells move.
+# Note every cell's master and place. The cells stay movable, because the placer could not
+# fit the resized cells between locked neighbours (DPL-0036).
 set original {}
 foreach inst [$block getInsts] {
-    dict set original [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
+    dict set original [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
 # repair
 remove_fillers
 global_route -start_incremental
 unset_case_analysis [get_ports {test_mode scan_en}]
+
+# Keep the resizer off the nets that pass the kit's fanout limit of eight only through antenna
+# diodes. It counts the diodes as loads and would split those nets with weak buffers.
+set diode_nets {}
+foreach net [$block getNets] {
+    set loads 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getMaster] eq [[ord::get_db] findMaster sg13g2_antennanp]} {
+            incr diodes
+        } else {
+            incr loads
+        }
+    }
+    if {$diodes && $loads <= 8 && $loads + $diodes > 8} {
+        lappend diode_nets {*}[get_nets [$net getName]]
+    }
+}
+puts "eco: [llength $diode_nets] nets over the fanout limit only through diodes"
+set_dont_touch $diode_nets
 repair_design -max_utilization 85
 repair_timing -setup -repair_tns 100 -max_utilization 85
+
+# Remove every repair buffer that drives nothing but another repair buffer, and repair again
+# without buffering, as global routing does.
+set chained {}
+foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]] || [dict exists $original [$inst getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [llength [$output getBTerms]]} continue
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [[$iterm getInst] getName]
+        }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [lindex $loads 0]]} {
+        lappend chained [$inst getName]
+    }
+}
+puts "eco: removing [llength $chained] chained repair buffers"
+if {[llength $chained]} {
+    remove_buffers {*}$chained
+    repair_timing -setup -repair_tns 100 -max_utilization 85 -skip_buffering
+}
+repair_design -max_utilization 85
+unset_dont_touch $diode_nets
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 85
 
 # Put a delay cell ahead of every hold miss that the resizer leaves (RSZ-0064).
@@ -59,11 +109,6 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
 
 # Drop the wires of every net that touches a new, resized or moved cell, so that the routers
 # take them again.
@@ -122,6 +167,13 @@ write_spef $report_dir/tdi_fast.spef
 file delete tdi.totCap
 read_spef -corner slow $report_dir/tdi_slow.spef
 read_spef -corner fast $report_dir/tdi_fast.spef
+
+# timing at both corners, in functional mode
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew capacitance fanout} \
+    -format full_clock_expanded > $report_dir/setup_slow.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 > $report_dir/hold_fast.txt
+report_checks -path_delay max -scenes slow -group_path_count 200 -format end > $report_dir/setup_endpoints.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.txt
 
 # report
 set report [open $report_dir/report.txt w]

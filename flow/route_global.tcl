@@ -45,6 +45,24 @@ proc repair_setup {} {
     }
 }
 
+# Take the non-default rule off the clock nets below the local clock gates, and keep it on the
+# trunks. The doubled spacing of the word gates' long nets crowded Metal2 in the slot registers,
+# where the detailed router was still near a hundred violations after fourteen passes.
+set released 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    set source [$net getFirstOutput]
+    while {$source ne "NULL" && [regexp {^sg13g2_(buf|dlygate)} [[[$source getInst] getMaster] getName]]} {
+        set source [[[[$source getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$source ne "NULL" && [[$source getInst] findITerm GCLK] ne "NULL"
+            && ![string match u_root_gate.* [[$source getInst] getName]]} {
+        $net setNonDefaultRule NULL
+        incr released
+    }
+}
+puts "groute: non-default rule taken off $released clock nets"
+
 # Hold back part of Metal2 and Metal3 for pin access, which shortens detailed routing.
 # Metal4 stays open, because every vertical crossing between the lane channels passes the
 # gap between the bank columns, and a tighter Metal4 left overflow over the banks.
@@ -66,6 +84,14 @@ if {$first_overflow > 0} {
 # port budgets follow the tree's mean arrival.
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
+
+# Estimate wires with the capacitance that OpenRCX gives on this layout, spread like the
+# extraction at the slow and fast corners. The platform's Metal5 figure is half the extracted
+# one, which hid about a nanosecond on the long nets that cross the banks.
+foreach {layer capacitance} $::env(LAYER_CAPACITANCE) {
+    set_layer_rc -layer $layer -capacitance [expr {$capacitance * 1.12}] -corner slow
+    set_layer_rc -layer $layer -capacitance [expr {$capacitance * 0.88}] -corner fast
+}
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
