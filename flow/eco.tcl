@@ -43,27 +43,6 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 unset_case_analysis [get_ports {test_mode scan_en}]
-
-# Keep the resizer off the nets that pass the kit's fanout limit of eight only through antenna
-# diodes. It counts the diodes as loads and would split those nets with weak buffers.
-set diode_nets {}
-foreach net [$block getNets] {
-    set loads 0
-    set diodes 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        if {[[$iterm getMTerm] getMaster] eq [[ord::get_db] findMaster sg13g2_antennanp]} {
-            incr diodes
-        } else {
-            incr loads
-        }
-    }
-    if {$diodes && $loads <= 8 && $loads + $diodes > 8} {
-        lappend diode_nets {*}[get_nets [$net getName]]
-    }
-}
-puts "eco: [llength $diode_nets] nets over the fanout limit only through diodes"
-set_dont_touch $diode_nets
 repair_design -max_utilization 85
 repair_timing -setup -repair_tns 100 -max_utilization 85
 
@@ -90,7 +69,6 @@ if {[llength $chained]} {
     repair_timing -setup -repair_tns 100 -max_utilization 85 -skip_buffering
 }
 repair_design -max_utilization 85
-unset_dont_touch $diode_nets
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 85
 
 # Put a delay cell ahead of every hold miss that the resizer leaves (RSZ-0064).

@@ -56,7 +56,7 @@ gds: $(FLOW_DIR)/final/tdi.gds
 # Write each timing view in a session of its own, because with several corners loaded the
 # fast view takes the slow corner's clock to output.
 VIEW_CORNERS := slow typical fast
-$(eval $(call checksums,views,$(SESSION) flow/views.tcl $(SDC_FILES) $(FLOW_DIR)/final/tdi.odb,VIEW_CORNERS RCX_RULES))
+$(eval $(call checksums,views,$(SESSION) flow/views.tcl $(SDC_FILES) $(FLOW_DIR)/final/tdi.odb,VIEW_CORNERS RCX_RULES FILL_CELLS))
 $(FLOW_DIR)/views/passed: $(FLOW_DIR)/views/inputs.md5
 	@echo "stage views"
 	@rm -f $@
