@@ -468,8 +468,9 @@ Bits not listed read 0.
      - a carry out of a weight-plane adder
 
 The status reset value 0x15 holds during the clear pass that follows a compute reset (busy, clear pass,
-resync). When the pass has ended the status reads 0x10. A read returns the status in the ``clk`` cycle
-in which the compute side performs it.
+resync). When the pass has ended the status reads 0x10. The busy, stack open, clear pass, drain running
+and resync bits are registered, so a read returns them as they stood one ``clk`` cycle before the compute
+side performs it. The sticky error bits are read as they stand.
 
 Slots and frames
 ----------------

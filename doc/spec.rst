@@ -537,11 +537,12 @@ edge, ``s_axis_tready`` rises at the second, and the beat is taken at the third.
 
 Below the root gate every register group with an enable has its own local gate: each pipeline stage on
 its valid bit, each slot word on its write strobe, each drain stage, and the register port's pin,
-holding and read-data registers. The macros are clocked from the root-gated clock and enabled only for
-an access. The requirement is 90% of flip-flops behind a clock gate. The design aims at 95% behind a
-local gate, because at a quarter load the root gate stays open (a beat every 8 cycles keeps
-``s_axis_tready`` high, and a beat's pixels are in flight for 12 cycles), and every flip-flop behind
-the root gate alone would be clocked on every cycle.
+holding and read-data registers. The slot word gates (four a slot) sit behind one more gate, enabled by
+any slot write, so that their clock pins stop with the slots between stacks. The macros are clocked from
+the root-gated clock and enabled only for an access. The requirement is 90% of flip-flops behind a clock
+gate. The design aims at 95% behind a local gate, because at a quarter load the root gate stays open (a
+beat every 8 cycles keeps ``s_axis_tready`` high, and a beat's pixels are in flight for 12 cycles), and
+every flip-flop behind the root gate alone would be clocked on every cycle.
 
 The always-running clock is the tree from the root gate to the local gates, the local gates' clock
 pins, the free-running branch and the configuration clock. Its budget is at most 15% of full-load

@@ -57,6 +57,8 @@ module tdi_regs #(
   logic [17:0] cos_words [SLOTS];
   logic [17:0] sin_words [SLOTS];
   logic [31:0] slot_word;
+  logic        slot_write;
+  logic        slot_clk;
 
   logic        control_load;
   logic        control_clk;
@@ -69,6 +71,7 @@ module tdi_regs #(
   logic        sticky_load;
   logic        sticky_clk;
   logic        status_write;
+  logic [4:0]  state_q;
   logic [31:0] status_word;
 
   logic        stacks_clk;
@@ -112,6 +115,17 @@ module tdi_regs #(
   assign addr_word = addr_q[1:0];
   assign slot_space = addr_q[11:8] == 4'd0;
 
+  // Gate the word gates as a group, because their clock pins would otherwise toggle on every
+  // cycle that the root gate is open, while slots are written only between stacks.
+  assign slot_write = write_access && slot_space;
+
+  tdi_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (slot_write),
+    .test_enable (test_enable),
+    .gated_clk   (slot_clk)
+  );
+
   // Motion-vector slots, each word behind its own write strobe
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic        slot_hit;
@@ -122,13 +136,13 @@ module tdi_regs #(
     logic [17:0] cos_q;
     logic [17:0] sin_q;
 
-    assign slot_hit = write_access && slot_space && (addr_slot == s);
+    assign slot_hit = slot_write && (addr_slot == s);
 
     for (genvar w = 0; w < 4; w++) begin : g_word
       assign word_load[w] = slot_hit && (addr_word == w);
 
       tdi_clock_gate u_word_gate (
-        .clk         (clk),
+        .clk         (slot_clk),
         .enable      (word_load[w]),
         .test_enable (test_enable),
         .gated_clk   (word_clk[w])
@@ -237,7 +251,17 @@ module tdi_regs #(
     end
   end
 
-  assign status_word = {19'd0, sticky_q, 3'd0, resync, drain_running, clear_busy, stack_open, stack_open || drain_running || clear_busy || pipe_busy};
+  // Register the live status bits, so that a read starts from flops near the register file
+  // and not from the far ends of the pipeline.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q <= 5'd0;
+    end else begin
+      state_q <= {resync, drain_running, clear_busy, stack_open, stack_open || drain_running || clear_busy || pipe_busy};
+    end
+  end
+
+  assign status_word = {19'd0, sticky_q, 3'd0, state_q};
 
   // Drained stacks
   tdi_clock_gate u_stacks_gate (
