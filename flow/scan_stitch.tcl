@@ -66,6 +66,76 @@ proc port_buffer {bterm net} {
     [$buffer findITerm X] connect $port_net
 }
 
+# Tell whether a flip-flop has an asynchronous reset, following its reset pin back through
+# buffers. A flip-flop without one has that pin tied high.
+proc has_reset {inst} {
+    set iterm [$inst findITerm RESET_B]
+    while {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            return 0
+        }
+        if {![regexp {^sg13g2_(buf|dlygate)} $master]} {
+            return 1
+        }
+        set iterm [$driver findITerm A]
+    }
+    return 0
+}
+
+# Move one unit that ends on a reset flip-flop to the end of a chain, the one that adds the least
+# wire, because a chain that ends on a flip-flop without reset leaves its scan output unknown
+# after reset.
+proc end_on_reset {order} {
+    set last [lindex $order end]
+    if {[has_reset [lindex $last 0 end]]} {
+        return $order
+    }
+    set best ""
+    set best_cost 0.0
+    set count [llength $order]
+    for {set index 0} {$index < $count - 1} {incr index} {
+        set unit [lindex $order $index]
+        if {![has_reset [lindex $unit 0 end]]} continue
+        set cost [expr {[distance $last $unit] - [distance [lindex $order $index+1] $unit]}]
+        if {$index > 0} {
+            set before [lindex $order $index-1]
+            set after [lindex $order $index+1]
+            set cost [expr {$cost + [distance $before $after] - [distance $before $unit]}]
+        }
+        if {$best eq "" || $cost < $best_cost} {
+            set best $index
+            set best_cost $cost
+        }
+    }
+    if {$best eq ""} {
+        error "no flip-flop with a reset to end a chain on"
+    }
+    puts [format "scan: %s moves from place %d of %d to the end, %+.0f um of wire" \
+        [[lindex $order $best 0 end] getName] [expr {$best + 1}] $count $best_cost]
+    return [concat [lreplace $order $best $best] [list [lindex $order $best]]]
+}
+
+proc distance {first second} {
+    return [expr {abs([lindex $first 1] - [lindex $second 1]) + abs([lindex $first 2] - [lindex $second 2])}]
+}
+
 # scan flip-flops by clock
 set units {}
 set domain_of {}
@@ -145,7 +215,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     if {$room != 0} {
         error "chain $chain is $room flip-flops short"
     }
-    lappend strips [loop_order $strip]
+    lappend strips [end_on_reset [loop_order $strip]]
 }
 if {[llength $pending]} {
     error "[llength $pending] scan units left over"

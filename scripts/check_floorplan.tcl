@@ -230,32 +230,89 @@ proc clock_port {iterm} {
     }
 }
 
-# Follow a net through buffers and inverters to its chain loads: scan inputs of flip-flops,
-# data inputs of latches and scan output ports, each as {kind object}.
-proc chain_loads {net} {
-    set loads {}
+# Follow a net through buffers, delay cells and inverters, which placement, the clock tree,
+# hold repair and the router add, to the input pins and scan output ports it reaches. Antenna
+# diodes and other loads end the walk.
+proc reached_pins {net} {
+    set pins {}
     set frontier [list $net]
     while {[llength $frontier]} {
         set frontier [lassign $frontier net]
         if {$net eq "NULL"} continue
         foreach bterm [$net getBTerms] {
             if {[string match scan_out* [$bterm getName]]} {
-                lappend loads [list port $bterm]
+                lappend pins [list port $bterm]
             }
         }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            set pin [[$iterm getMTerm] getName]
-            if {[regexp {^sg13g2_(buf|inv)_} $master]} {
-                lappend frontier [[$inst findITerm [expr {[string match sg13g2_inv* $master] ? "Y" : "X"}]] getNet]
-            } elseif {($pin eq "SCD" && [string match sg13g2_sdf* $master]) || ($pin eq "D" && [string match sg13g2_dl* $master])} {
-                lappend loads [list cell $inst]
+            if {[regexp {^sg13g2_(buf|dlygate\w*|inv)_} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend frontier [$output getNet]
+                    }
+                }
+            } else {
+                lappend pins [list pin $iterm]
             }
         }
     }
+    return $pins
+}
+
+# Keep the chain loads of a net: scan inputs of flip-flops, data inputs of latches and scan
+# output ports, each as {kind object}.
+proc chain_loads {net} {
+    set loads {}
+    foreach item [reached_pins $net] {
+        lassign $item kind object
+        if {$kind eq "port"} {
+            lappend loads $item
+            continue
+        }
+        set inst [$object getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$object getMTerm] getName]
+        if {($pin eq "SCD" && [string match sg13g2_sdf* $master]) || ($pin eq "D" && [string match sg13g2_dl* $master])} {
+            lappend loads [list cell $inst]
+        }
+    }
     return $loads
+}
+
+# Tell whether a flip-flop has an asynchronous reset, walking its reset pin back through buffers
+# and delay cells. A flip-flop without one has that pin tied high.
+proc has_reset {inst} {
+    set iterm [$inst findITerm RESET_B]
+    while {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            return 0
+        }
+        if {![regexp {^sg13g2_(buf|dlygate\w*)_} $master]} {
+            return 1
+        }
+        set iterm [$driver findITerm A]
+    }
+    return 0
 }
 
 # scan chains: count, balance, order of the clock domains, lockups and synchronizers
@@ -273,6 +330,7 @@ foreach name [lsort -dictionary $scan_inputs] {
     set flops 0
     set domain ""
     set previous ""
+    set complete 0
     while {1} {
         if {[llength $loads] != 1} {
             lappend chain_faults "$name breaks or forks after $flops flip-flops"
@@ -280,6 +338,7 @@ foreach name [lsort -dictionary $scan_inputs] {
         }
         lassign [lindex $loads 0] kind element
         if {$kind eq "port"} {
+            set complete 1
             break
         }
         if {[dict exists $on_chain $element]} {
@@ -301,7 +360,7 @@ foreach name [lsort -dictionary $scan_inputs] {
             }
             set domain $clock
             if {$previous ne "" && [string match *sync_stage1* [$previous getName]] &&
-                [[$previous findITerm Q] getNet] ne [[$element findITerm D] getNet]} {
+                [list pin [$element findITerm D]] ni [reached_pins [[$previous findITerm Q] getNet]]} {
                 lappend chain_faults "$name leaves [$previous getName] before its second stage"
             }
         } elseif {[clock_port [$element findITerm GATE_N]] ne $domain} {
@@ -310,8 +369,12 @@ foreach name [lsort -dictionary $scan_inputs] {
         set previous $element
         set loads [chain_loads [[$element findITerm Q] getNet]]
     }
-    if {$previous ne "" && [string match *sync_stage1* [$previous getName]]} {
+    if {$complete && $previous ne "" && [string match *sync_stage1* [$previous getName]]} {
         lappend chain_faults "$name ends on [$previous getName]"
+    }
+    if {$complete && $previous ne "" && [string match sg13g2_sdf* [[$previous getMaster] getName]] &&
+        ![has_reset $previous]} {
+        lappend chain_faults "$name ends on [$previous getName], which has no reset"
     }
     lappend lengths $flops
 }
