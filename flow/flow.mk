@@ -51,7 +51,9 @@ FLOORPLAN_SETTINGS := CORNERS SLOW_LIBS FAST_LIBS CORE_UTILIZATION DIE_ASPECT_RA
 export LANE_CHANNEL := 90
 export MACRO_SPACING := 30
 export MACRO_HALO := 10
-MACRO_SETTINGS := LANE_CHANNEL MACRO_SPACING MACRO_HALO
+# Less than the 2.89 um from a bank's top to the next row, so only the row below a lane is cut.
+export MACRO_HALO_Y := 2.0
+MACRO_SETTINGS := LANE_CHANNEL MACRO_SPACING MACRO_HALO MACRO_HALO_Y
 
 # routing layers
 export MIN_ROUTING_LAYER := Metal2
@@ -61,7 +63,9 @@ export MAX_SUPPLY_LAYER := TopMetal1
 # power grid
 export GRID_METAL5_WIDTH := 2.0
 export GRID_METAL5_PITCH := 45.36
-export GRID_METAL5_OFFSET := 10.0
+# Center each strap in a row. On a rail, the Metal5 pad of the rail's via stack to TopMetal1
+# would stand 0.03 um from the strap (M5.b).
+export GRID_METAL5_OFFSET := 9.45
 export GRID_BANK_PITCH := 20.0
 export GRID_BANK_OFFSET := 4.0
 export GRID_TOPMETAL1_WIDTH := 4.0

@@ -60,7 +60,10 @@ foreach sum $sum_banks weight $weight_banks {
 
 # Remove the rows under the macros and their halo, and the slivers left between the two bank
 # columns, so that no rail or cell lands there.
-cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y 0 -row_min_width $::env(MACRO_SPACING)
+# The banks' NWell and implants reach 0.225 um below their outline, and their Metal1 starts on it,
+# so the row just below each lane goes too. A cell there breaks the well and implant rules, and
+# the rail on its edge would touch the bank's Metal1.
+cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO_Y) -row_min_width $::env(MACRO_SPACING)
 
 # report
 file mkdir $build_dir/macros
