@@ -45,6 +45,98 @@ proc clock_buffer {iterm} {
     return [regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]
 }
 
+# Split pins into groups that each span at most the given distance in um, halving a wider group
+# across its longer side.
+proc partition {iterms span} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set width [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
+    set height [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {$width + $height <= $span || [llength $iterms] < 2} {
+        return [list $iterms]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted {}
+    foreach pair [lsort -integer -index 1 [lmap iterm $iterms {list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]] {
+        lappend sorted [lindex $pair 0]
+    }
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [partition [lrange $sorted 0 [expr {$half - 1}]] $span] [partition [lrange $sorted $half end] $span]]
+}
+
+# Move the buffer of a slow leaf net beside its registers, and give each further group of them a
+# copy of the buffer on the same input net, so that every register keeps its number of stages. The
+# builder left the buffers that split a leaf's fanout at their parent, up to 400 um from their
+# registers, whose clock pins then came within 10 ps of the typical slew limit before extraction.
+# The groups widen until the copies fit under the input net's fanout limit, because a buffer
+# behind the leaf made its registers the latest of the tree.
+proc spread_leaves {block span limit} {
+    set slow_leaves {}
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || ![clock_buffer $output]
+            || ![sta::is_clock [timer_pin [$inst findITerm A]]]} continue
+        set loads {}
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal] && ![clock_buffer $iterm] && [[$iterm getInst] findITerm GCLK] eq "NULL"} {
+                lappend loads $iterm
+            }
+        }
+        if {![llength $loads]} continue
+        set slew [tcl::mathfunc::max {*}[lmap iterm $loads {get_property [timer_pin $iterm] slew_max}]]
+        if {$slew > $limit} {
+            lappend slow_leaves $inst
+        }
+    }
+
+    set copies 0
+    foreach inst $slow_leaves {
+        set loads {}
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        set input [[$inst findITerm A] getNet]
+        set room $::env(CTS_CLUSTER_SIZE)
+        foreach iterm [$input getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr room -1
+            }
+        }
+        set width $span
+        set groups [partition $loads $width]
+        while {[llength $groups] > $room + 1} {
+            set width [expr {$width * 1.5}]
+            set groups [partition $loads $width]
+        }
+        foreach group [lrange $groups 1 end] {
+            set name clock_spread_$copies
+            set copy [odb::dbInst_create $block [$inst getMaster] $name]
+            lassign [centroid $group] x y
+            $copy setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+            $copy setPlacementStatus PLACED
+            set copy_net [odb::dbNet_create $block ${name}_net]
+            $copy_net setSigType CLOCK
+            [$copy findITerm A] connect $input
+            [$copy findITerm X] connect $copy_net
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            incr copies
+        }
+        lassign [centroid [lindex $groups 0]] x y
+        $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    }
+    puts "cts: [llength $slow_leaves] leaf nets over $limit ns moved beside their registers, with $copies copies of their buffers"
+}
+
 # Take the free-running sinks off both clock nets while the tree is built. The builder would
 # balance them against the whole gated tree with a chain of 28 sg13g2_buf_16, which runs in
 # every cycle, idle or not.
@@ -131,6 +223,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
+# split slow leaf nets
+spread_leaves $block $::env(CTS_LEAF_SPAN) $::env(CTS_LEAF_SLEW)
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
 # Bring every group of compute sinks to within the allowed spread of the latest sink. A group is
 # a local gate's registers, delayed behind the gate when it drives buffers and ahead of it when
 # it drives registers, or the registers and macros behind the root gate alone on one leaf buffer.
@@ -203,18 +301,19 @@ foreach clock {clk cfg_clk} {
             set feed [[[$iterm getInst] findITerm X] getNet]
         }
     }
-    set sinks [lsort -command {apply {{a b} {expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}}}} \
-        [dict get $free_pins $clock]]
+    set sinks [dict get $free_pins $clock]
     foreach iterm $sinks {
         $iterm connect $feed
     }
     estimate_parasitics -placement
     set leaves {}
-    for {set first 0} {$first < [llength $sinks]} {incr first $::env(CTS_CLUSTER_SIZE)} {
-        set cluster [lrange $sinks $first [expr {$first + $::env(CTS_CLUSTER_SIZE) - 1}]]
-        insert_buffer -load_pins [lmap iterm $cluster {timer_pin $iterm}] -buffer_cell $tree_buffer \
-            -buffer_name ${clock}_free_leaf -location [centroid $cluster]
-        lappend leaves [list [[[[[lindex $cluster 0] getNet] getFirstOutput] getInst] findITerm A] [lindex $cluster 0]]
+    foreach group [partition $sinks $::env(CTS_LEAF_SPAN)] {
+        for {set first 0} {$first < [llength $group]} {incr first $::env(CTS_CLUSTER_SIZE)} {
+            set cluster [lrange $group $first [expr {$first + $::env(CTS_CLUSTER_SIZE) - 1}]]
+            insert_buffer -load_pins [lmap iterm $cluster {timer_pin $iterm}] -buffer_cell $tree_buffer \
+                -buffer_name ${clock}_free_leaf -location [centroid $cluster]
+            lappend leaves [list [[[[[lindex $cluster 0] getNet] getFirstOutput] getInst] findITerm A] [lindex $cluster 0]]
+        }
     }
     estimate_parasitics -placement
     sta::worst_slack_cmd max
@@ -244,11 +343,11 @@ estimate_parasitics -placement
 
 # Repair setup, hold, then setup again once the hold buffers are legalized, because they took up
 # to 0.03 ns of setup slack on shared paths.
-repair_timing -setup -repair_tns 100 -max_utilization 80
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 80
+repair_setup cts 80 placement
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_utilization 80
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -max_utilization 80
+repair_setup cts 80 placement
 
 # detailed placement
 detailed_placement
@@ -304,4 +403,9 @@ foreach corner {slow fast} {
             [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
     }
 }
+
+# worst slew at a register's clock pin, over both corners
+set slews [lsort -real -decreasing -index 0 [lmap pin [all_registers -clock_pins] {
+    list [get_property $pin slew_max] [get_full_name $pin]}]]
+puts $report [format "clock pin slew at most %.3f ns at %s" {*}[lindex $slews 0]]
 close $report

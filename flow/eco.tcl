@@ -3,12 +3,6 @@
 source flow/session.tcl
 open_stage final 1
 set block [ord::get_db_block]
-
-# Estimate new wires as global routing does.
-foreach {layer capacitance} $::env(LAYER_CAPACITANCE) {
-    set_layer_rc -layer $layer -capacitance [expr {$capacitance * 1.12}] -corner slow
-    set_layer_rc -layer $layer -capacitance [expr {$capacitance * 0.88}] -corner fast
-}
 set report_dir $build_dir/eco
 file mkdir $report_dir
 
@@ -39,37 +33,17 @@ foreach inst [$block getInsts] {
     dict set original [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# repair
+# Repair with the global-route stage's margins. Nothing here estimates parasitics from global
+# routes, so the resizer opens no incremental route of its own inside this one.
 remove_fillers
 global_route -start_incremental
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -max_utilization 85
-repair_timing -setup -repair_tns 100 -max_utilization 85
-
-# Remove every repair buffer that drives nothing but another repair buffer, and repair again
-# without buffering, as global routing does.
-set chained {}
-foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]] || [dict exists $original [$inst getName]]} continue
-    set output [[$inst findITerm X] getNet]
-    if {$output eq "NULL" || [llength [$output getBTerms]]} continue
-    set loads {}
-    foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads [[$iterm getInst] getName]
-        }
-    }
-    if {[llength $loads] == 1 && [string match rebuffer* [lindex $loads 0]]} {
-        lappend chained [$inst getName]
-    }
-}
-puts "eco: removing [llength $chained] chained repair buffers"
-if {[llength $chained]} {
-    remove_buffers {*}$chained
-    repair_timing -setup -repair_tns 100 -max_utilization 85 -skip_buffering
-}
-repair_design -max_utilization 85
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 85
+repair_design -max_utilization 85 -slew_margin $::env(GROUTE_ELECTRICAL_MARGIN) \
+    -cap_margin $::env(GROUTE_ELECTRICAL_MARGIN)
+repair_setup eco 85 none $original
+repair_design -max_utilization 85 -slew_margin $::env(GROUTE_ELECTRICAL_MARGIN) \
+    -cap_margin $::env(GROUTE_ELECTRICAL_MARGIN)
+repair_timing -hold -hold_margin $::env(GROUTE_HOLD_MARGIN) -max_utilization 85
 
 # Put a delay cell ahead of every hold miss that the resizer leaves (RSZ-0064).
 detailed_placement

@@ -77,20 +77,26 @@ GRID_SETTINGS := GRID_METAL5_WIDTH GRID_METAL5_PITCH GRID_METAL5_OFFSET GRID_BAN
 # placement and scan
 export PLACE_DENSITY := 0.62
 export SCAN_CHAINS := 6
-PLACE_SETTINGS := DONT_USE_CELLS PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+# Wire capacitance in pF/um, fitted to OpenRCX on the routed layout with the platform's rules.
+# Every stage that estimates wires takes it, placement included.
+export LAYER_CAPACITANCE := Metal2 1.46e-4 Metal3 1.72e-4 Metal4 1.58e-4 Metal5 1.74e-4
+PLACE_SETTINGS := DONT_USE_CELLS PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYER_CAPACITANCE
 
 # clock tree
 # The first buffer builds the tree, and the last drives the port and the trunk. Sinks more than
-# CTS_SPREAD below the latest one get delay cells.
+# CTS_SPREAD below the latest one get delay cells. A leaf net with a clock-pin slew over
+# CTS_LEAF_SLEW ns at the slow corner is split into groups of CTS_LEAF_SPAN um.
 export CTS_BUFFERS := sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE := 8
 export CTS_CLUSTER_DIAMETER := 100
 export CTS_BUFFER_DISTANCE := 250
 export CTS_TRUNK_SPACING := 340
 export CTS_SPREAD := 0.15
-export HOLD_MARGIN := 0.05
+export CTS_LEAF_SPAN := 200
+export CTS_LEAF_SLEW := 0.12
+export CTS_HOLD_MARGIN := 0.05
 CTS_SETTINGS := CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE
-TREE_SETTINGS := $(CTS_SETTINGS) CTS_TRUNK_SPACING CTS_SPREAD HOLD_MARGIN
+TREE_SETTINGS := $(CTS_SETTINGS) CTS_TRUNK_SPACING CTS_SPREAD CTS_LEAF_SPAN CTS_LEAF_SLEW CTS_HOLD_MARGIN LAYER_CAPACITANCE
 
 # Each stage keeps the checksums of its inputs and settings, and rewrites them only when
 # some content changed. A stage restarts when its checksum file is newer than its database,

@@ -11,33 +11,7 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 # electrical and setup repair
 estimate_parasitics -placement
 repair_design -max_utilization 80
-repair_timing -setup -repair_tns 100 -max_utilization 80
-
-# Bypass every repair buffer that drives nothing but another buffer, then resize. The resizer's
-# rebuffering leaves chains of up to 35 single-load buffers on some critical nets, which add
-# about 0.12 ns each and made up most of the worst paths.
-set bypassed 0
-foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
-    if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} continue
-    set loads {}
-    foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
-    [lindex $loads 0] disconnect
-    [lindex $loads 0] connect $input
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    incr bypassed
-}
-puts "place: bypassed $bypassed chained buffers"
-estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -max_utilization 80 -skip_buffering
+repair_setup place 80 placement
 
 # detailed placement
 detailed_placement

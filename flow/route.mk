@@ -8,11 +8,10 @@ export CTS_STAGE
 
 # global routing
 export GROUTE_ADJUSTMENTS := Metal2 0.5 Metal3 0.3 Metal4 0.0 Metal5 0.1
-export HOLD_MARGIN := 0.1
-# wire capacitance in pF/um, fitted to OpenRCX on the routed layout with the platform's rules
-export LAYER_CAPACITANCE := Metal2 1.46e-4 Metal3 1.72e-4 Metal4 1.58e-4 Metal5 1.74e-4
+export GROUTE_HOLD_MARGIN := 0.15
+export GROUTE_ELECTRICAL_MARGIN := 15
 export ANTENNA_MARGIN := 30
-GROUTE_SETTINGS := CTS_STAGE GROUTE_ADJUSTMENTS HOLD_MARGIN LAYER_CAPACITANCE \
+GROUTE_SETTINGS := CTS_STAGE GROUTE_ADJUSTMENTS GROUTE_HOLD_MARGIN GROUTE_ELECTRICAL_MARGIN LAYER_CAPACITANCE \
     ANTENNA_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS
 
 $(eval $(call checksums,groute,$(SESSION) flow/route_global.tcl $(SDC_FILES) $(FLOW_DIR)/$(CTS_STAGE)/tdi.odb,$(GROUTE_SETTINGS)))
@@ -70,7 +69,7 @@ views: $(FLOW_DIR)/views/passed
 
 # ECO round on the finished database, with sign-off's parasitics where they exist
 export ECO_PARASITICS ?= build/signoff/parasitics
-$(eval $(call checksums,eco,$(SESSION) flow/eco.tcl $(SDC_FILES) $(FLOW_DIR)/final/tdi.odb,ECO_PARASITICS FILL_CELLS HOLD_MARGIN LAYER_CAPACITANCE))
+$(eval $(call checksums,eco,$(SESSION) flow/eco.tcl $(SDC_FILES) $(FLOW_DIR)/final/tdi.odb,ECO_PARASITICS FILL_CELLS GROUTE_HOLD_MARGIN GROUTE_ELECTRICAL_MARGIN LAYER_CAPACITANCE))
 $(FLOW_DIR)/eco/tdi.odb: $(FLOW_DIR)/eco/inputs.md5
 	$(call openroad_stage,eco,eco)
 eco: $(FLOW_DIR)/eco/tdi.odb

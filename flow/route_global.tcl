@@ -17,34 +17,6 @@ proc congestion_markers {report} {
     return $count
 }
 
-# Repair setup, then remove every repair buffer that drives nothing but another repair buffer
-# and repair again without buffering. The resizer strings dozens of single-load buffers onto
-# some side paths, which then miss setup by over a nanosecond.
-proc repair_setup {} {
-    repair_timing -setup -repair_tns 100 -max_utilization 80
-    set chained {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match rebuffer* [$inst getName]]} continue
-        set output [[$inst findITerm X] getNet]
-        if {$output eq "NULL" || [llength [$output getBTerms]]} continue
-        set loads {}
-        foreach iterm [$output getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads [[$iterm getInst] getName]
-            }
-        }
-        if {[llength $loads] == 1 && [string match rebuffer* [lindex $loads 0]]} {
-            lappend chained [$inst getName]
-        }
-    }
-    puts "groute: removing [llength $chained] chained repair buffers"
-    if {[llength $chained]} {
-        remove_buffers {*}$chained
-        estimate_parasitics -global_routing
-        repair_timing -setup -repair_tns 100 -max_utilization 80 -skip_buffering
-    }
-}
-
 # Take the non-default rule off the clock nets below the local clock gates, and keep it on the
 # trunks. The doubled spacing of the word gates' long nets crowded Metal2 in the slot registers,
 # where the detailed router was still near a hundred violations after fourteen passes.
@@ -84,14 +56,6 @@ if {$first_overflow > 0} {
 # port budgets follow the tree's mean arrival.
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
-
-# Estimate wires with the capacitance that OpenRCX gives on this layout, spread like the
-# extraction at the slow and fast corners. The platform's Metal5 figure is half the extracted
-# one, which hid about a nanosecond on the long nets that cross the banks.
-foreach {layer capacitance} $::env(LAYER_CAPACITANCE) {
-    set_layer_rc -layer $layer -capacitance [expr {$capacitance * 1.12}] -corner slow
-    set_layer_rc -layer $layer -capacitance [expr {$capacitance * 0.88}] -corner fast
-}
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
@@ -102,24 +66,27 @@ foreach corner {slow fast} {
 # Leave the test controls free while repairing, so that shift paths get hold repair too.
 unset_case_analysis [get_ports {test_mode scan_en}]
 
-# repair slew and capacitance
-repair_design -max_utilization 80
+# Repair slew, capacitance and fanout with a margin, because the extracted wires of the first
+# routed layout came out above these estimates.
+repair_design -max_utilization 80 -slew_margin $::env(GROUTE_ELECTRICAL_MARGIN) \
+    -cap_margin $::env(GROUTE_ELECTRICAL_MARGIN)
 
 # repair setup
-estimate_parasitics -global_routing
-repair_setup
+repair_setup groute 80 global_routing
 
 # Repair slew and fanout again, because the setup repair removes buffers and leaves some long
 # nets weakly driven.
-repair_design -max_utilization 80
+repair_design -max_utilization 80 -slew_margin $::env(GROUTE_ELECTRICAL_MARGIN) \
+    -cap_margin $::env(GROUTE_ELECTRICAL_MARGIN)
 
 # Repair hold at both corners. The margin covers the change from route estimates to extracted
 # parasitics at the fast corner and on the banks' inputs, which need about 1 ns of hold at the
 # slow corner.
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 80
+repair_timing -hold -hold_margin $::env(GROUTE_HOLD_MARGIN) -max_utilization 80
 
 # Put a delay cell ahead of every hold miss that the resizer leaves (RSZ-0064), until none is
-# left. insert_buffer needs the placer's rows, which detailed_placement sets up.
+# left. insert_buffer needs the placer's rows, which detailed_placement sets up, and the new
+# nets need routes before they are timed.
 detailed_placement
 for {set round 1} {$round <= 3} {incr round} {
     set pins {}
@@ -128,36 +95,33 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     puts "groute: [llength $pins] hold misses left after the resizer, round $round"
     if {![llength $pins]} break
+    global_route -start_incremental
     foreach pin [lsort -unique $pins] {
         insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] \
             -buffer_name hold_mend -net_name hold_mend
     }
+    detailed_placement
+    global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
 }
 
-# Legalize, and route every net again. An incremental route left overflow over the banks
-# where the repairs had moved cells near the gap between the bank columns.
-detailed_placement
-check_placement -verbose
+# Legalize, and route the nets of the cells that moved. The resizer routes the nets that it
+# touches in an incremental route of its own, so only the legalization goes inside one here. A
+# repair inside a second incremental route counted each change twice and stopped with GRT-0229,
+# an edge usage of 65,535 after it fell below zero. No repair follows the legalization, because
+# the resizer then restored rejected moves from guides that miss the moved pins (GRT-0304) and
+# stopped on a net with the route of one pin (RSZ-0074). A second full route in the same session
+# made remove_buffers crash in the router.
 file delete $report_dir/congestion.rpt
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -allow_congestion -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion.rpt
+check_placement -verbose
 set overflow [congestion_markers $report_dir/congestion.rpt]
 puts "groute: $overflow overflowing gcells after repair"
 if {$overflow > 0} {
     error "global routing leaves $overflow overflowing gcells after repair, see $report_dir/congestion.rpt"
 }
-
-# Repair what the new routes changed, and route the touched nets. An incremental route writes
-# the congestion report only when it leaves overflow.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_setup
-repair_design -max_utilization 80
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 80
-detailed_placement
-global_route -end_incremental -allow_congestion
-set overflow [congestion_markers $report_dir/congestion.rpt]
-puts "groute: $overflow overflowing gcells after the second repair"
 
 # Put diodes on nets over the antenna ratio, with a margin for the detailed router's detours.
 # Its own incremental route rewrites the congestion report when it leaves overflow.
