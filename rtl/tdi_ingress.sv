@@ -55,6 +55,7 @@ module tdi_ingress #(
   localparam logic [2:0] FLUSH = 3'd3;
   localparam logic [2:0] CLEARING = 3'd4;
 
+  logic        beat_load;
   logic        beat_clk;
   logic        beat_valid_q;
   logic        beat_marker_q;
@@ -153,10 +154,13 @@ module tdi_ingress #(
   logic [10:0] origin_y_q;
   logic        opens_stack_q;
 
-  // Input registers at the pins
+  // Input registers at the pins. They load only on an accepted beat, because ready stays high
+  // through the gaps of a slow stream and would otherwise clock them on every cycle.
+  assign beat_load = s_axis_tvalid && s_axis_tready;
+
   tdi_clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (s_axis_tready),
+    .enable      (beat_load),
     .test_enable (test_enable),
     .gated_clk   (beat_clk)
   );
@@ -171,7 +175,7 @@ module tdi_ingress #(
     if (!rst_n) begin
       beat_valid_q <= 1'b0;
     end else begin
-      beat_valid_q <= s_axis_tvalid && s_axis_tready;
+      beat_valid_q <= beat_load;
     end
   end
 

@@ -252,8 +252,9 @@ module tdi_regs #(
   end
 
   // Register the live status bits, so that a read starts from flops near the register file
-  // and not from the far ends of the pipeline.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // and not from the far ends of the pipeline. They are sampled with the request fields, in
+  // the cycle before the access, which is the cycle a free-running copy would hold.
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= 5'd0;
     end else begin

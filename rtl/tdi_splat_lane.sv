@@ -38,6 +38,8 @@ module tdi_splat_lane (
   logic        write2_q;
   logic [7:0]  write2_addr_q;
   logic        write2_clk;
+  logic        select_load;
+  logic        select_clk;
   logic [5:0]  accumulate_q;
   logic [19:0] sum_addend_q;
   logic [8:0]  weight_addend_q;
@@ -173,9 +175,20 @@ module tdi_splat_lane (
   // Keep a copy of every select for each byte of the sums (groups 0 to 3) and of the
   // weights (groups 4 and 5), so that no select drives more than eight loads. The keep
   // attribute stops synthesis from merging the copies.
+  // The selects are clocked only to set them for an accumulate and to clear them after it,
+  // because between pixels they are already clear.
+  assign select_load = read1_q || accumulate_q[0];
+
+  tdi_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (select_load),
+    .test_enable (test_enable),
+    .gated_clk   (select_clk)
+  );
+
   for (genvar group = 0; group < 6; group++) begin : g_select
     (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge select_clk or negedge rst_n) begin
       if (!rst_n) begin
         accumulate_q[group] <= 1'b0;
         take_newer_q[group] <= 1'b0;
