@@ -203,7 +203,7 @@ later edges by its wait.
      - ``tdi_ingress``
      - 0
      - ``s_axis_tdata`` and ``s_axis_tlast`` registered next to the pins, behind a local gate enabled
-       by ``s_axis_tready``, and the accepted beat's valid bit. A second ``s_axis_tvalid`` register on
+       by an accepted beat (``s_axis_tvalid`` and ``s_axis_tready``), and the accepted beat's valid bit. A second ``s_axis_tvalid`` register on
        the free-running branch feeds the sequencer.
    * - Beat queue
      - ``tdi_ingress``
@@ -299,7 +299,8 @@ low takes no part in the compare.
 
 Each select is registered in six copies, one for each byte of the sum (four) and of the weight (two),
 so that no select drives more than eight loads. The copies carry a keep attribute, because synthesis
-would otherwise merge them. A product is at most 4095 * 256, which fits in 20 bits. The sum is
+would otherwise merge them. Their local gate opens in the read-data cycle, to set them, and in the
+accumulate cycle, to clear them, since between pixels they are already low. A product is at most 4095 * 256, which fits in 20 bits. The sum is
 therefore formed by a 20-bit add whose carry picks either the upper 12 bits of the base or their
 increment. The weight is formed in the same way from a 9-bit add and the upper 7 bits. The drain's
 and the clear pass's writes use the same port B path with every select low, so they write zeros.
@@ -803,6 +804,11 @@ This leaves 0.30 ns against the limit. On this wire the repeater's own delay dom
 is flat at about 1.1 to 1.2 ns for 6 to 8 repeaters. With repeaters every 200 um, 12 of them would
 take 1.50 ns and the total to about 2.7 ns, so the spacing is part of the budget. A trial clock tree on
 the first placed database checks it.
+
+The slot word gates sit behind the slot gate, one gate and one buffer level deeper than any other
+register group, and their registers would set the latest sink of the tree. The slot gate is therefore
+driven from a copy of a tree buffer some levels up, chosen so that its registers come no later than the
+rest.
 
 Timing budgets
 ==============

@@ -229,6 +229,97 @@ detailed_placement
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
+# Gates on the clock path of a pin, nearest first, up to the clock port
+proc gates_above {iterm} {
+    set gates {}
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set inst [[$net getFirstOutput] getInst]
+        if {[$inst findITerm GCLK] ne "NULL"} {
+            lappend gates $inst
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            set net [[$inst findITerm A] getNet]
+        }
+    }
+    return $gates
+}
+
+# Latest slow-corner latency of the compute registers below a gate, or below no nested gate for NULL
+proc latest_below {gate nested} {
+    set latest 0.0
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+        set gates [gates_above [sta::sta_to_db_pin $pin]]
+        if {$gate eq "NULL"} {
+            set inside 1
+            foreach inst $gates {
+                if {$inst in $nested} {
+                    set inside 0
+                }
+            }
+        } else {
+            set inside [expr {$gate in $gates}]
+        }
+        if {$inside} {
+            set latest [expr {max($latest, [latency $pin])}]
+        }
+    }
+    return $latest
+}
+
+# Tap every gate that clocks other gates from higher up the tree, through a copy of the tree
+# buffer that it taps, placed beside that buffer. Its registers sit one gate and one buffer level
+# deeper than the rest, and would set the latest sink of the whole tree, toward which every other
+# group is then delayed. The tap climbs one level at a time until those registers come no later
+# than the rest, and stops below the root gate.
+set nested {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm GCLK] eq "NULL" || $inst eq $root_gate} continue
+    set parent [lindex [gates_above [$inst findITerm CLK]] 0]
+    if {$parent ne "" && $parent ne $root_gate && $parent ni $nested && $root_gate in [gates_above [$parent findITerm CLK]]} {
+        lappend nested $parent
+    }
+}
+set others [latest_below NULL $nested]
+set taps 0
+foreach gate $nested {
+    set clock_pin [$gate findITerm CLK]
+    set driver [[$clock_pin getNet] getFirstOutput]
+    set before [latest_below $gate $nested]
+    set latest $before
+    set tap NULL
+    set levels 0
+    while {$latest > $others + 0.02} {
+        set source [[[$driver getInst] findITerm A] getNet]
+        if {$source eq "NULL" || [$source getFirstOutput] eq "NULL"
+            || [[[$source getFirstOutput] getInst] findITerm GCLK] ne "NULL"} break
+        if {$tap eq "NULL"} {
+            set tap [odb::dbInst_create $block [[$driver getInst] getMaster] clock_tap_$taps]
+            set tap_net [odb::dbNet_create $block clock_tap_${taps}_net]
+            incr taps
+            $tap_net setSigType CLOCK
+            [$tap findITerm X] connect $tap_net
+            $clock_pin disconnect
+            $clock_pin connect $tap_net
+        } else {
+            [$tap findITerm A] disconnect
+        }
+        [$tap findITerm A] connect $source
+        $tap setLocation {*}[[$driver getInst] getLocation]
+        $tap setPlacementStatus PLACED
+        set driver [$source getFirstOutput]
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set latest [latest_below $gate $nested]
+        incr levels
+    }
+    puts [format "cts: %s tapped %d levels up, its registers from %.3f to %.3f ns against %.3f ns for the rest" \
+        [$gate getName] $levels $before $latest $others]
+}
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
 # Bring every group of compute sinks to within the allowed spread of the latest sink. A group is
 # a local gate's registers, delayed behind the gate when it drives buffers and ahead of it when
 # it drives registers, or the registers and macros behind the root gate alone on one leaf buffer.
