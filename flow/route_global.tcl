@@ -52,6 +52,21 @@ if {$first_overflow > 0} {
     error "global routing leaves $first_overflow overflowing gcells, see $report_dir/congestion_first.rpt"
 }
 
+# Put diodes on nets over the antenna ratio, with a margin for the detailed router's detours,
+# ahead of the timing repairs, so that they time the diodes and the rerouted nets. Repaired
+# after them, the reroutes tripled the wire of some drain nets (57 to 192 fF) and took setup
+# from -0.168 to -0.613 ns. With jumpers as well, the repair's own incremental route stopped
+# the stage with GRT-0232 and no map, after 73 jumpers and 291 diodes. It now inserts diodes
+# alone and allows congestion, so that it writes the congestion report when it leaves overflow,
+# and the count below stops on it.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN) -diode_only -allow_congestion
+check_placement -verbose
+set first_overflow [congestion_markers $report_dir/congestion_first.rpt]
+puts "groute: $first_overflow overflowing gcells after the antenna diodes"
+if {$first_overflow > 0} {
+    error "antenna repair leaves $first_overflow overflowing gcells, see $report_dir/congestion_first.rpt"
+}
+
 # Time against the built tree from here on, with the constraints read again so that the
 # port budgets follow the tree's mean arrival.
 set ::clock_tree_built 1
@@ -123,11 +138,7 @@ if {$overflow > 0} {
     error "global routing leaves $overflow overflowing gcells after repair, see $report_dir/congestion.rpt"
 }
 
-# Put diodes on nets over the antenna ratio, with a margin for the detailed router's detours.
-# Its own incremental route rewrites the congestion report when it leaves overflow.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
-check_placement -verbose
-set overflow [congestion_markers $report_dir/congestion.rpt]
+# Count what antenna violations the repairs' reroutes left for the detailed router's rounds.
 check_antennas -report_file $report_dir/antennas.txt
 set antennas [ant::antenna_violation_count]
 
@@ -158,7 +169,7 @@ foreach inst [$block getInsts] {
     }
 }
 set report [open $report_dir/report.txt w]
-puts $report "overflowing gcells $first_overflow after the first route, $overflow after repair and antenna diodes"
+puts $report "overflowing gcells $first_overflow after the first route and antenna diodes, $overflow after repair"
 foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
     foreach side {max min} check {setup hold} {
