@@ -69,13 +69,21 @@ proc partition {iterms span} {
     return [concat [partition [lrange $sorted 0 [expr {$half - 1}]] $span] [partition [lrange $sorted $half end] $span]]
 }
 
-# Move the buffer of a slow leaf net beside its registers, and give each further group of them a
-# copy of the buffer on the same input net, so that every register keeps its number of stages. The
-# builder left the buffers that split a leaf's fanout at their parent, up to 400 um from their
-# registers, whose clock pins then came within 10 ps of the typical slew limit before extraction.
+# A dummy load that the builder hung on a leaf net to balance it, an inverter driving nothing
+proc dummy_load {iterm} {
+    set output [[$iterm getInst] findITerm Y]
+    return [expr {$output ne "NULL" && ([$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] == 1)}]
+}
+
+# Move the buffer of a slow or distant leaf net beside its registers, with its dummy loads, and
+# give each further group of them a copy of the buffer on the same input net, so that every
+# register keeps its number of stages. The builder left the buffers that split a leaf's fanout at
+# their parent, up to 400 um from their registers. Their clock pins came within 10 ps of the
+# typical slew limit before extraction, and up to 216 ps against 150 ps after it, on leaf nets
+# whose estimated slew was under the limit but whose buffer stood over 200 um from the registers.
 # The groups widen until the copies fit under the input net's fanout limit, because a buffer
 # behind the leaf made its registers the latest of the tree.
-proc spread_leaves {block span limit} {
+proc spread_leaves {block span limit offset} {
     set slow_leaves {}
     foreach inst [$block getInsts] {
         set output [$inst findITerm X]
@@ -83,13 +91,16 @@ proc spread_leaves {block span limit} {
             || ![sta::is_clock [timer_pin [$inst findITerm A]]]} continue
         set loads {}
         foreach iterm [[$output getNet] getITerms] {
-            if {[$iterm isInputSignal] && ![clock_buffer $iterm] && [[$iterm getInst] findITerm GCLK] eq "NULL"} {
+            if {[$iterm isInputSignal] && ![clock_buffer $iterm] && [[$iterm getInst] findITerm GCLK] eq "NULL"
+                && ![dummy_load $iterm]} {
                 lappend loads $iterm
             }
         }
         if {![llength $loads]} continue
         set slew [tcl::mathfunc::max {*}[lmap iterm $loads {get_property [timer_pin $iterm] slew_max}]]
-        if {$slew > $limit} {
+        lassign [centroid $loads] x y
+        lassign [centroid [list $output]] buffer_x buffer_y
+        if {$slew > $limit || abs($x - $buffer_x) + abs($y - $buffer_y) > $offset} {
             lappend slow_leaves $inst
         }
     }
@@ -97,8 +108,12 @@ proc spread_leaves {block span limit} {
     set copies 0
     foreach inst $slow_leaves {
         set loads {}
+        set dummies {}
         foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-            if {[$iterm isInputSignal]} {
+            if {![$iterm isInputSignal]} continue
+            if {[dummy_load $iterm]} {
+                lappend dummies [$iterm getInst]
+            } else {
                 lappend loads $iterm
             }
         }
@@ -132,9 +147,11 @@ proc spread_leaves {block span limit} {
             incr copies
         }
         lassign [centroid [lindex $groups 0]] x y
-        $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        foreach moved [concat [list $inst] $dummies] {
+            $moved setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        }
     }
-    puts "cts: [llength $slow_leaves] leaf nets over $limit ns moved beside their registers, with $copies copies of their buffers"
+    puts "cts: [llength $slow_leaves] leaf nets over $limit ns or $offset um from their registers moved beside them, with $copies copies of their buffers"
 }
 
 # Take the free-running sinks off both clock nets while the tree is built. The builder would
@@ -224,7 +241,7 @@ estimate_parasitics -placement
 sta::worst_slack_cmd max
 
 # split slow leaf nets
-spread_leaves $block $::env(CTS_LEAF_SPAN) $::env(CTS_LEAF_SLEW)
+spread_leaves $block $::env(CTS_LEAF_SPAN) $::env(CTS_LEAF_SLEW) $::env(CTS_LEAF_OFFSET)
 detailed_placement
 estimate_parasitics -placement
 sta::worst_slack_cmd max

@@ -85,7 +85,8 @@ PLACE_SETTINGS := DONT_USE_CELLS PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAY
 # clock tree
 # The first buffer builds the tree, and the last drives the port and the trunk. Sinks more than
 # CTS_SPREAD below the latest one get delay cells. A leaf net with a clock-pin slew over
-# CTS_LEAF_SLEW ns at the slow corner is split into groups of CTS_LEAF_SPAN um.
+# CTS_LEAF_SLEW ns at the slow corner, or with its buffer over CTS_LEAF_OFFSET um from its
+# registers' centroid, is split into groups of CTS_LEAF_SPAN um with a buffer at each centroid.
 export CTS_BUFFERS := sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE := 8
 export CTS_CLUSTER_DIAMETER := 100
@@ -94,9 +95,10 @@ export CTS_TRUNK_SPACING := 340
 export CTS_SPREAD := 0.15
 export CTS_LEAF_SPAN := 200
 export CTS_LEAF_SLEW := 0.12
+export CTS_LEAF_OFFSET := 80
 export CTS_HOLD_MARGIN := 0.05
 CTS_SETTINGS := CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE
-TREE_SETTINGS := $(CTS_SETTINGS) CTS_TRUNK_SPACING CTS_SPREAD CTS_LEAF_SPAN CTS_LEAF_SLEW CTS_HOLD_MARGIN LAYER_CAPACITANCE
+TREE_SETTINGS := $(CTS_SETTINGS) CTS_TRUNK_SPACING CTS_SPREAD CTS_LEAF_SPAN CTS_LEAF_SLEW CTS_LEAF_OFFSET CTS_HOLD_MARGIN LAYER_CAPACITANCE
 
 # Each stage keeps the checksums of its inputs and settings, and rewrites them only when
 # some content changed. A stage restarts when its checksum file is newer than its database,
