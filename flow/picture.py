@@ -3,7 +3,7 @@
 import os
 import pya
 
-# read the placed design with its cells' and macros' abstracts
+# read the design with its cells' and macros' abstracts
 options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = os.environ["PICTURE_LEFS"].split()
 options.lefdef_config.read_lef_with_def = False
@@ -16,6 +16,7 @@ layout = view.cellview(index).layout()
 print(f"picture: read {os.environ['PICTURE_DEF']}")
 
 # Draw cell and macro outlines, macro obstructions and the top supply stripes, without labels.
+# A routed design also shows its signal wires, Metal2 to Metal5.
 styles = {
     "OUTLINE": (0x1b5e20, 0x66bb6a, 1),
     "PLACEMENT_BLK": (0xf57f17, 0xfff59d, 5),
@@ -23,6 +24,13 @@ styles = {
     "Metal2.PIN": (0x0d47a1, 0x1e88e5, 0),
     "Metal3.PIN": (0x0d47a1, 0x1e88e5, 0),
 }
+if os.environ.get("PICTURE_ROUTED") == "1":
+    styles.update({
+        "Metal2": (0x90caf9, 0x90caf9, 1),
+        "Metal3": (0xce93d8, 0xce93d8, 1),
+        "Metal4": (0x80cbc4, 0x80cbc4, 1),
+        "Metal5": (0xffcc80, 0xffcc80, 1),
+    })
 view.clear_layers()
 for layer in layout.layer_indexes():
     info = layout.get_info(layer)

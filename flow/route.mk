@@ -1,6 +1,6 @@
 # Deveron-TDI routing, finishing and hand-off views
 
-.PHONY: groute droute final gds views eco
+.PHONY: groute droute final picture gds views eco
 
 # Route from the production clock tree. CTS_STAGE=cts-trial routes the trial tree instead.
 CTS_STAGE ?= cts
@@ -37,6 +37,13 @@ $(eval $(call checksums,final,$(SESSION) flow/finish.tcl $(SDC_FILES) $(FLOW_DIR
 $(FLOW_DIR)/final/tdi.odb: $(FLOW_DIR)/final/inputs.md5
 	$(call openroad_stage,final,finish)
 final: $(FLOW_DIR)/final/tdi.odb
+
+# Draw the routed design from the final stage's DEF.
+$(FLOW_DIR)/final/layout.png: $(FLOW_DIR)/final/tdi.odb flow/picture.py
+	@PICTURE_DEF=$(FLOW_DIR)/final/tdi.def PICTURE_FILE=$@ PICTURE_ROUTED=1 \
+	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)" \
+	    klayout -zz -r flow/picture.py
+picture: $(FLOW_DIR)/final/layout.png
 
 # layout stream
 GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)

@@ -9,7 +9,9 @@ set netlist $::env(NETLIST)
 set top [expr {[info exists ::env(TOP)] ? $::env(TOP) : "tdi"}]
 set min_gated [expr {[info exists ::env(MIN_GATED_PCT)] ? $::env(MIN_GATED_PCT) : 90.0}]
 set gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
-set pass_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+# The clock tree pads early groups with delay cells, which pass the clock like buffers.
+set pass_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 if {![file readable $netlist]} {
   puts "gate_coverage: FAIL cannot read $netlist"
