@@ -23,10 +23,10 @@ ci-checks: synth
 
 # The whole sign-off: rebuild to GDS and views, run signoff on every check, then the project's own
 # checks on the routed design. Every step runs, and the target fails if any of them failed.
-FINAL_DB := build/flow/final/tdi.odb
+FINAL_DB := build/flow/eco/tdi.odb
 FINAL_NETLIST := build/flow/views/tdi.v
 FINAL_SPEF := build/flow/views/tdi_typical.spef
-signoff: final gds views
+signoff: eco gds views
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/tdi || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
@@ -39,7 +39,7 @@ own-checks:
 	scripts/scan_shift $(FINAL_NETLIST) 6 || failed="$$failed scan_shift"; \
 	NETLIST=$(FINAL_NETLIST) sta -no_splash -exit scripts/gate_coverage.tcl || failed="$$failed gate_coverage"; \
 	NETLIST=$(FINAL_NETLIST) sta -no_splash -exit scripts/clock_review.tcl || failed="$$failed clock_review"; \
-	LIMIT_NS=2.7 openroad -no_init -threads 2 -db $(FINAL_DB) -exit scripts/clock_latency.tcl || failed="$$failed clock_latency"; \
+	LIMIT_NS=2.7 SPEF_DIR=$(dir $(FINAL_SPEF)) openroad -no_init -threads 2 -db $(FINAL_DB) -exit scripts/clock_latency.tcl || failed="$$failed clock_latency"; \
 	scripts/power_ratio $(FINAL_DB) $(FINAL_SPEF) || failed="$$failed power_ratio"; \
 	CHECK_DB=$(FINAL_DB) $(MAKE) --no-print-directory check-floorplan || failed="$$failed check_floorplan"; \
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \

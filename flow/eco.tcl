@@ -6,18 +6,9 @@ set block [ord::get_db_block]
 set report_dir $build_dir/eco
 file mkdir $report_dir
 
-# Time on sign-off's parasitics where a sign-off run left them, else on the final stage's own.
-set signoff_slow $::env(ECO_PARASITICS)/slow_1p08V_125C.spef
-set signoff_fast $::env(ECO_PARASITICS)/fast_1p32V_m40C.spef
-if {[file exists $signoff_slow] && [file exists $signoff_fast]} {
-    read_spef -corner slow $signoff_slow
-    read_spef -corner fast $signoff_fast
-    puts "eco: timing on $::env(ECO_PARASITICS)"
-} else {
-    read_spef -corner slow $build_dir/final/tdi_slow.spef
-    read_spef -corner fast $build_dir/final/tdi_fast.spef
-    puts "eco: timing on the final stage's extraction"
-}
+# Time on the final stage's extraction.
+read_spef -corner slow $build_dir/final/tdi_slow.spef
+read_spef -corner fast $build_dir/final/tdi_fast.spef
 set before {}
 foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
@@ -33,17 +24,69 @@ foreach inst [$block getInsts] {
     dict set original [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair with the global-route stage's margins. Nothing here estimates parasitics from global
-# routes, so the resizer opens no incremental route of its own inside this one.
+# Resize the driver of every net over its slew or capacitance limit to the next stronger cell of
+# its function, for up to three rounds, and return how many cells changed.
+proc upsize_electrical {} {
+    set changed 0
+    for {set round 1} {$round <= 3} {incr round} {
+        set drivers {}
+        set pins {}
+        with_output_to_variable report {
+            report_check_types -max_slew -max_capacitance -violators
+        }
+        foreach line [split $report "\n"] {
+            if {[string match "*(VIOLATED)" $line]} {
+                lappend pins [lindex $line 0]
+            }
+        }
+        set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+        if {$count && ![llength $pins]} {
+            error "eco: $count slew and capacitance violations, but none read from the report"
+        }
+        foreach pin $pins {
+            set net [get_nets -quiet -of_objects [get_pins $pin]]
+            if {$net eq ""} continue
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+                dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+            }
+        }
+        if {![dict size $drivers]} break
+        set round_changed 0
+        foreach name [dict keys $drivers] {
+            set cell [get_property [get_cells $name] ref_name]
+            if {![regexp {^(sg13g2_.*)_([0-9]+)$} $cell -> function drive]} continue
+            set stronger {}
+            foreach lib_cell [get_lib_cells */${function}_*] {
+                set candidate [get_name $lib_cell]
+                if {[regexp "^${function}_(\\d+)\$" $candidate -> size] && $size > $drive
+                        && $candidate ni $::env(DONT_USE_CELLS)} {
+                    lappend stronger [list $size $candidate]
+                }
+            }
+            if {![llength $stronger]} continue
+            replace_cell [get_cells $name] [lindex [lsort -integer -index 0 $stronger] 0 1]
+            incr round_changed
+        }
+        puts "eco: round $round, [dict size $drivers] drivers over their limits, $round_changed resized"
+        incr changed $round_changed
+        if {!$round_changed} break
+    }
+    return $changed
+}
+
+# Repair by resizing only, because a buffer that the repair adds has no parasitics until it is
+# routed and extracted: a fanout buffer from repair_design came out on a 0.21 pF net and took
+# setup from -0.446 to -0.683 ns. Hold buffers stay, since they sit at their registers' pins.
+# Hold keeps a margin of its own, since the timing is extracted here. Nothing here estimates
+# parasitics from global routes, so the resizer opens no incremental route of its own inside
+# this one.
 remove_fillers
 global_route -start_incremental
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -max_utilization 85 -slew_margin $::env(GROUTE_ELECTRICAL_MARGIN) \
-    -cap_margin $::env(GROUTE_ELECTRICAL_MARGIN)
-repair_setup eco 85 none $original
-repair_design -max_utilization 85 -slew_margin $::env(GROUTE_ELECTRICAL_MARGIN) \
-    -cap_margin $::env(GROUTE_ELECTRICAL_MARGIN)
-repair_timing -hold -hold_margin $::env(GROUTE_HOLD_MARGIN) -max_utilization 85
+puts "eco: [upsize_electrical] cells resized for slew and capacitance"
+repair_timing -setup -repair_tns 100 -max_utilization 85 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+puts "eco: [upsize_electrical] cells resized for slew and capacitance after the setup repair"
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization 85
 
 # Put a delay cell ahead of every hold miss that the resizer leaves (RSZ-0064).
 detailed_placement

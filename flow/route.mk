@@ -8,7 +8,7 @@ export CTS_STAGE
 
 # global routing
 export GROUTE_ADJUSTMENTS := Metal2 0.5 Metal3 0.3 Metal4 0.0 Metal5 0.1
-export GROUTE_HOLD_MARGIN := 0.15
+export GROUTE_HOLD_MARGIN := 0.05
 export GROUTE_ELECTRICAL_MARGIN := 15
 export ANTENNA_MARGIN := 30
 GROUTE_SETTINGS := CTS_STAGE GROUTE_ADJUSTMENTS GROUTE_HOLD_MARGIN GROUTE_ELECTRICAL_MARGIN LAYER_CAPACITANCE \
@@ -38,31 +38,35 @@ $(FLOW_DIR)/final/tdi.odb: $(FLOW_DIR)/final/inputs.md5
 	$(call openroad_stage,final,finish)
 final: $(FLOW_DIR)/final/tdi.odb
 
-# Draw the routed design from the final stage's DEF.
-$(FLOW_DIR)/final/layout.png: $(FLOW_DIR)/final/tdi.odb flow/picture.py
-	@PICTURE_DEF=$(FLOW_DIR)/final/tdi.def PICTURE_FILE=$@ PICTURE_ROUTED=1 \
+# The ECO round's database is the one handed off: the picture, the GDS and the views come from it.
+export HANDOFF_STAGE := eco
+HANDOFF_DIR := $(FLOW_DIR)/$(HANDOFF_STAGE)
+
+# Draw the routed design from its DEF.
+$(HANDOFF_DIR)/layout.png: $(HANDOFF_DIR)/tdi.odb flow/picture.py
+	@PICTURE_DEF=$(HANDOFF_DIR)/tdi.def PICTURE_FILE=$@ PICTURE_ROUTED=1 \
 	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)" \
 	    klayout -zz -r flow/picture.py
-picture: $(FLOW_DIR)/final/layout.png
+picture: $(HANDOFF_DIR)/layout.png
 
 # layout stream
 GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
 GDS_INPUTS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS) \
     $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map $(GDS_FILES)
 
-$(eval $(call checksums,gds,flow/gds.py $(GDS_INPUTS) $(FLOW_DIR)/final/tdi.odb,))
-$(FLOW_DIR)/final/tdi.gds: $(FLOW_DIR)/gds/inputs.md5
+$(eval $(call checksums,gds,flow/gds.py $(GDS_INPUTS) $(HANDOFF_DIR)/tdi.odb,HANDOFF_STAGE))
+$(HANDOFF_DIR)/tdi.gds: $(FLOW_DIR)/gds/inputs.md5
 	@echo "stage gds"
-	@set -o pipefail; GDS_DEF=$(FLOW_DIR)/final/tdi.def GDS_OUTPUT=$@ GDS_TECH=$(PLATFORM_DIR)/sg13g2.lyt \
+	@set -o pipefail; GDS_DEF=$(HANDOFF_DIR)/tdi.def GDS_OUTPUT=$@ GDS_TECH=$(PLATFORM_DIR)/sg13g2.lyt \
 	    GDS_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)" \
 	    GDS_CELLS="$(GDS_FILES)" klayout -zz -r flow/gds.py 2>&1 | tee $(FLOW_DIR)/gds/gds.log \
 	    | grep "^gds:" || { rm -f $@; exit 1; }
-gds: $(FLOW_DIR)/final/tdi.gds
+gds: $(HANDOFF_DIR)/tdi.gds
 
 # Write each timing view in a session of its own, because with several corners loaded the
 # fast view takes the slow corner's clock to output.
 VIEW_CORNERS := slow typical fast
-$(eval $(call checksums,views,$(SESSION) flow/views.tcl $(SDC_FILES) $(FLOW_DIR)/final/tdi.odb,VIEW_CORNERS RCX_RULES FILL_CELLS))
+$(eval $(call checksums,views,$(SESSION) flow/views.tcl $(SDC_FILES) $(HANDOFF_DIR)/tdi.odb,HANDOFF_STAGE VIEW_CORNERS RCX_RULES FILL_CELLS))
 $(FLOW_DIR)/views/passed: $(FLOW_DIR)/views/inputs.md5
 	@echo "stage views"
 	@rm -f $@
@@ -74,9 +78,11 @@ $(FLOW_DIR)/views/passed: $(FLOW_DIR)/views/inputs.md5
 	@touch $@
 views: $(FLOW_DIR)/views/passed
 
-# ECO round on the finished database, with sign-off's parasitics where they exist
-export ECO_PARASITICS ?= build/signoff/parasitics
-$(eval $(call checksums,eco,$(SESSION) flow/eco.tcl $(SDC_FILES) $(FLOW_DIR)/final/tdi.odb,ECO_PARASITICS FILL_CELLS GROUTE_HOLD_MARGIN GROUTE_ELECTRICAL_MARGIN LAYER_CAPACITANCE))
+# ECO round on the finished database, timed on its extraction. The global-route hold margin
+# covers the change from route estimates to extraction, and added 537 hold buffers here where
+# hold was already met at +0.033 ns, so the round keeps a margin of its own.
+export ECO_HOLD_MARGIN := 0.03
+$(eval $(call checksums,eco,$(SESSION) flow/eco.tcl $(SDC_FILES) $(FLOW_DIR)/final/tdi.odb,FILL_CELLS RCX_RULES ECO_HOLD_MARGIN DONT_USE_CELLS LAYER_CAPACITANCE))
 $(FLOW_DIR)/eco/tdi.odb: $(FLOW_DIR)/eco/inputs.md5
 	$(call openroad_stage,eco,eco)
 eco: $(FLOW_DIR)/eco/tdi.odb

@@ -1,7 +1,7 @@
 # Deveron-TDI hand-off views
 
 source flow/session.tcl
-open_stage final 1
+open_stage $::env(HANDOFF_STAGE) 1
 set corner $::env(CORNERS)
 set view_dir $build_dir/views
 file mkdir $view_dir

@@ -48,9 +48,22 @@ try {
     }
     set ::clock_tree_built 1
     read_sdc $sdc
-    source $platform/setRC.tcl
-    estimate_parasitics -placement
-    puts "clock_latency: constraints $sdc, parasitics estimated from placement"
+    # Read each corner's extracted parasitics from SPEF_DIR (tdi_slow.spef, tdi_typical.spef,
+    # tdi_fast.spef) when it is given, else estimate the wires from placement.
+    if {[info exists ::env(SPEF_DIR)]} {
+        foreach corner {slow typ fast} name {slow typical fast} {
+            set spef $::env(SPEF_DIR)/tdi_$name.spef
+            if {![file readable $spef]} {
+                fail "cannot read $spef"
+            }
+            read_spef -corner $corner $spef
+        }
+        puts "clock_latency: constraints $sdc, parasitics extracted, from $::env(SPEF_DIR)"
+    } else {
+        source $platform/setRC.tcl
+        estimate_parasitics -placement
+        puts "clock_latency: constraints $sdc, parasitics estimated from placement"
+    }
 
     # sinks and tree
     set clock [get_clocks -quiet clk]

@@ -3,12 +3,12 @@ design = "design.json"
 
 # The layout stage that the layout checks read; -D stage=place judges an earlier database while working.
 [vars]
-stage = "final"
+stage = "eco"
 
 [files]
 synth = "build/flow/synth/tdi.v"
 odb = "build/flow/$stage/tdi.odb"
-gds = "build/flow/final/tdi.gds"
+gds = "build/flow/$stage/tdi.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
