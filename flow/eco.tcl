@@ -24,27 +24,44 @@ foreach inst [$block getInsts] {
     dict set original [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Resize the driver of every net over its slew or capacitance limit to the next stronger cell of
-# its function, for up to three rounds, and return how many cells changed.
+# Mean location of pins, each at its cell's origin
+proc centroid {iterms} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] pin_x pin_y
+        set x [expr {$x + [ord::dbu_to_microns $pin_x] / [llength $iterms]}]
+        set y [expr {$y + [ord::dbu_to_microns $pin_y] / [llength $iterms]}]
+    }
+    return [list $x $y]
+}
+
+# Resize the driver of every net over its capacitance limit, or with a slew over ECO_MAX_SLEW, to
+# the next stronger cell of its function, for up to three rounds, and return how many cells
+# changed. A driver with no stronger size gets a buffer halfway to its loads instead.
 proc upsize_electrical {} {
     set changed 0
     for {set round 1} {$round <= 3} {incr round} {
         set drivers {}
         set pins {}
         with_output_to_variable report {
-            report_check_types -max_slew -max_capacitance -violators
+            report_check_types -max_capacitance -violators
         }
         foreach line [split $report "\n"] {
             if {[string match "*(VIOLATED)" $line]} {
-                lappend pins [lindex $line 0]
+                lappend pins [get_pins [lindex $line 0]]
             }
         }
-        set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-        if {$count && ![llength $pins]} {
-            error "eco: $count slew and capacitance violations, but none read from the report"
+        if {[sta::max_capacitance_violation_count] && ![llength $pins]} {
+            error "eco: capacitance violations, but none read from the report"
+        }
+        foreach pin [get_pins -hierarchical * -filter "direction==input"] {
+            if {[get_property $pin slew_max] > $::env(ECO_MAX_SLEW)} {
+                lappend pins $pin
+            }
         }
         foreach pin $pins {
-            set net [get_nets -quiet -of_objects [get_pins $pin]]
+            set net [get_nets -quiet -of_objects $pin]
             if {$net eq ""} continue
             foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
                 dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
@@ -63,20 +80,31 @@ proc upsize_electrical {} {
                     lappend stronger [list $size $candidate]
                 }
             }
-            if {![llength $stronger]} continue
-            replace_cell [get_cells $name] [lindex [lsort -integer -index 0 $stronger] 0 1]
+            if {[llength $stronger]} {
+                replace_cell [get_cells $name] [lindex [lsort -integer -index 0 $stronger] 0 1]
+            } else {
+                # Split the net of a driver that has no stronger size with a buffer halfway
+                # to its loads.
+                set output [lindex [get_pins -of_objects [get_cells $name] -filter "direction==output"] 0]
+                set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"]
+                lassign [centroid [list [sta::sta_to_db_pin $output]]] driver_x driver_y
+                lassign [centroid [lmap pin $loads {sta::sta_to_db_pin $pin}]] load_x load_y
+                insert_buffer -net [get_full_name [get_nets -of_objects $output]] -buffer_cell sg13g2_buf_4 \
+                    -buffer_name eco_split -location [list [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]]
+            }
             incr round_changed
         }
-        puts "eco: round $round, [dict size $drivers] drivers over their limits, $round_changed resized"
+        puts "eco: round $round, [dict size $drivers] drivers over their limits, $round_changed resized or split"
         incr changed $round_changed
         if {!$round_changed} break
     }
     return $changed
 }
 
-# Repair by resizing only, because a buffer that the repair adds has no parasitics until it is
-# routed and extracted: a fanout buffer from repair_design came out on a 0.21 pF net and took
-# setup from -0.446 to -0.683 ns. Hold buffers stay, since they sit at their registers' pins.
+# Repair by resizing, because a buffer that the repair adds has no parasitics until it is routed
+# and extracted: a fanout buffer from repair_design came out on a 0.21 pF net and took setup from
+# -0.446 to -0.683 ns. Only a net over its limits whose driver has no stronger size gets a buffer,
+# halfway along it. Hold buffers stay, since they sit at their registers' pins.
 # Hold keeps a margin of its own, since the timing is extracted here. Nothing here estimates
 # parasitics from global routes, so the resizer opens no incremental route of its own inside
 # this one.

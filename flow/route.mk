@@ -82,7 +82,10 @@ views: $(FLOW_DIR)/views/passed
 # covers the change from route estimates to extraction, and added 537 hold buffers here where
 # hold was already met at +0.033 ns, so the round keeps a margin of its own.
 export ECO_HOLD_MARGIN := 0.03
-$(eval $(call checksums,eco,$(SESSION) flow/eco.tcl $(SDC_FILES) $(FLOW_DIR)/final/tdi.odb,FILL_CELLS RCX_RULES ECO_HOLD_MARGIN DONT_USE_CELLS LAYER_CAPACITANCE))
+# Slew above which the round strengthens a net's driver: 85% of the library's 2.507 ns, the
+# global-route stage's margin.
+export ECO_MAX_SLEW := 2.13
+$(eval $(call checksums,eco,$(SESSION) flow/eco.tcl $(SDC_FILES) $(FLOW_DIR)/final/tdi.odb,FILL_CELLS RCX_RULES ECO_HOLD_MARGIN ECO_MAX_SLEW DONT_USE_CELLS LAYER_CAPACITANCE))
 $(FLOW_DIR)/eco/tdi.odb: $(FLOW_DIR)/eco/inputs.md5
 	$(call openroad_stage,eco,eco)
 eco: $(FLOW_DIR)/eco/tdi.odb
