@@ -162,10 +162,12 @@ set route_options [list -output_drc $report_dir/route_drc.rpt -verbose 1]
 detailed_route {*}$route_options
 
 # Rerouted long nets can break the antenna rule again.
+# One iteration with diodes alone, as the router asks once the routes are detailed (GRT-0121):
+# with five and jumpers, one round stopped with GRT-0183 (heap underflow in the maze route).
 set round 0
 while {[check_antennas -report_file $report_dir/antennas_$round.txt] && $round < 3} {
     incr round
-    repair_antennas sg13g2_antennanp -iterations 5
+    repair_antennas sg13g2_antennanp -iterations 1 -diode_only
     detailed_route {*}$route_options
 }
 set violations [drt::detailed_route_num_drvs]

@@ -17,10 +17,12 @@ set violations [drt::detailed_route_num_drvs]
 puts "droute: $violations router violations after the first route"
 
 # Repair what antenna violations the detours left, and route the touched nets again.
+# One iteration with diodes alone, as the router asks once the routes are detailed (GRT-0121):
+# with five and jumpers, one round stopped with GRT-0183 (heap underflow in the maze route).
 set round 0
 while {[check_antennas -report_file $report_dir/antennas_$round.txt] && $round < $::env(DROUTE_ANTENNA_ROUNDS)} {
     incr round
-    repair_antennas sg13g2_antennanp -iterations 5
+    repair_antennas sg13g2_antennanp -iterations 1 -diode_only
     detailed_route {*}$route_options
     set violations [drt::detailed_route_num_drvs]
     puts "droute: $violations router violations after antenna round $round"
