@@ -162,8 +162,8 @@ set route_options [list -output_drc $report_dir/route_drc.rpt -verbose 1]
 detailed_route {*}$route_options
 
 # Rerouted long nets can break the antenna rule again.
-# One iteration with diodes alone, as the router asks once the routes are detailed (GRT-0121):
-# with five and jumpers, one round stopped with GRT-0183 (heap underflow in the maze route).
+# One iteration with diodes alone, as the router's warning GRT-0121 asks once the routes are
+# detailed.
 set round 0
 while {[check_antennas -report_file $report_dir/antennas_$round.txt] && $round < 3} {
     incr round

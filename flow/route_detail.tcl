@@ -17,12 +17,13 @@ set violations [drt::detailed_route_num_drvs]
 puts "droute: $violations router violations after the first route"
 
 # Repair what antenna violations the detours left, and route the touched nets again.
-# One iteration with diodes alone, as the router asks once the routes are detailed (GRT-0121):
-# with five and jumpers, one round stopped with GRT-0183 (heap underflow in the maze route).
+# The repair's incremental route has stopped with GRT-0183 (heap underflow in the maze route of
+# net21034) on two layouts, in this form and with one diode-only iteration, which the router's
+# warning GRT-0121 asks for. This form routed the handed-off layout.
 set round 0
 while {[check_antennas -report_file $report_dir/antennas_$round.txt] && $round < $::env(DROUTE_ANTENNA_ROUNDS)} {
     incr round
-    repair_antennas sg13g2_antennanp -iterations 1 -diode_only
+    repair_antennas sg13g2_antennanp -iterations 5
     detailed_route {*}$route_options
     set violations [drt::detailed_route_num_drvs]
     puts "droute: $violations router violations after antenna round $round"

@@ -94,9 +94,11 @@ repair_setup groute 80 global_routing
 repair_design -max_utilization 80 -slew_margin $::env(GROUTE_ELECTRICAL_MARGIN) \
     -cap_margin $::env(GROUTE_ELECTRICAL_MARGIN)
 
-# Repair hold at both corners, with a small margin. At 0.15 ns the delay cells that it added
-# sat on paths that missed setup once extracted (0.84 ns into u_regs.read_data[19], -0.45 ns),
-# while hold was met with 0.033 ns to spare. The ECO round closes hold on the extraction.
+# Repair hold at both corners. The margin covers the change from route estimates to extracted
+# parasitics at the fast corner and on the banks' inputs, which need about 1 ns of hold at the
+# slow corner. Some of its delay cells sit on paths that miss setup once extracted (0.84 ns into
+# u_regs.read_data[19]). A margin of 0.05 ns gave a layout whose detailed routing stopped with
+# GRT-0183, so it has not been judged after extraction.
 repair_timing -hold -hold_margin $::env(GROUTE_HOLD_MARGIN) -max_utilization 80
 
 # Put a delay cell ahead of every hold miss that the resizer leaves (RSZ-0064), until none is
