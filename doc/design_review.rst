@@ -82,7 +82,8 @@ Items marked planned are checks on layout databases that do not exist yet.
      - the scan stitching, which keeps each synchronizer's stages adjacent and in order and stops with
        an error otherwise, and its chain report (``build/flow/place/chains.txt``).
        ``scripts/scan_shift`` shifts through all six chains of the placed and the clock-tree netlists
-       without a mismatch. Planned: the crossings check in both modes on the routed database.
+       without a mismatch. The crossings check of sign-off passes in both modes on the handed-off
+       routed layout (``runs/r07_frozen_rtl.rst``).
    * - R8
      - At a quarter load the root gate stays open. With 10% of about 4,900 flip-flops behind the root
        gate alone, their clock pins and the always-running tree cost about 35 of 152 pJ a cycle at both
@@ -92,8 +93,9 @@ Items marked planned are checks on layout databases that do not exist yet.
        full-load standard-cell power.
      - ``quarter`` and ``idle`` give the activity. ``scripts/gate_coverage.tcl`` counts 95.2% of
        6,806 flip-flops behind a local gate on the synthesized netlist (commit 413bd20), and
-       ``scripts/power_ratio`` gives the idle and quarter-load ratios; the figures on the routed design
-       are in the README.
+       ``scripts/power_ratio`` gives the idle and quarter-load ratios. On the handed-off routed layout
+       96.6% of 6,925 flip-flops are behind a local gate, and quarter-load power is 37.0% of full load
+       (``runs/r07_frozen_rtl.rst``).
    * - R9
      - With the root gate in the south-west, the farthest sinks in lane (0, 0) are about 2.4 mm away.
        With repeaters every 200 um the insertion delay comes to about 2.7 ns, and about 3.0 ns with the
@@ -103,8 +105,9 @@ Items marked planned are checks on layout databases that do not exist yet.
        stage-by-stage budget of 2.4 ns with repeaters about 340 um apart, and the trunk may use
        TopMetal1 with a non-default rule.
      - the production clock tree (``make cts``), measured at every corner by
-       ``scripts/clock_latency.tcl``, which passes with parasitics estimated from placement. Planned: the
-       same check on the routed database.
+       ``scripts/clock_latency.tcl``, which passes with parasitics estimated from placement. On the
+       handed-off routed layout, with extracted parasitics, it fails at one leaf: 2.867 ns at the slow
+       corner, against a mean of 2.440 ns (``runs/r07_frozen_rtl.rst``).
    * - C1
      - A result stall at the end of a drain holds the last read's data in the read-data registers. If
        the next stack were let in at the final clear write alone, its first reads would overwrite that

@@ -650,7 +650,7 @@ Outline
 
 The outline is a 1.4 : 1 rectangle (width to height) at 54% starting utilization, which counts the
 synthesized standard cells after scan replacement and the macros over the core. The cell area is
-that of the synthesis at commit 413bd20, and the outline is fixed at RTL freeze. The core is inset in
+that of the synthesis of the frozen RTL (commit 931cd09), and the outline is fixed with it. The core is inset in
 the die by whole sites and rows, and the die has the outline's aspect ratio.
 
 .. list-table::
@@ -666,17 +666,17 @@ the die by whole sites and rows, and the die has the outline's aspect ratio.
    * - Macros
      - 615,148.7 um^2
    * - Standard cells after scan replacement
-     - 754,212 um^2
+     - 766,911 um^2
    * - Core area at 54%
-     - (615,148.7 + 754,212) / 0.54 = 2,535,854 um^2
+     - (615,148.7 + 766,911) / 0.54 = 2,559,370 um^2
    * - Core inset
      - 42 sites (20.16 um) west and east, 5 rows (18.90 um) south and north
    * - Die height H at 1.4 : 1
-     - (1.4 H - 40.32) (H - 37.80) = 2,535,854, so H = 1,379.2 um
+     - (1.4 H - 40.32) (H - 37.80) = 2,559,370, so H = 1,385.4 um
    * - Core on the site grid (0.48 x 3.78 um)
-     - 3,939 sites x 355 rows = 1,890.72 x 1,341.90 um, 53.97%
+     - 3,957 sites x 357 rows = 1,899.36 x 1,349.46 um, 53.92%
    * - Die
-     - 1,931.04 x 1,379.70 um, 1.3996 : 1
+     - 1,939.68 x 1,387.26 um, 1.3982 : 1
 
 Macro block
 -----------
@@ -688,7 +688,7 @@ and clock near the middle. Below each row a channel of 24 cell rows (90.72 um) h
 products, read-data registers, forward selects, adders and hold buffers. One lane is 136.97 + 90.72 =
 227.69 um high and the four lanes form a block of about 1,145 x 911 um against the north and east core
 edges. This leaves a western band 746 um wide and a southern band 431 um high. The area outside the
-macros is 1,922,028 um^2, so the cells fill 39% of it.
+macros is 1,947,962 um^2, so the cells fill 39% of it.
 
 ::
 
@@ -712,6 +712,11 @@ in the south-west next to the register port pins. The ``clk`` pin, the root gate
 at the middle of the south edge. The drain and egress sit south of the macro block, next to the result
 pins. Macros are placed by script in R0 or MX only, on the manufacturing grid. Because every channel
 lies below its row, all eight macros are placed R0 with their pins facing the channel.
+
+The cell row just below each lane is removed. The banks' n-well and implants reach 0.225 um below
+their outline and their Metal1 starts on it, so a cell in that row would break the well and implant
+rules, and the row's rail would touch the bank's Metal1. The gap from a bank's top edge to the next
+row is wider than that, so no row above a lane is removed.
 
 Pins
 ----
@@ -751,7 +756,9 @@ Layers
    * - Metal2 to Metal5
      - signal routing (the macros use up to Metal4)
    * - Metal5
-     - horizontal supply stripes, which also cross the macros' Metal4 supply pins
+     - horizontal supply stripes, which also cross the macros' Metal4 supply pins. Each stripe is
+       centred in a cell row, because on a rail the Metal5 pad of the rail's via stack would stand
+       0.03 um from it.
    * - TopMetal1
      - vertical supply stripes, which are the block's supply pins. The clock trunk may also use
        TopMetal1 between the stripes, with a non-default rule.

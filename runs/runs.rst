@@ -3,8 +3,10 @@ Runs
 
 One row for each flow run that decided something. Timing is at the slow corner for setup and
 the worse of both corners for hold, in ns, from the stage's own report (both corners loaded, 5%
-derates; ideal clocks before the tree, placement or global-route parasitics after it). Area is
-placed standard-cell area. A dash marks a figure the run did not produce.
+derates; ideal clocks before the tree, placement or global-route parasitics after it, and
+extracted parasitics from the final stage on). Area is placed standard-cell area, or sign-off's
+cell area for a signed-off layout. A dash marks a figure the run did not produce. The figures of
+each whole sign-off run are in ``signoff.csv``, which ``signoff run --record`` writes.
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +111,43 @@ placed standard-cell area. A dash marks a figure the run did not produce.
      - 8,579 (KLayout deck), 0 router
      - 810,882
      - r06_first_signoff.rst
+   * - frozen RTL, slot gate tapped, antennas repaired last (run A)
+     - 931cd09 RTL, flow of 15b908a
+     - GDS and sign-off
+     - -0.492
+     - -5.614
+     - +0.016
+     - 0
+     - 0 (KLayout deck), 0 router
+     - 854,440
+     - r07_frozen_rtl.rst
+   * - antennas repaired first, leaf buffers moved (run B)
+     - adfc6b5
+     - final
+     - -0.446
+     - -5.068
+     - +0.033
+     - 0
+     - 0 router
+     - -
+     - r07_frozen_rtl.rst
+   * - run B with the ECO round, handed off
+     - 1e2b02f (ECO round), RTL of 931cd09
+     - ECO, GDS and sign-off
+     - -0.037
+     - -0.037
+     - +0.032
+     - 0
+     - 0 (KLayout deck), 0 router
+     - 860,771
+     - r07_frozen_rtl.rst
+   * - global-route hold margin 0.05 ns (run C)
+     - 1e2b02f
+     - detailed route, stopped with GRT-0183
+     - -0.176
+     - -0.270
+     - +0.050
+     - 0
+     - -
+     - -
+     - r07_frozen_rtl.rst

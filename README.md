@@ -8,62 +8,67 @@ of each stack sends sum divided by weight on a 32-bit AXI4-Stream result stream.
 and job control sit behind a request and acknowledge register port on a 50 MHz configuration
 clock. The block is hardened flat on IHP SG13G2 as the level `tdi` at 133 MHz at the slow corner.
 
-![Placed tdi](doc/layout.png)
+![Routed tdi](doc/layout.png)
 
-The picture shows the placed design: four lanes of one sum bank and one weight bank each against
-the north and east edges, each with its channel of read, forward and add logic below it; the
-ingress, coordinate and weight units in the west; the drain and egress in the south-east.
+The picture shows the handed-off routed layout with its Metal2 to Metal5 wires: four lanes of one
+sum bank and one weight bank each against the north and east edges, each with its channel of read,
+forward and add logic below it; the ingress, coordinate and weight units and the slots in the west
+and south-west; the drain and egress in the south-east. The north-west corner holds only fill.
 
 ## Targets
 
-Figures come from the runs named in the table; a commit marks the RTL and scripts they ran on.
-Only SIGNOFF PASS from `signoff run signoff/tdi.toml` is signed off. The first whole sign-off run
-(runs/r06_first_signoff.rst, layout of 21d9474) is open on the rows of `signoff/pending`, so the
-block is **not signed off**.
+The RTL is frozen at commit 931cd09. The outline that 54% starting utilization gives on it is a die
+of 1939.68 x 1387.26 um with a core of 1899.36 x 1349.46 um (53.92%). Figures come from the runs
+named in the table. The handed-off layout is run B of `runs/r07_frozen_rtl.rst`, finished by the
+ECO round of commit 1e2b02f; its whole sign-off run is recorded in `runs/signoff.csv`. Only SIGNOFF
+PASS from `signoff run signoff/tdi.toml` is signed off. That run is open on the rows of
+`signoff/pending`, so the block is **not signed off**.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Compute clock, slow corner | 7.518 ns | setup WNS -1.894 ns, hold -0.503 ns (routed, extracted) | sign-off r06 (21d9474 layout) |
-| Compute clock, placed | within 5% (-0.38 ns) | -0.063 ns | `place` (37227c2) |
-| Configuration clock | 20 ns | met at every corner | sign-off r06 |
-| Stack throughput, 16 frames | at most 17,000 cycles | 16,926 | bench `workload` (37227c2) |
-| Compute insertion delay, slow | at most 2.7 ns | 2.253 to 2.545 ns, late-derated 2.672 ns | `scripts/clock_latency.tcl`, r06 |
-| Static IR drop per rail | at most 2.5% | 2.00% (24.0 mV) | sign-off `ir`, r06 |
-| Flip-flops behind clock gates | at least 90% | 99.7%, 95.2% behind a local gate | `scripts/gate_coverage.tcl` (37227c2 synthesis; 21d9474 routed) |
-| Idle standard-cell power | at most 15% of full load | 0.9% | `scripts/power_ratio`, r06 |
-| Quarter-load standard-cell power | at most 40% of full load | **41.7%** (12.34 of 29.57 mW) | `scripts/power_ratio`, r06 |
-| Starting utilization, outline | 54%, 1.4:1 | 54.00%, die 1926.24 x 1375.92 um | `floorplan` (37227c2) |
-| Scan | six chains within one flip-flop | 1,134 and 1,135 (21d9474), one lockup latch; shift simulation passes | `scripts/scan_shift`, r06 |
-| DRC and LVS | clean | 8,579 DRC markers; LVS faults at the bank edges | sign-off r06 |
-| Logic cells | about 30,000 at `SLOTS` = 24 | 28,068 logic cells, 38,775 with buffers and ties | `synth` (37227c2) |
-| Bench, coverage, mutants | every run; 90% lines and branches; 26 of 30 and 14 of 20 | 11 of 11 runs; 99.6% and 99.0%; 29 of 30 and 20 of 20 | sign-off r06 |
+| Compute clock, slow corner | 7.518 ns | setup **-0.037 ns** on one endpoint, hold +0.050 ns (extracted, sign-off) | r07 run B with ECO (1e2b02f) |
+| Configuration clock | 20 ns | met at every corner | r07 run B with ECO (1e2b02f) |
+| Stack throughput, 16 frames | at most 17,000 cycles | 16,926 | bench `workload` (931cd09) |
+| Compute insertion delay, slow | at most 2.7 ns | 2.258 to **2.867 ns**, mean 2.440 ns (extracted) | `scripts/clock_latency.tcl`, r07 run B with ECO |
+| Clock-pin slew, typical | at most 150 ps | **200.7 ps** on 4 of 6,910 pins | sign-off `clocks`, r07 run B with ECO |
+| Static IR drop per rail | at most 2.5% | 0.059% (0.71 mV) | sign-off `ir`, r07 run B with ECO |
+| Flip-flops behind clock gates | at least 90% | 99.7%, 96.6% behind a local gate | `scripts/gate_coverage.tcl`, r07 run B with ECO |
+| Idle standard-cell power | at most 15% of full load | 0.9% (0.258 of 29.07 mW) | `scripts/power_ratio`, r07 run B with ECO |
+| Quarter-load standard-cell power | at most 40% of full load | 37.0% (10.76 of 29.07 mW) | `scripts/power_ratio`, r07 run B with ECO |
+| Starting utilization, outline | 54%, 1.4:1 | 53.92%, die 1939.68 x 1387.26 um (1.398:1) | `floorplan` (931cd09) |
+| Scan | six chains within one flip-flop | 1,151 and 1,152 flip-flops, one lockup latch; shift simulation passes | `scripts/scan_shift`, r07 run B with ECO |
+| DRC and LVS | clean | no marker from the kit's deck; LVS matches | sign-off `drc`, `lvs`, r07 run B with ECO |
+| Slew, capacitance, antennas | within limits | met | sign-off `electrical`, `antenna`, r07 run B with ECO |
+| Logic cells | about 30,000 at `SLOTS` = 24 | 28,549 cells, buffers and ties aside | sign-off `size` (931cd09) |
+| Bench, coverage, mutants | every run; 90% lines and branches; 85% and 70% caught | 15 of 15 items; 99.66% and 99.01%; 29 of 30 and 20 of 20 | sign-off, r07 run B with ECO |
 
 ## Status
 
 Closed: the specification, interface and review documents; the bit-exact reference model; the
-full RTL at 24 slots; the self-checking testbench with its eleven runs; coverage and mutants; the
-constraints of both modes with every crossing bounded; synthesis, floorplan, macro and pin
-placement, power grid, scan stitching, placement, the production clock tree, routing, GDS; and
-the project's own checks (four-state reset, clock review, insertion delay, gate coverage, power
-ratios, scan shift, floorplan check), each seen to fail on a bad case. In the first whole
-sign-off run, gate-level simulation, equivalence with the synthesized netlist and with the RTL,
-structure, crossings, placement, macros, grid, routing, antennas, power and IR drop pass.
+full RTL at 24 slots, frozen at 931cd09; the self-checking testbench with its eleven runs;
+coverage and mutants, in CI; the constraints of both modes with every crossing bounded;
+synthesis, floorplan, macro and pin placement, power grid, scan stitching, placement, the
+production clock tree, routing, the ECO round, GDS and the hand-off views; and the project's own
+checks, each seen to fail on a bad case. In the whole sign-off run of the handed-off layout,
+DRC, LVS, gate-level simulation, equivalence, structure, crossings, placement, macros, grid,
+routing, antennas, slew and capacitance, power, IR drop, corners, parasitics and the record pass,
+as do the power ratios, gate coverage, scan shift, four-state reset and floorplan checks.
 
-Open, each a row of `signoff/pending` with its figure (runs/r06_first_signoff.rst):
+Open, each a row of `signoff/pending` with its figure (`runs/r07_frozen_rtl.rst`):
 
-* Setup and hold at the slow corner, clock-pin slew on the drain, and slew and capacitance
-  misses. The drain's worst input path was fixed in the RTL at 37227c2, whose layout is not
-  routed yet: its clock-tree stage lets `repair_timing` build chains of single-load buffers
-  (-1.040 ns) and its global route stopped with GRT-0229 (runs/r05_routing.rst).
-* DRC (Metal5 grid spacing and well and implant rules beside the banks) and LVS (Metal1 rails
-  touching the banks' edges).
-* Quarter-load power at 41.7% against 40%: the ready window keeps the root gate open between
-  beats, so half the quarter-load power is clock.
-* `scan_out[1..5]` unknown after reset in the four-state simulation (chains end on flip-flops
-  without reset), and the floorplan check's chain tracer on the routed database.
-* `runs/signoff.csv` is not recorded yet, and RTL freeze is not declared.
-* One mutant survives: `u_splat.end2_q` without its reset is overwritten at the first gated edge
-  inside every compute reset and changes no output that the specification fixes.
+* Setup at the slow corner misses by 0.037 ns on `u_regs.read_data[19]`, through a delay cell that
+  the global-route hold repair put on that path.
+* Four clock pins at 200.7 ps of slew at the typical corner, and the insertion delay of 2.867 ns at
+  one of them, behind a leaf buffer copy that legalization moved 150 um from one of its registers.
+  The other 6,906 clock pins are within both limits.
+
+Also open, and listed in the run record: the detailed router's antenna rounds stopped with
+GRT-0183 on a layout built with a global-route hold margin of 0.05 ns; some clock leaf nets
+exceed the library's fanout limit of 8 (up to 17), which sign-off's electrical check does not
+flag; and the handed-off ECO round ran at 6 threads while the flow pins 8, so a rebuild may route
+its 148 nets differently. One mutant survives: `u_splat.end2_q` without its reset is overwritten
+at the first gated edge inside every compute reset and changes no output that the specification
+fixes.
 
 ## Using the repository
 
@@ -78,8 +83,9 @@ and the IHP SG13G2 kit in `$PDK_ROOT`. Nothing else is fetched.
 | `make bench` | the eleven testbench runs on the RTL |
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan and placement |
 | `make cts-trial power-estimate` | the trial clock tree and the placed power estimate |
-| `make cts groute droute final gds views` | the clock tree, routing, finishing, GDS and hand-off views |
-| `make signoff` | the whole sign-off run and the project's own checks on the routed design |
+| `make cts groute droute final eco` | the clock tree, routing, finishing and the ECO round on the routed database |
+| `make gds views picture` | GDS, hand-off views (LEF, Liberty, netlist, SPEF, SDC) and the layout picture, from the ECO round's database |
+| `make signoff` | the whole rebuild, the whole sign-off run and the project's own checks on the handed-off design |
 
 Each flow stage saves `build/flow/STAGE/tdi.odb` and reruns only when the content of its inputs
 changes. Thread counts are pinned to 8. The documents are in `doc/`: the specification
