@@ -141,6 +141,11 @@ electrical) it was::
     PASS  lvs          compared 142398 instances, 45946 nets and 169 ports
     PASS  electrical, antenna, routing, crossings (both modes), ir (0.059%, 0.71 mV), power (72.75 mW)
 
+A second whole run, with those rows taken off the pending list, ended::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF OPEN tdi (not signed off): 28 passed; open: slack, clocks; not applicable: frozen, rebuilt, levels, faults
+
 The project's own checks on it: four-state reset, scan shift (six chains of 1,151 and 1,152),
 gate coverage (99.7% gated, 96.6% behind a local gate), clock review, power ratios and the
 floorplan check pass. The insertion-delay check, now on the views' extracted parasitics, fails::

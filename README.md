@@ -21,8 +21,9 @@ The RTL is frozen at commit 931cd09. The outline that 54% starting utilization g
 of 1939.68 x 1387.26 um with a core of 1899.36 x 1349.46 um (53.92%). Figures come from the runs
 named in the table. The handed-off layout is run B of `runs/r07_frozen_rtl.rst`, finished by the
 ECO round of commit 1e2b02f; its whole sign-off run is recorded in `runs/signoff.csv`. Only SIGNOFF
-PASS from `signoff run signoff/tdi.toml` is signed off. That run is open on the rows of
-`signoff/pending`, so the block is **not signed off**.
+PASS from `signoff run signoff/tdi.toml` is signed off. That run ends in SIGNOFF OPEN (28 checks
+passed, slack and clocks open on the rows of `signoff/pending`), so the block is **not signed
+off**.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
