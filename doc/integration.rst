@@ -116,8 +116,9 @@ The insertion delay of ``clk``, from the pin to the block's registers, is at mos
 corner. The neighbors' budgets assume this limit, and the tree is designed for 2.4 ns. The block's
 port budgets count from the mean arrival of ``clk`` at its registers, so you balance the DMA's and the
 compressor's clocks against that arrival, which is the pin's arrival plus the insertion delay. The
-final figure is measured at every corner by the sign-off run, with ``scripts/clock_latency.tcl`` on the
-routed database, and reported in the README.
+final figure is measured at every corner with ``scripts/clock_latency.tcl`` on the handed-off database
+and the views' extracted parasitics, and reported in the README. The handed-off layout of this
+revision reaches 2.867 ns at one leaf at the slow corner, over the limit, with a mean of 2.440 ns.
 
 Port timing
 ===========
@@ -242,7 +243,7 @@ Hand-off views
 ==============
 
 The Makefile builds every view from the checkout and the installed tools. Each timing view is written
-from the finished database in a session of its own.
+from the ECO round's database (``build/flow/eco``), in a session of its own.
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +255,7 @@ from the finished database in a session of its own.
      - Content
    * - GDS
      - ``make gds``
-     - ``final/tdi.gds``
+     - ``eco/tdi.gds``
      - layout with the kit's cell and SRAM layouts merged
    * - LEF
      - ``make views``
@@ -311,5 +312,6 @@ idle and quarter-load ratios and the static IR drop that follows from them are t
 The IR drop is an estimate for a second reason, because it sees each macro only through its LEF
 abstract and not through its internal grid.
 
-Final timing, IR drop and power do not exist yet as sign-off figures. They are measured by the
-sign-off run and reported in the README, together with what was run and what was not.
+Timing, IR drop and power of the handed-off layout are measured by the whole sign-off run and
+reported in the README and in ``runs/r07_frozen_rtl.rst``, together with what was run and what was
+not.
