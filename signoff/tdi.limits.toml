@@ -63,3 +63,9 @@ output_ns = [0.0, 8.0]
 [[goal]]
 figure = "bench_stack_cycles"
 max = 17000
+
+# outline fixed at RTL freeze: die 1939.68 x 1387.26 um, 54% starting utilization at 1.4 : 1
+[[goal]]
+figure = "die_area_um2"
+min = 2690000
+max = 2691000
