@@ -569,6 +569,26 @@ load, quarter-load power is about A + (1 - A) / 4 of full load. With A = 0.15 th
      - at most 40%
      - always-running clock, each stage on a quarter of the cycles, leakage
 
+``scripts/power_ratio`` computes the power of the three runs on the routed database, with the
+typical extracted parasitics, at the typical corner (1.20 V, 25 C). The cells and the SRAM macros
+both have typical Liberty views, and the sign-off power check uses the same corner, so the figures
+can be compared with it. Every figure is an estimate, because it rests on typical views alone, and
+the bank figures also rest on the macro Liberty's scalar energy for each access.
+
+The activity comes from a gate-level simulation of the routed netlist, written from the database,
+with the same testbench and zero-delay cell models. RTL activity mapped onto the netlist is not used,
+because the clock tree, the local gates' outputs and the buffers added by placement, clock tree
+synthesis and repair have no RTL names, and they carry most of the idle and quarter-load power. Each
+figure covers a window of its run: from the first accepted beat until the result stream is quiet
+(full and quarter load), or the 20,100 idle cycles (idle).
+
+The RTL simulation of the same runs is the reference for two counts in each window: the cycles in
+which the root gate is open and the clock edges of every bank. The netlist must match both within two
+edges, one at each end of the window, because a run that stops in the time step of a clock edge may
+count that edge or not. The script reports for each run the standard-cell power split into clock
+network, registers, logic and leakage, the banks' power and the total, and it fails when a ratio is
+over its target.
+
 Crossings
 =========
 
@@ -816,6 +836,314 @@ The slot word gates sit behind the slot gate, one gate and one buffer level deep
 register group, and their registers would set the latest sink of the tree. The slot gate is therefore
 driven from a copy of a tree buffer some levels up, chosen so that its registers come no later than the
 rest.
+
+Clock network review
+====================
+
+``scripts/clock_review.tcl`` applies the clock network report and the clock interaction report of
+"Timing path analysis: clock network and clock interaction" (section 1, clock network analysis, and
+section 2, cross-clock-domain path analysis) to the gated compute tree and to the crossing into the
+configuration domain. ``make own-checks`` runs it on the hand-off netlist, so every ``make signoff``
+repeats it::
+
+    NETLIST=build/flow/views/tdi.v sta -no_splash -exit scripts/clock_review.tcl
+
+``SDC`` replaces the list of modes (``constraints/tdi_func.sdc constraints/tdi_shift.sdc``), and
+``SPEF`` adds extracted parasitics, which change only the slack figures. Each mode is linked afresh and
+its SDC is sourced, so that every exception is reported with the file, line and comment that set it.
+The script prints ``clock_review:`` lines as it goes and ends in ``clock_review: PASS``, or in
+``clock_review: FAIL`` with exit code 1 when any of these holds:
+
+* a clock reaches a pin that is not a clock pin (a data, enable or reset pin, a logic input or an
+  output port), and no entry of the script's list of intended loads answers it,
+* a pair of unrelated clocks has a setup or hold endpoint that no exception bounds, or an untimed
+  endpoint that no false path or clock group ignores,
+* the tool sees a clock on an input pin that the walk did not reach, or no clock reaches a register's
+  clock pin,
+* a file is missing, a mode defines no clock, or a command fails.
+
+Two clocks are related when they share their source pin. Shift mode also relates ``clk`` and
+``cfg_clk``, because the tester pulses both in phase at 25 MHz. The script checks that their waveforms
+are then identical.
+
+Clock network
+-------------
+
+The walk starts at each clock's port and follows the net through buffers, delay cells, clock gates and
+any logic to the endpoints. A level is the number of cells between the port and the endpoint, so the
+loads of the port's own net are at level 0. The root gate is the gate with no gate above it and other
+gates below it. Dummy loads are the clock tree's balancing cells, whose outputs drive nothing.
+
+The figures below are from the hand-off netlist of the handed-off layout (the routed ECO round of the
+frozen RTL, ``build/flow/views/tdi.v``). Both modes give the same counts, because the walk follows the
+netlist's connections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 26 14 22
+
+   * - Endpoint type
+     - ``clk``, func and shift
+     - Levels
+     - ``cfg_clk``, func and shift
+     - Levels
+   * - Root gate
+     - 1
+     - 1 (``u_root_gate.u_cell``)
+     - 0
+     -
+   * - Local gates
+     - 180
+     - 4 to 13, behind 1 or 2 gates
+     - 3
+     - 2, behind no gate
+   * - Tree buffers
+     - 2,489
+     - 0 to 15
+     - 38
+     - 0 to 5
+   * - Delay cells
+     - 121
+     - 1 to 12
+     - 3
+     - 1 to 2
+   * - Dummy loads
+     - 315
+     - 9 to 15
+     - 7
+     - 2 to 6
+   * - Flip-flops
+     - 6,778
+     - 8 to 16
+     - 131
+     - 5 to 6
+   * - Bank clock pins (``A_CLK``, ``B_CLK``)
+     - 16
+     - 13 to 14
+     - 0
+     -
+   * - Lockup latch (``scan_lockup``)
+     - 0
+     -
+     - 1
+     - 6
+   * - Flagged loads
+     - 0
+     -
+     - 0
+     -
+
+No clock reaches a non-clock pin in either mode. The tool's own clock propagation marks no input pin
+that the walk missed, and every register clock pin is reached. The list of intended loads in the
+script is therefore empty. An entry names the load, the clock, the pin or port pattern and the reason,
+and any flagged load without an entry is a fault.
+
+The two ends of the ``clk`` tree, as read::
+
+    sg13g2_slgcp_1 \u_root_gate.u_cell  (.GATE(gate_enable),
+        .SCE(net21010),
+        .CLK(net21061),
+        .GCLK(net21059));
+
+    sg13g2_dllrq_1 scan_lockup (.D(net22859),
+        .GATE_N(net21433),
+        .RESET_B(scan_lockup_reset),
+        .Q(scan_lockup_q));
+
+Clock pairs
+-----------
+
+Every pair of launch and capture clocks is classified by its endpoints. A pair is timed when its
+clocks are related and it has endpoints that the clocks alone time. It is excepted when every setup
+endpoint lies under a named exception. A pair of unrelated clocks with any endpoint that the clocks
+alone time, at setup or at hold, is unsafe. The columns count endpoints. Bounded endpoints carry a
+``set_max_delay``, and the hold column counts endpoints whose hold check is timed. Worst is the least
+setup slack of the pair without parasitics. No endpoint of any pair is left untimed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 12 10 10 10 10 20
+
+   * - Mode
+     - Launch to capture
+     - Class
+     - Timed
+     - Bounded
+     - Hold
+     - Worst (ns)
+     - Exceptions
+   * - func
+     - ``clk`` to ``clk``
+     - timed
+     - 16,742
+     - 0
+     - 16,742
+     - 1.216
+     -
+   * - func
+     - ``clk`` to ``cfg_clk``
+     - excepted
+     - 0
+     - 33
+     - 0
+     - 6.796
+     - ``acknowledge_level``, ``read_hold``
+   * - func
+     - ``cfg_clk`` to ``clk``
+     - excepted
+     - 0
+     - 47
+     - 0
+     - 6.783
+     - ``request_fields``, ``request_level``, ``lockup_latches``
+   * - func
+     - ``cfg_clk`` to ``cfg_clk``
+     - timed
+     - 271
+     - 0
+     - 271
+     - 8.521
+     -
+   * - shift
+     - ``clk`` to ``clk``
+     - timed
+     - 14,066
+     - 0
+     - 14,066
+     - 28.023
+     -
+   * - shift
+     - ``clk`` to ``cfg_clk``
+     - excepted
+     - 0
+     - 33
+     - 0
+     - 6.796
+     - ``acknowledge_level``, ``read_hold``
+   * - shift
+     - ``cfg_clk`` to ``clk``
+     - excepted
+     - 0
+     - 47
+     - 1
+     - 6.783
+     - ``request_fields``, ``request_level``, ``lockup_latches``
+   * - shift
+     - ``cfg_clk`` to ``cfg_clk``
+     - timed
+     - 264
+     - 0
+     - 264
+     - 18.521
+     -
+
+No pair is unsafe. The one timed hold check between the two clocks is the lockup latch's in shift mode,
+which the related clocks allow. With the slow extracted parasitics the classes and counts are the
+same. The crossings then keep at least 5.976 ns, and the worst ``clk`` to ``clk`` setup slack in
+functional mode is -0.037 ns, a figure that sign-off judges and this review does not.
+
+Crossings by path group
+-----------------------
+
+The crossing paths are grouped by the exception that bounds them, which is named after the SDC
+variable that holds its start points. Each group in both modes carries ``set_max_delay
+-ignore_clock_latency`` with ``set_false_path -hold``, except the lockup latch in shift mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 8 18 12 30
+
+   * - Group
+     - Launch to capture
+     - Ends
+     - Setup bound
+     - Hold
+     - Reason, as written in the SDC
+   * - ``request_fields``
+     - ``cfg_clk`` to ``clk``
+     - 45
+     - 7.518 ns
+     - false path
+     - hold still from the request level's rise until the acknowledge falls, sampled only after the
+       synchronized request
+   * - ``request_level``
+     - ``cfg_clk`` to ``clk``
+     - 1
+     - 7.518 ns
+     - false path
+     - into the first stage of its synchronizer in the compute domain, asynchronous to the capturing
+       clock
+   * - ``acknowledge_level``
+     - ``clk`` to ``cfg_clk``
+     - 1
+     - 7.518 ns
+     - false path
+     - into the first stage of its synchronizer in the configuration domain, asynchronous to the
+       capturing clock
+   * - ``read_hold``
+     - ``clk`` to ``cfg_clk``
+     - 32
+     - 7.518 ns
+     - false path
+     - holds still from the acknowledge level's rise until the request falls, sampled only after the
+       synchronized acknowledge
+   * - ``reset_inputs`` (func)
+     - port to ``cfg_clk``, ``clk``
+     - 3, 2
+     - 7.518 ns
+     - false path
+     - asserted asynchronously, reaches the first stage of its bridges
+   * - ``reset_inputs`` (shift)
+     - port to ``clk``, ``cfg_clk``
+     - 2,678, 10
+     - 7.518 ns
+     - false path
+     - in test mode, every register
+   * - ``lockup_latches`` (func)
+     - ``cfg_clk`` to ``clk``
+     - 1
+     - 7.518 ns
+     - false path
+     - the clocks are unrelated here and ``scan_en`` holds that flip-flop on its functional input
+   * - ``lockup_latches`` (shift)
+     - ``cfg_clk`` to ``clk``
+     - 1
+     - 20 ns, half the shift period
+     - timed
+     - the tester pulses both clocks in phase and the latch opens while ``cfg_clk`` is low
+
+The reset group also ends on pins without a capture clock (two in functional mode, at the test-mode
+bypass multiplexers that ``test_mode`` holds off, and four antenna diodes in shift mode). The
+script lists them under the capture clock ``none``. An excerpt of the run::
+
+    clock_review: func request_fields     cfg_clk  clk         45  max delay 7.518, no latency      6.823  false path
+    clock_review: func acknowledge_level  clk      cfg_clk      1  max delay 7.518, no latency      6.796  false path
+    clock_review: func cfg_clk  clk      excepted        0      47       0      0    6.783  request_fields, request_level, lockup_latches
+    clock_review: shift clk and cfg_clk are related, because the tester pulses both clocks in phase at the shift frequency
+    clock_review: PASS
+
+The run takes 34 to 41 s without parasitics and 64 s with the slow SPEF.
+
+Bad inputs
+----------
+
+The cases in ``tests/cases/clock_review/`` make the script fail, each with ``TOP`` set to the case's
+module and ``SDC`` to its constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - Findings
+   * - ``crossing``
+     - ``clk`` reaches the data pin ``u_sampled/D``, and both directions between ``clk`` and
+       ``cfg_clk`` are unsafe (3 findings)
+   * - ``clock_as_data``
+     - ``clk`` reaches the data pin ``u_sampled/D``, which no intended load answers (1 finding)
+   * - ``unsafe_pair``
+     - ``clk`` to ``cfg_clk`` is unsafe with 1 setup and 1 hold endpoint, while ``cfg_clk`` to ``clk``
+       is excepted by ``returned_stage`` (1 finding)
 
 Timing budgets
 ==============
