@@ -170,6 +170,9 @@ module tdi_tb;
   realtime clk_rise_time;
   longint clk_rise_cycle;
 
+  // compute clock held low while set
+  bit clk_stopped = 1'b0;
+
   `include "tdi_tb_model.svh"
   `include "tdi_tb_tests.svh"
 
@@ -200,7 +203,7 @@ module tdi_tb;
     clk = 1'b0;
     forever begin
       #(clk_half);
-      clk = 1'b1;
+      clk = !clk_stopped;
       #(clk_half);
       clk = 1'b0;
     end
@@ -530,6 +533,26 @@ module tdi_tb;
     #(reset_phase);
     rst_n = 1'b1;
     compute_released();
+  endtask
+
+  // Compute reset in test mode with clk held low from the falling edge just passed, so that rst_n
+  // alone must reset every register. test_mode falls after three edges, when the bridge output
+  // that it selects again is already high.
+  task automatic stopped_reset();
+    clk_stopped = 1'b1;
+    #(clk_half);
+    test_mode = 1'b1;
+    #(clk_half);
+    rst_n = 1'b0;
+    model_compute_reset();
+    stream_flush();
+    #(3 * clk_half);
+    rst_n = 1'b1;
+    compute_released();
+    #(clk_half);
+    clk_stopped = 1'b0;
+    repeat (3) @(negedge clk);
+    test_mode = 1'b0;
   endtask
 
   function automatic void compute_released();

@@ -597,6 +597,28 @@ task automatic test_compute_reset();
   end
   $display("PROGRESS resets around the start of a drain done");
 
+  // in test mode with clk stopped, at every cycle offset as the end of a stack travels to the drain
+  for (int offset = 1; offset <= 24; offset++) begin
+    longint closed;
+    reg_write(ADDR_CONTROL, 32'h1);
+    write_vector(2, plain_shift(-0.5, 1.75));
+    closed = stacks_closed;
+    push_frame(2, 1'b1, 1'b1, 20, 30, 16, 16);
+    wait (stacks_closed > closed);
+    repeat (offset) @(negedge clk);
+    stopped_reset();
+    status_expect(BUSY | CLEARING, BUSY | CLEARING | OPEN | DRAINING,
+                  $sformatf("during the clear pass after test-mode reset %0d", offset));
+    reg_expect(ADDR_STACKS, 32'h0, " (stacks after a test-mode reset)");
+    reg_write(ADDR_CONTROL, 32'h1);
+    wait_cycles(CLEAR_CYCLES + 40);
+    status_expect(RESYNC, 5'h1f, $sformatf("after test-mode reset %0d", offset));
+    write_vector(0, plain_shift(0.5, 0.25));
+    push_frame(0, 1'b1, 1'b1, 20, 30, 40, 40);
+    wait_quiet();
+  end
+  $display("PROGRESS test-mode resets with the clock stopped done");
+
   // at every cycle offset after a header in mid-stack
   for (int offset = 0; offset < 8; offset++) begin
     longint seen;
