@@ -39,6 +39,7 @@ own-checks:
 	scripts/scan_shift $(FINAL_NETLIST) 6 || failed="$$failed scan_shift"; \
 	NETLIST=$(FINAL_NETLIST) sta -no_splash -exit scripts/gate_coverage.tcl || failed="$$failed gate_coverage"; \
 	NETLIST=$(FINAL_NETLIST) sta -no_splash -exit scripts/clock_review.tcl || failed="$$failed clock_review"; \
+	scripts/view_check $(dir $(FINAL_NETLIST)) || failed="$$failed view_check"; \
 	LIMIT_NS=2.7 SPEF_DIR=$(dir $(FINAL_SPEF)) openroad -no_init -threads 2 -db $(FINAL_DB) -exit scripts/clock_latency.tcl || failed="$$failed clock_latency"; \
 	scripts/power_ratio $(FINAL_DB) $(FINAL_SPEF) || failed="$$failed power_ratio"; \
 	CHECK_DB=$(FINAL_DB) $(MAKE) --no-print-directory check-floorplan || failed="$$failed check_floorplan"; \

@@ -66,15 +66,21 @@ gds: $(HANDOFF_DIR)/tdi.gds
 # Write each timing view in a session of its own, because with several corners loaded the
 # fast view takes the slow corner's clock to output.
 VIEW_CORNERS := slow typical fast
-$(eval $(call checksums,views,$(SESSION) flow/views.tcl $(SDC_FILES) $(HANDOFF_DIR)/tdi.odb,HANDOFF_STAGE VIEW_CORNERS RCX_RULES FILL_CELLS))
+# Resolve each mode's constraints into a stand-alone SDC on the slow extraction, where sign-off
+# picks the reference registers of the port budgets. The project SDC needs the sign-off helper.
+VIEW_MODES := func shift
+$(eval $(call checksums,views,$(SESSION) flow/views.tcl scripts/handoff_sdc.tcl $(SDC_FILES) $(HANDOFF_DIR)/tdi.odb,HANDOFF_STAGE VIEW_CORNERS VIEW_MODES RCX_RULES FILL_CELLS))
 $(FLOW_DIR)/views/passed: $(FLOW_DIR)/views/inputs.md5
 	@echo "stage views"
-	@rm -f $@
+	@rm -f $@ $(FLOW_DIR)/views/tdi_shared.sdc
 	@set -o pipefail; for corner in $(VIEW_CORNERS); do \
 	    CORNERS=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/views/views_$$corner.log | grep "^views:" \
 	        || exit 1; \
 	done
-	@cp $(SDC_FILES) $(FLOW_DIR)/views/
+	@set -o pipefail; for mode in $(VIEW_MODES); do \
+	    CORNERS=slow HANDOFF_MODE=$$mode $(OPENROAD) scripts/handoff_sdc.tcl 2>&1 | tee $(FLOW_DIR)/views/sdc_$$mode.log \
+	        | grep "^views:" || exit 1; \
+	done
 	@touch $@
 views: $(FLOW_DIR)/views/passed
 

@@ -19,7 +19,33 @@ puts "views: wrote $view_dir/tdi_$corner.spef"
 
 # timing view of this corner alone
 write_timing_model -scene $corner -library_name tdi_$corner -cell_name tdi $view_dir/tdi_$corner.lib
-puts "views: wrote $view_dir/tdi_$corner.lib"
+
+# Rewrite the supply pins as pg_pin groups at the corner's voltage, because the timing model
+# writes them as plain inputs, which a chip netlist would then have to drive.
+set liberty_file $view_dir/tdi_$corner.lib
+set channel [open $liberty_file]
+set liberty [read $channel]
+close $channel
+if {![regexp {\n\s*nom_voltage\s*:\s*([0-9.]+)\s*;} $liberty -> voltage]} {
+    error "$liberty_file has no nom_voltage"
+}
+set voltage_maps ""
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} continue
+    set type [dict get {POWER primary_power GROUND primary_ground} [$bterm getSigType]]
+    set name [$bterm getName]
+    append voltage_maps "  voltage_map ($name, [expr {$type eq "primary_power" ? $voltage : 0.0}]);\n"
+    set pattern [format {pin\("%s"\) \{[^{}]*\}} $name]
+    set group [format "pg_pin(\"%s\") {\n      pg_type : %s;\n      voltage_name : \"%s\";\n    }" $name $type $name]
+    if {[regsub $pattern $liberty $group liberty] != 1} {
+        error "$liberty_file has no pin $name"
+    }
+}
+regsub {(\n\s*nom_voltage[^\n]*\n)} $liberty "\\1$voltage_maps" liberty
+set channel [open $liberty_file w]
+puts -nonewline $channel $liberty
+close $channel
+puts "views: wrote $liberty_file"
 
 # Write the abstract and the netlist with the typical session only, since neither depends on the corner.
 if {$corner eq "typical"} {
