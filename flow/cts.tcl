@@ -1,6 +1,7 @@
 # Deveron-TDI clock tree
 
 source flow/session.tcl
+source flow/repair.tcl
 open_stage place
 set block [ord::get_db_block]
 set root_gate [sta::sta_to_db_inst [get_cells u_root_gate.*]]
@@ -33,7 +34,7 @@ proc add_delay {iterms delay} {
     foreach {cell step share} {sg13g2_dlygate4sd3_1 0.60 1.0 sg13g2_dlygate4sd1_1 0.24 1.0 sg13g2_buf_2 0.13 0.5} {
         while {$delay > $share * $step} {
             insert_buffer -load_pins [lmap iterm $iterms {timer_pin $iterm}] -buffer_cell $cell \
-                -buffer_name clock_delay -location [centroid $iterms]
+                -buffer_name clock_delay -location [beside $iterms]
             set delay [expr {$delay - $step}]
             incr cells
         }
@@ -45,9 +46,29 @@ proc clock_buffer {iterm} {
     return [regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]
 }
 
-# Split pins into groups that each span at most the given distance in um, halving a wider group
-# across its longer side.
-proc partition {iterms span} {
+# Location beside a group of pins: the origin of the group's cell nearest its centroid. The
+# centroid itself can fall in the free channel between the bank columns or over a bank, and
+# legalization then moved a leaf buffer 70 um off it, 150 um from one of its registers.
+proc beside {iterms} {
+    lassign [centroid $iterms] x y
+    set best {}
+    set nearest 1e9
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] pin_x pin_y
+        set pin_x [ord::dbu_to_microns $pin_x]
+        set pin_y [ord::dbu_to_microns $pin_y]
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$distance < $nearest} {
+            set nearest $distance
+            set best [list $pin_x $pin_y]
+        }
+    }
+    return $best
+}
+
+# Split pins into groups that each span at most the given distance in um and hold at most the
+# given number of pins, halving a larger group across its longer side.
+proc partition {iterms span {most 1000000}} {
     set xs {}
     set ys {}
     foreach iterm $iterms {
@@ -57,7 +78,7 @@ proc partition {iterms span} {
     }
     set width [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
     set height [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-    if {$width + $height <= $span || [llength $iterms] < 2} {
+    if {($width + $height <= $span && [llength $iterms] <= $most) || [llength $iterms] < 2} {
         return [list $iterms]
     }
     set axis [expr {$width >= $height ? 0 : 1}]
@@ -66,7 +87,8 @@ proc partition {iterms span} {
         lappend sorted [lindex $pair 0]
     }
     set half [expr {[llength $sorted] / 2}]
-    return [concat [partition [lrange $sorted 0 [expr {$half - 1}]] $span] [partition [lrange $sorted $half end] $span]]
+    return [concat [partition [lrange $sorted 0 [expr {$half - 1}]] $span $most] \
+        [partition [lrange $sorted $half end] $span $most]]
 }
 
 # A dummy load that the builder hung on a leaf net to balance it, an inverter driving nothing
@@ -106,6 +128,7 @@ proc spread_leaves {block span limit offset} {
     }
 
     set copies 0
+    set widened 0
     foreach inst $slow_leaves {
         set loads {}
         set dummies {}
@@ -125,15 +148,16 @@ proc spread_leaves {block span limit offset} {
             }
         }
         set width $span
-        set groups [partition $loads $width]
+        set groups [partition $loads $width $::env(CTS_CLUSTER_SIZE)]
         while {[llength $groups] > $room + 1} {
             set width [expr {$width * 1.5}]
-            set groups [partition $loads $width]
+            set groups [partition $loads $width $::env(CTS_CLUSTER_SIZE)]
+            incr widened
         }
         foreach group [lrange $groups 1 end] {
             set name clock_spread_$copies
             set copy [odb::dbInst_create $block [$inst getMaster] $name]
-            lassign [centroid $group] x y
+            lassign [beside $group] x y
             $copy setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
             $copy setPlacementStatus PLACED
             set copy_net [odb::dbNet_create $block ${name}_net]
@@ -146,12 +170,12 @@ proc spread_leaves {block span limit offset} {
             }
             incr copies
         }
-        lassign [centroid [lindex $groups 0]] x y
+        lassign [beside [lindex $groups 0]] x y
         foreach moved [concat [list $inst] $dummies] {
             $moved setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
         }
     }
-    puts "cts: [llength $slow_leaves] leaf nets over $limit ns or $offset um from their registers moved beside them, with $copies copies of their buffers"
+    puts "cts: [llength $slow_leaves] leaf nets over $limit ns or $offset um from their registers moved beside them, with $copies copies of their buffers, $widened groups widened to fit the fanout limit"
 }
 
 # Take the free-running sinks off both clock nets while the tree is built. The builder would
@@ -203,7 +227,7 @@ foreach inst [$block getInsts] {
     for {set first 0} {$first < [llength $loads]} {incr first $::env(CTS_CLUSTER_SIZE)} {
         set part [lrange $loads $first [expr {$first + $::env(CTS_CLUSTER_SIZE) - 1}]]
         insert_buffer -load_pins [lmap iterm $part {timer_pin $iterm}] -buffer_cell $tree_buffer \
-            -buffer_name clock_split -location [centroid $part]
+            -buffer_name clock_split -location [beside $part]
     }
     incr split
 }
@@ -372,7 +396,7 @@ foreach pass {1 2 3} {
             set sinks [dict get $sinks_of $group]
             if {[llength [[[$group findITerm X] getNet] getITerms]] > [llength $sinks] + 1} {
                 insert_buffer -load_pins [lmap iterm $sinks {timer_pin $iterm}] -buffer_cell $tree_buffer \
-                    -buffer_name clock_leaf -location [centroid $sinks]
+                    -buffer_name clock_leaf -location [beside $sinks]
                 continue
             }
             set loads [list [$group findITerm A]]
@@ -415,13 +439,10 @@ foreach clock {clk cfg_clk} {
     }
     estimate_parasitics -placement
     set leaves {}
-    foreach group [partition $sinks $::env(CTS_LEAF_SPAN)] {
-        for {set first 0} {$first < [llength $group]} {incr first $::env(CTS_CLUSTER_SIZE)} {
-            set cluster [lrange $group $first [expr {$first + $::env(CTS_CLUSTER_SIZE) - 1}]]
-            insert_buffer -load_pins [lmap iterm $cluster {timer_pin $iterm}] -buffer_cell $tree_buffer \
-                -buffer_name ${clock}_free_leaf -location [centroid $cluster]
-            lappend leaves [list [[[[[lindex $cluster 0] getNet] getFirstOutput] getInst] findITerm A] [lindex $cluster 0]]
-        }
+    foreach cluster [partition $sinks $::env(CTS_LEAF_SPAN) $::env(CTS_CLUSTER_SIZE)] {
+        insert_buffer -load_pins [lmap iterm $cluster {timer_pin $iterm}] -buffer_cell $tree_buffer \
+            -buffer_name ${clock}_free_leaf -location [beside $cluster]
+        lappend leaves [list [[[[[lindex $cluster 0] getNet] getFirstOutput] getInst] findITerm A] [lindex $cluster 0]]
     }
     estimate_parasitics -placement
     sta::worst_slack_cmd max
@@ -452,6 +473,7 @@ estimate_parasitics -placement
 # Repair setup, hold, then setup again once the hold buffers are legalized, because they took up
 # to 0.03 ns of setup slack on shared paths.
 repair_setup cts 80 placement
+puts "cts: [repair_shift_hold cts $::env(CTS_HOLD_MARGIN) placement] delay cells at scan data pins"
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_utilization 80
 detailed_placement
 estimate_parasitics -placement
@@ -462,6 +484,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
+lassign [audit_clock_leaves cts $::env(CTS_LEAF_OFFSET)] far_leaves farthest_leaf
 
 save_stage cts
 
@@ -516,4 +539,6 @@ foreach corner {slow fast} {
 set slews [lsort -real -decreasing -index 0 [lmap pin [all_registers -clock_pins] {
     list [get_property $pin slew_max] [get_full_name $pin]}]]
 puts $report [format "clock pin slew at most %.3f ns at %s" {*}[lindex $slews 0]]
+puts $report [format "leaf nets with a register over %s um from the buffer %d, farthest %.0f um" \
+    $::env(CTS_LEAF_OFFSET) $far_leaves $farthest_leaf]
 close $report

@@ -1,6 +1,7 @@
 # Deveron-TDI ECO round
 
 source flow/session.tcl
+source flow/repair.tcl
 open_stage final 1
 set block [ord::get_db_block]
 set report_dir $build_dir/eco
@@ -116,20 +117,8 @@ repair_timing -setup -repair_tns 100 -max_utilization 85 -skip_buffering -skip_b
 puts "eco: [upsize_electrical] cells resized for slew and capacitance after the setup repair"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization 85
 
-# Put a delay cell ahead of every hold miss that the resizer leaves (RSZ-0064).
-detailed_placement
-for {set round 1} {$round <= 3} {incr round} {
-    set pins {}
-    foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
-        lappend pins [get_full_name [[$path_end vertex] pin]]
-    }
-    puts "eco: [llength $pins] hold misses left after the resizer, round $round"
-    if {![llength $pins]} break
-    foreach pin [lsort -unique $pins] {
-        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] \
-            -buffer_name hold_mend -net_name hold_mend
-    }
-}
+# Mend the hold misses that the resizer leaves, with delay cells sized to each miss.
+mend_hold eco none
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 

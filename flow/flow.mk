@@ -86,7 +86,8 @@ PLACE_SETTINGS := DONT_USE_CELLS PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAY
 # The first buffer builds the tree, and the last drives the port and the trunk. Sinks more than
 # CTS_SPREAD below the latest one get delay cells. A leaf net with a clock-pin slew over
 # CTS_LEAF_SLEW ns at the slow corner, or with its buffer over CTS_LEAF_OFFSET um from its
-# registers' centroid, is split into groups of CTS_LEAF_SPAN um with a buffer at each centroid.
+# registers' centroid, is split into groups of at most CTS_LEAF_SPAN um and CTS_CLUSTER_SIZE
+# registers, with a buffer beside each.
 export CTS_BUFFERS := sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE := 8
 export CTS_CLUSTER_DIAMETER := 100
@@ -202,7 +203,7 @@ $(FLOW_DIR)/cts-trial/tdi.odb: $(FLOW_DIR)/cts-trial/inputs.md5
 cts-trial: $(FLOW_DIR)/cts-trial/tdi.odb
 
 # production clock tree, with setup and hold repair
-$(eval $(call checksums,cts,$(SESSION) flow/cts.tcl $(SDC_FILES) $(FLOW_DIR)/place/tdi.odb,$(TREE_SETTINGS)))
+$(eval $(call checksums,cts,$(SESSION) flow/repair.tcl flow/cts.tcl $(SDC_FILES) $(FLOW_DIR)/place/tdi.odb,$(TREE_SETTINGS)))
 $(FLOW_DIR)/cts/tdi.odb: $(FLOW_DIR)/cts/inputs.md5
 	$(call openroad_stage,cts,cts)
 cts: $(FLOW_DIR)/cts/tdi.odb

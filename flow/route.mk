@@ -9,12 +9,15 @@ export CTS_STAGE
 # global routing
 export GROUTE_ADJUSTMENTS := Metal2 0.5 Metal3 0.3 Metal4 0.0 Metal5 0.1
 export GROUTE_HOLD_MARGIN := 0.15
+# Setup slack that the hold repair keeps, for the 0.27 ns that setup lost from global route to
+# extraction in the handed-off layout of the frozen RTL.
+export GROUTE_HOLD_SETUP_MARGIN := 0.3
 export GROUTE_ELECTRICAL_MARGIN := 15
 export ANTENNA_MARGIN := 30
-GROUTE_SETTINGS := CTS_STAGE GROUTE_ADJUSTMENTS GROUTE_HOLD_MARGIN GROUTE_ELECTRICAL_MARGIN LAYER_CAPACITANCE \
+GROUTE_SETTINGS := CTS_STAGE GROUTE_ADJUSTMENTS GROUTE_HOLD_MARGIN GROUTE_HOLD_SETUP_MARGIN GROUTE_ELECTRICAL_MARGIN LAYER_CAPACITANCE \
     ANTENNA_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS
 
-$(eval $(call checksums,groute,$(SESSION) flow/route_global.tcl $(SDC_FILES) $(FLOW_DIR)/$(CTS_STAGE)/tdi.odb,$(GROUTE_SETTINGS)))
+$(eval $(call checksums,groute,$(SESSION) flow/repair.tcl flow/route_global.tcl $(SDC_FILES) $(FLOW_DIR)/$(CTS_STAGE)/tdi.odb,$(GROUTE_SETTINGS)))
 $(FLOW_DIR)/groute/tdi.odb: $(FLOW_DIR)/groute/inputs.md5
 	$(call openroad_stage,groute,route_global)
 groute: $(FLOW_DIR)/groute/tdi.odb
@@ -91,7 +94,7 @@ export ECO_HOLD_MARGIN := 0.03
 # Slew above which the round strengthens a net's driver: 85% of the library's 2.507 ns, the
 # global-route stage's margin.
 export ECO_MAX_SLEW := 2.13
-$(eval $(call checksums,eco,$(SESSION) flow/eco.tcl $(SDC_FILES) $(FLOW_DIR)/final/tdi.odb,FILL_CELLS RCX_RULES ECO_HOLD_MARGIN ECO_MAX_SLEW DONT_USE_CELLS LAYER_CAPACITANCE))
+$(eval $(call checksums,eco,$(SESSION) flow/repair.tcl flow/eco.tcl $(SDC_FILES) $(FLOW_DIR)/final/tdi.odb,FILL_CELLS RCX_RULES ECO_HOLD_MARGIN ECO_MAX_SLEW DONT_USE_CELLS LAYER_CAPACITANCE))
 $(FLOW_DIR)/eco/tdi.odb: $(FLOW_DIR)/eco/inputs.md5
 	$(call openroad_stage,eco,eco)
 eco: $(FLOW_DIR)/eco/tdi.odb

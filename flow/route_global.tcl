@@ -1,6 +1,7 @@
 # Deveron-TDI global routing
 
 source flow/session.tcl
+source flow/repair.tcl
 open_stage $::env(CTS_STAGE)
 set block [ord::get_db_block]
 set report_dir $build_dir/groute
@@ -94,33 +95,21 @@ repair_setup groute 80 global_routing
 repair_design -max_utilization 80 -slew_margin $::env(GROUTE_ELECTRICAL_MARGIN) \
     -cap_margin $::env(GROUTE_ELECTRICAL_MARGIN)
 
+# Repair hold on the scan shift paths at their scan data pins first, so that the resizer below
+# finds no shift path to repair at a shared driver. In the handed-off layout of the frozen RTL,
+# 1,789 of the 2,416 endpoints under the margin after the clock tree were scan data pins.
+puts "groute: [repair_shift_hold groute $::env(GROUTE_HOLD_MARGIN) global_routing] delay cells at scan data pins"
+
 # Repair hold at both corners. The margin covers the change from route estimates to extracted
 # parasitics at the fast corner and on the banks' inputs, which need about 1 ns of hold at the
-# slow corner. Some of its delay cells sit on paths that miss setup once extracted (0.84 ns into
-# u_regs.read_data[19]). A margin of 0.05 ns gave a layout whose detailed routing stopped with
-# GRT-0183, so it has not been judged after extraction.
-repair_timing -hold -hold_margin $::env(GROUTE_HOLD_MARGIN) -max_utilization 80
+# slow corner. A delay cell goes only where setup keeps GROUTE_HOLD_SETUP_MARGIN, because setup
+# fell by 0.27 ns from here to extraction, and a 0.84 ns delay cell of this repair then set the
+# last setup miss of the handed-off layout (u_regs.read_data[19], -0.037 ns).
+repair_timing -hold -hold_margin $::env(GROUTE_HOLD_MARGIN) -setup_margin $::env(GROUTE_HOLD_SETUP_MARGIN) \
+    -max_utilization 80
 
-# Put a delay cell ahead of every hold miss that the resizer leaves (RSZ-0064), until none is
-# left. insert_buffer needs the placer's rows, which detailed_placement sets up, and the new
-# nets need routes before they are timed.
-detailed_placement
-for {set round 1} {$round <= 3} {incr round} {
-    set pins {}
-    foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
-        lappend pins [get_full_name [[$path_end vertex] pin]]
-    }
-    puts "groute: [llength $pins] hold misses left after the resizer, round $round"
-    if {![llength $pins]} break
-    global_route -start_incremental
-    foreach pin [lsort -unique $pins] {
-        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] \
-            -buffer_name hold_mend -net_name hold_mend
-    }
-    detailed_placement
-    global_route -end_incremental -allow_congestion
-    estimate_parasitics -global_routing
-}
+# Mend the hold misses that the resizer leaves, with delay cells sized to each miss.
+mend_hold groute global_routing
 
 # Legalize, and route the nets of the cells that moved. The resizer routes the nets that it
 # touches in an incremental route of its own, so only the legalization goes inside one here. A
@@ -162,12 +151,20 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 report_wire_length -global_route -summary > $report_dir/wire_length.txt
 
 set hold_buffers 0
+set shift_cells 0
+set hold_area 0.0
 set cell_count 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
     incr cell_count
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     if {[string match hold* [$inst getName]]} {
         incr hold_buffers
+        set hold_area [expr {$hold_area + $area}]
+    } elseif {[string match shift_hold* [$inst getName]]} {
+        incr shift_cells
+        set hold_area [expr {$hold_area + $area}]
     }
 }
 set report [open $report_dir/report.txt w]
@@ -181,7 +178,8 @@ foreach corner {slow fast} {
     }
 }
 puts $report "antenna violations $antennas"
-puts $report "cells $cell_count, of which $hold_buffers hold buffers"
+puts $report [format "cells %d, of which %d hold buffers and %d delay cells at scan data pins, %.0f um2" \
+    $cell_count $hold_buffers $shift_cells $hold_area]
 close $report
 
 # Stop on overflow, so that the detailed router never starts on a congested route.
