@@ -77,15 +77,18 @@ try {
         if {$spef ne ""} {
             read_spef $spef
             puts "power_ratio: database $design at the typical corner, parasitics from $spef"
+            set basis "estimates from the typical Liberty of the cells and the macros"
         } else {
             estimate_parasitics -placement
             puts "power_ratio: database $design at the typical corner, parasitics estimated from placement"
+            set basis "estimates from the typical Liberty of the cells and the macros, with wires estimated from placement"
         }
     } else {
         read_verilog $design
         link_design tdi
         read_sdc constraints/tdi_func.sdc
         puts "power_ratio: netlist $design at the typical corner, unplaced: no wires, no clock tree and no repair buffers"
+        set basis "estimates from the typical Liberty of the cells and the macros, without wires"
     }
 
     # power of each window
@@ -108,19 +111,39 @@ try {
         set groups {}
         foreach line [split $report "\n"] {
             if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)(\s+[0-9.]+%)?\s*$} $line -> group internal switching leakage sum]} {
-                dict set groups $group $sum
+                foreach value [list $internal $switching $leakage $sum] {
+                    if {![string is double -strict $value]} {
+                        error "unreadable $group row in the power report: $line"
+                    }
+                }
+                dict set groups $group [list $internal $switching $leakage $sum]
             }
         }
         foreach group {Sequential Combinational Clock Macro Pad Total} {
-            if {![dict exists $groups $group] || ![string is double -strict [dict get $groups $group]]} {
+            if {![dict exists $groups $group]} {
                 error "no $group row in the power report:\n$report"
             }
         }
-        set cells [expr {[dict get $groups Total] - [dict get $groups Macro] - [dict get $groups Pad]}]
-        dict set power $test $cells
-        puts [format "power_ratio: %-8s window %9.1f ns, %d of %d pins annotated, cells %.3f mW (sequential %.3f, combinational %.3f, clock %.3f), macros %.3f mW" \
-            $test [expr {$duration / 1000.0}] $annotated $total [expr {$cells * 1e3}] [expr {[dict get $groups Sequential] * 1e3}] \
-            [expr {[dict get $groups Combinational] * 1e3}] [expr {[dict get $groups Clock] * 1e3}] [expr {[dict get $groups Macro] * 1e3}]]
+
+        # split the standard cells, leakage apart
+        set split {}
+        set cell_leakage 0.0
+        foreach {name group} {clock Clock registers Sequential logic Combinational} {
+            lassign [dict get $groups $group] internal switching leakage
+            dict set split $name [expr {$internal + $switching}]
+            set cell_leakage [expr {$cell_leakage + $leakage}]
+        }
+        dict set split leakage $cell_leakage
+        dict set split cells [tcl::mathop::+ {*}[dict values $split]]
+        dict set split banks [lindex [dict get $groups Macro] 3]
+        dict set split pads [lindex [dict get $groups Pad] 3]
+        dict set split total [lindex [dict get $groups Total] 3]
+        set unaccounted [expr {[dict get $split total] - [dict get $split cells] - [dict get $split banks] - [dict get $split pads]}]
+        if {abs($unaccounted) > 1e-3 * [dict get $split total]} {
+            error "the power report's groups do not add up to its total:\n$report"
+        }
+        dict set power $test $split
+        puts [format "power_ratio: %-8s window %9.1f ns, %d of %d pins annotated" $test [expr {$duration / 1000.0}] $annotated $total]
         if {$annotated < 0.5 * $total} {
             error "only $annotated of $total pins took activity from the simulation"
         }
@@ -129,12 +152,25 @@ try {
     fail $message
 }
 
+# table of the three runs
+puts "power_ratio: power in mW at the typical corner, $basis"
+puts [format "power_ratio: %-8s %8s %9s %8s %8s %8s %8s %8s %8s" run clock registers logic leakage cells banks total cells/full]
+set full [dict get $power workload cells]
+foreach test $tests {
+    set row [list $test]
+    foreach name {clock registers logic leakage cells banks total} {
+        lappend row [expr {[dict get $power $test $name] * 1e3}]
+    }
+    lappend row [expr {100 * [dict get $power $test cells] / $full}]
+    puts [format "power_ratio: %-8s %8.3f %9.3f %8.3f %8.3f %8.3f %8.3f %8.3f %7.1f%%" {*}$row]
+}
+
 # ratios against full load
 set failures 0
 dict for {test limit} $limits {
-    set ratio [expr {[dict get $power $test] / [dict get $power workload]}]
+    set ratio [expr {[dict get $power $test cells] / $full}]
     set verdict [expr {$ratio <= $limit ? "within" : "over"}]
-    puts [format "power_ratio: %s/full %.1f%%, %s the limit of %.0f%%" $test [expr {100 * $ratio}] $verdict [expr {100 * $limit}]]
+    puts [format "power_ratio: %s/full %.1f%% of standard-cell power, %s the specification's limit of %.0f%%" $test [expr {100 * $ratio}] $verdict [expr {100 * $limit}]]
     if {$ratio > $limit} {
         incr failures
     }
