@@ -28,7 +28,7 @@ FINAL_NETLIST := build/flow/views/tdi.v
 FINAL_SPEF := build/flow/views/tdi_typical.spef
 signoff: eco gds views
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/tdi || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/tdi || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: passed"

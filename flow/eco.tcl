@@ -102,6 +102,47 @@ proc upsize_electrical {} {
     return $changed
 }
 
+# Swap each delay cell on a path that misses setup for the next smaller one, down to sg13g2_buf_1,
+# while the worst hold slack through its output keeps the given margin, and return how many swaps
+# held. Hold repair sizes its cells on global-route estimates: in run B, a 0.84 ns cell set the last
+# setup miss (u_regs.read_data[19], -0.037 ns) with 0.62 ns of hold slack to spare at its output.
+proc trade_hold_cells {margin} {
+    set smaller {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
+        sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+    set traded 0
+    for {set round 1} {$round <= 3} {incr round} {
+        set cells {}
+        foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1000 \
+                -endpoint_path_count 1] {
+            foreach point [get_property $path_end points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output"} continue
+                set cell [get_cells -of_objects $pin]
+                if {[dict exists $smaller [get_property $cell ref_name]]} {
+                    dict set cells [get_full_name $cell] 1
+                }
+            }
+        }
+        set round_traded 0
+        foreach name [dict keys $cells] {
+            set master [get_property [get_cells $name] ref_name]
+            while {[dict exists $smaller $master]} {
+                replace_cell [get_cells $name] [dict get $smaller $master]
+                if {[get_property [get_pins $name/X] slack_min] < $margin} {
+                    replace_cell [get_cells $name] $master
+                    break
+                }
+                set master [dict get $smaller $master]
+                incr round_traded
+            }
+        }
+        puts "eco: round $round, [dict size $cells] delay cells on failing setup paths, $round_traded swaps for smaller cells"
+        incr traded $round_traded
+        if {!$round_traded} break
+    }
+    return $traded
+}
+
 # Repair by resizing, because a buffer that the repair adds has no parasitics until it is routed
 # and extracted: a fanout buffer from repair_design came out on a 0.21 pF net and took setup from
 # -0.446 to -0.683 ns. Only a net over its limits whose driver has no stronger size gets a buffer,
@@ -113,6 +154,7 @@ remove_fillers
 global_route -start_incremental
 unset_case_analysis [get_ports {test_mode scan_en}]
 puts "eco: [upsize_electrical] cells resized for slew and capacitance"
+puts "eco: [trade_hold_cells $::env(ECO_HOLD_MARGIN)] delay cells made smaller on failing setup paths"
 repair_timing -setup -repair_tns 100 -max_utilization 85 -skip_buffering -skip_buffer_removal -skip_gate_cloning
 puts "eco: [upsize_electrical] cells resized for slew and capacitance after the setup repair"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization 85
