@@ -209,6 +209,18 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
+# Rename every net that shares its name with a cell. insert_buffer numbers a new cell and its net
+# from one counter, and a netlist with a wire and a cell of one name (shift_hold21448) stops every
+# Verilog reader.
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "eco: $renamed nets renamed apart from their cells"
+
 # Write the database and the DEF before extraction, which drops the router's patches.
 save_stage eco
 write_def $build_dir/eco/tdi.def
