@@ -37,23 +37,28 @@ proc centroid {iterms} {
     return [list $x $y]
 }
 
-# Resize the driver of every net over its capacitance limit, or with a slew over ECO_MAX_SLEW, to
-# the next stronger cell of its function, for up to three rounds, and return how many cells
+# Resize the drive-1 driver of every data net over its capacitance limit, or the driver of a net
+# with a slew over ECO_MAX_SLEW, to the next stronger cell of its function, for up to three rounds, and return how many cells
 # changed. A driver with no stronger size gets a buffer halfway to its loads instead.
 proc upsize_electrical {} {
     set changed 0
     for {set round 1} {$round <= 3} {incr round} {
         set drivers {}
         set pins {}
+        set listed 0
         with_output_to_variable report {
             report_check_types -max_capacitance -violators
         }
         foreach line [split $report "\n"] {
             if {[string match "*(VIOLATED)" $line]} {
-                lappend pins [get_pins [lindex $line 0]]
+                incr listed
+                set pin [get_pins [lindex $line 0]]
+                if {![sta::is_clock $pin] && [string match *_1 [get_property [get_cells -of_objects $pin] ref_name]]} {
+                    lappend pins $pin
+                }
             }
         }
-        if {[sta::max_capacitance_violation_count] && ![llength $pins]} {
+        if {[sta::max_capacitance_violation_count] && !$listed} {
             error "eco: capacitance violations, but none read from the report"
         }
         foreach pin [get_pins -hierarchical * -filter "direction==input"] {
@@ -100,6 +105,55 @@ proc upsize_electrical {} {
         if {!$round_changed} break
     }
     return $changed
+}
+
+# Give the registers whose clock pin has a slew over ECO_CLOCK_SLEW at the slow corner a copy of
+# their leaf buffer beside them, on the leaf's input net, so that they keep their number of stages.
+# The input net must have room under the fanout limit. In the rebuild of the frozen RTL, one leaf
+# copy drove u_weight.g_lane[2].addr_q[2] across the lane (1, 0) banks, 187 um from its other
+# register, and its clock pin read 182 ps at the typical corner (0.254 ns at the slow one).
+proc split_slow_clock_leaves {} {
+    set block [ord::get_db_block]
+    set slow_pins {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
+            set iterm [sta::sta_to_db_pin $pin]
+            dict lappend slow_pins [[$iterm getNet] getName] $iterm
+        }
+    }
+    set copies 0
+    dict for {name iterms} $slow_pins {
+        set leaf [[[$block findNet $name] getFirstOutput] getInst]
+        if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} continue
+        set input [[$leaf findITerm A] getNet]
+        set loads 0
+        foreach iterm [$input getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+                incr loads
+            }
+        }
+        if {$loads >= $::env(CTS_CLUSTER_SIZE)} {
+            # Strengthen the leaf instead, which keeps the stages too.
+            if {[[$leaf getMaster] getName] ne "sg13g2_buf_16"} {
+                replace_cell [get_cells [$leaf getName]] sg13g2_buf_16
+                puts "eco: [$leaf getName] made sg13g2_buf_16, since [$input getName] has no room for a copy"
+            }
+            continue
+        }
+        set copy [odb::dbInst_create $block [$leaf getMaster] eco_clock_leaf_$copies]
+        set net [odb::dbNet_create $block eco_clock_leaf_${copies}_net]
+        $net setSigType CLOCK
+        [$copy findITerm A] connect $input
+        [$copy findITerm X] connect $net
+        $copy setLocation {*}[[[lindex $iterms 0] getInst] getLocation]
+        $copy setPlacementStatus PLACED
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        incr copies
+    }
+    return $copies
 }
 
 # Swap each delay cell on a path that misses setup for the next smaller one, down to sg13g2_buf_1,
@@ -153,6 +207,13 @@ proc trade_hold_cells {margin} {
 remove_fillers
 global_route -start_incremental
 unset_case_analysis [get_ports {test_mode scan_en}]
+puts "eco: [split_slow_clock_leaves] leaf buffer copies beside registers with slow clock pins"
+
+# Hold the outputs of drive-1 cells, whose limit is 0.3 pF, to ECO_MAX_CAPACITANCE while resizing,
+# because the routes of the touched nets change their load: one flip-flop output read 300.2 fF
+# against 300 in sign-off after the round. The limit is set on the whole design, and the resizing
+# takes only drive-1 cells from it, since a drive-2 cell has twice the limit.
+set_max_capacitance $::env(ECO_MAX_CAPACITANCE) [current_design]
 puts "eco: [upsize_electrical] cells resized for slew and capacitance"
 puts "eco: [trade_hold_cells $::env(ECO_HOLD_MARGIN)] delay cells made smaller on failing setup paths"
 repair_timing -setup -repair_tns 100 -max_utilization 85 -skip_buffering -skip_buffer_removal -skip_gate_cloning
