@@ -107,6 +107,38 @@ proc upsize_electrical {} {
     return $changed
 }
 
+# Output net of the clock buffer that shares a driver with the given net's driver, has room under
+# the fanout limit and stands nearest to the given cell, or NULL
+proc sibling_with_room {net cell} {
+    set driver [[$net getFirstOutput] getInst]
+    set upper [[$driver findITerm A] getNet]
+    if {$upper eq "NULL"} {
+        return NULL
+    }
+    lassign [$cell getLocation] x y
+    set best NULL
+    set nearest 1e12
+    foreach iterm [$upper getITerms] {
+        set sibling [$iterm getInst]
+        if {![$iterm isInputSignal] || $sibling eq $driver || ![string match sg13g2_buf_* [[$sibling getMaster] getName]]} continue
+        set output [[$sibling findITerm X] getNet]
+        if {$output eq "NULL"} continue
+        set loads 0
+        foreach load [$output getITerms] {
+            if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+                incr loads
+            }
+        }
+        lassign [$sibling getLocation] sibling_x sibling_y
+        set distance [expr {abs($sibling_x - $x) + abs($sibling_y - $y)}]
+        if {$loads < $::env(CTS_CLUSTER_SIZE) && $distance < $nearest} {
+            set best $output
+            set nearest $distance
+        }
+    }
+    return $best
+}
+
 # Give the registers whose clock pin has a slew over ECO_CLOCK_SLEW at the slow corner a copy of
 # their leaf buffer beside them, on the leaf's input net, so that they keep their number of stages.
 # The input net must have room under the fanout limit. In the rebuild of the frozen RTL, one leaf
@@ -133,12 +165,20 @@ proc split_slow_clock_leaves {} {
             }
         }
         if {$loads >= $::env(CTS_CLUSTER_SIZE)} {
-            # Strengthen the leaf instead, which keeps the stages too.
-            if {[[$leaf getMaster] getName] ne "sg13g2_buf_16"} {
-                replace_cell [get_cells [$leaf getName]] sg13g2_buf_16
-                puts "eco: [$leaf getName] made sg13g2_buf_16, since [$input getName] has no room for a copy"
+            # Hang the copy on the net of the nearest sibling of the leaf's driver that has room,
+            # which is as many stages from the root.
+            set input [sibling_with_room $input [[lindex $iterms 0] getInst]]
+            if {$input eq "NULL"} {
+                # Buffer those registers beside them, one stage deeper. Made sg13g2_buf_16 instead,
+                # the leaf of lane (1, 1) still gave its far registers 153.5 ps at the typical corner.
+                set pins [lmap iterm $iterms {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+                lassign [[[lindex $iterms 0] getInst] getLocation] x y
+                insert_buffer -load_pins $pins -buffer_cell [[$leaf getMaster] getName] -buffer_name eco_clock_stage \
+                    -net_name eco_clock_stage_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+                puts "eco: [llength $iterms] registers behind [$leaf getName] buffered beside them, since no net at its level has room for a copy"
+                incr copies
+                continue
             }
-            continue
         }
         set copy [odb::dbInst_create $block [$leaf getMaster] eco_clock_leaf_$copies]
         set net [odb::dbNet_create $block eco_clock_leaf_${copies}_net]
@@ -156,17 +196,18 @@ proc split_slow_clock_leaves {} {
     return $copies
 }
 
-# Swap each delay cell on a path that misses setup for the next smaller one, down to sg13g2_buf_1,
+# Swap each delay cell on a path with less setup slack than the given margin for the next smaller
+# one, down to sg13g2_buf_1,
 # while the worst hold slack through its output keeps the given margin, and return how many swaps
 # held. Hold repair sizes its cells on global-route estimates: in run B, a 0.84 ns cell set the last
 # setup miss (u_regs.read_data[19], -0.037 ns) with 0.62 ns of hold slack to spare at its output.
-proc trade_hold_cells {margin} {
+proc trade_hold_cells {margin setup_margin} {
     set smaller {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
         sg13g2_dlygate4sd1_1 sg13g2_buf_1}
     set traded 0
     for {set round 1} {$round <= 3} {incr round} {
         set cells {}
-        foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1000 \
+        foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1000 \
                 -endpoint_path_count 1] {
             foreach point [get_property $path_end points] {
                 set pin [get_property $point pin]
@@ -181,8 +222,10 @@ proc trade_hold_cells {margin} {
         foreach name [dict keys $cells] {
             set master [get_property [get_cells $name] ref_name]
             while {[dict exists $smaller $master]} {
+                set setup [get_property [get_pins $name/X] slack_max]
                 replace_cell [get_cells $name] [dict get $smaller $master]
-                if {[get_property [get_pins $name/X] slack_min] < $margin} {
+                if {[get_property [get_pins $name/X] slack_min] < $margin
+                        || [get_property [get_pins $name/X] slack_max] <= $setup} {
                     replace_cell [get_cells $name] $master
                     break
                 }
@@ -215,8 +258,11 @@ puts "eco: [split_slow_clock_leaves] leaf buffer copies beside registers with sl
 # takes only drive-1 cells from it, since a drive-2 cell has twice the limit.
 set_max_capacitance $::env(ECO_MAX_CAPACITANCE) [current_design]
 puts "eco: [upsize_electrical] cells resized for slew and capacitance"
-puts "eco: [trade_hold_cells $::env(ECO_HOLD_MARGIN)] delay cells made smaller on failing setup paths"
-repair_timing -setup -repair_tns 100 -max_utilization 85 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+# Aim setup at ECO_SETUP_MARGIN before the touched nets are routed again, because their new routes
+# moved the worst path of the rebuild from +0.014 to -0.261 ns.
+puts "eco: [trade_hold_cells $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)] delay cells made smaller on tight setup paths"
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_utilization 85 -skip_buffering \
+    -skip_buffer_removal -skip_gate_cloning
 puts "eco: [upsize_electrical] cells resized for slew and capacitance after the setup repair"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization 85
 

@@ -91,6 +91,7 @@ views: $(FLOW_DIR)/views/passed
 # covers the change from route estimates to extraction, and added 537 hold buffers here where
 # hold was already met at +0.033 ns, so the round keeps a margin of its own.
 export ECO_HOLD_MARGIN := 0.03
+export ECO_SETUP_MARGIN := 0.3
 # Slew above which the round strengthens a net's driver: 85% of the library's 2.507 ns, the
 # global-route stage's margin.
 export ECO_MAX_SLEW := 2.13
@@ -99,7 +100,7 @@ export ECO_MAX_CAPACITANCE := 0.27
 # Clock-pin slew in ns at the slow corner above which a register gets a leaf buffer of its own:
 # the typical-corner limit of 150 ps came at about 0.2 ns at the slow corner on these leaves.
 export ECO_CLOCK_SLEW := 0.19
-$(eval $(call checksums,eco,$(SESSION) flow/repair.tcl flow/eco.tcl $(SDC_FILES) $(FLOW_DIR)/final/tdi.odb,FILL_CELLS RCX_RULES ECO_HOLD_MARGIN ECO_MAX_SLEW ECO_MAX_CAPACITANCE ECO_CLOCK_SLEW CTS_CLUSTER_SIZE DONT_USE_CELLS LAYER_CAPACITANCE))
+$(eval $(call checksums,eco,$(SESSION) flow/repair.tcl flow/eco.tcl $(SDC_FILES) $(FLOW_DIR)/final/tdi.odb,FILL_CELLS RCX_RULES ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_MAX_SLEW ECO_MAX_CAPACITANCE ECO_CLOCK_SLEW CTS_CLUSTER_SIZE DONT_USE_CELLS LAYER_CAPACITANCE))
 $(FLOW_DIR)/eco/tdi.odb: $(FLOW_DIR)/eco/inputs.md5
 	$(call openroad_stage,eco,eco)
 eco: $(FLOW_DIR)/eco/tdi.odb
