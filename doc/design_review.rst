@@ -106,8 +106,9 @@ Items marked planned are checks on layout databases that do not exist yet.
        TopMetal1 with a non-default rule.
      - the production clock tree (``make cts``), measured at every corner by
        ``scripts/clock_latency.tcl``, which passes with parasitics estimated from placement. On the
-       handed-off routed layout, with extracted parasitics, it fails at one leaf: 2.867 ns at the slow
-       corner, against a mean of 2.440 ns (``runs/r07_frozen_rtl.rst``).
+       handed-off routed layout, with extracted parasitics, it fails: 2.886 ns at the slow corner at
+       one register that the ECO round buffered one stage deeper, against a mean of 2.475 ns
+       (``runs/r08_closure.rst``).
    * - C1
      - A result stall at the end of a drain holds the last read's data in the read-data registers. If
        the next stack were let in at the final clear write alone, its first reads would overwrite that

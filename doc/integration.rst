@@ -1,83 +1,224 @@
-==============================
+=============================
 Deveron-TDI integration notes
-==============================
+=============================
 
 Deveron-TDI is delivered as one hard block, the level ``tdi``, with eight SRAM macros inside and one
-supply pair. It sits between the frame-buffer DMA, which feeds its pixel stream on the west edge, and
-the compressor, which takes its result stream on the east edge. Its register port, both clocks, both
-resets and the test ports are on the south edge. What the block does at its ports is specified in the
-Deveron-TDI interface, and how it works in the Deveron-TDI specification.
+supply pair. It sits between the frame-buffer DMA, which drives its pixel stream on the west edge, and
+the compressor, which takes its result stream on the east edge. The register port, both clocks, both
+resets and the test ports are on the south edge. The Deveron-TDI interface document specifies what the
+block does at its ports, and the Deveron-TDI specification how it works.
 
 Outline and pins
 ================
 
-The outline comes from the placement run of commit 413bd20 and is fixed at RTL freeze. The die origin
-is its lower-left corner.
+The die is 1939.68 x 1387.26 um, with its origin at the lower-left corner. The core is inset by
+20.16 um on the west and east sides and by 18.90 um on the south and north sides. Every signal pin is
+a single rectangle on the die edge, on Metal3 on the west and east edges and on Metal2 on the south
+edge. The north edge has no pins.
 
-.. list-table::
+The tables in this section and the next are printed by ``scripts/pin_table.tcl`` from the LEF view of
+the handed-off layout, and are pasted here unchanged. After a new layout you regenerate them::
+
+    scripts/pin_table.tcl build/flow/views/tdi.lef > pins.rst
+
+A row gives the span of a port's pins along the edge. Within a span the bits are not in index order,
+and other ports can sit between them (for example ``test_mode`` and ``scan_en`` among the
+``scan_out`` pins), so you take each pin's exact place from the LEF. ``s_axis_tdata[30]`` is ignored
+by the block and sits alone near the north end of the west edge.
+
+.. list-table:: Signal pins (centres in um from the die's lower-left corner)
    :header-rows: 1
-   :widths: 40 60
-
-   * - Item
-     - Value
-   * - Die
-     - 1931.04 x 1379.70 um (1.3996 : 1, width to height)
-   * - Core
-     - 1890.72 x 1341.90 um, inset 20.16 um west and east and 18.90 um south and north
-   * - Starting utilization
-     - 53.97%, standard cells after scan replacement and macros over the core
-
-Every signal pin sits on the die edge, on Metal2 along the south edge and on Metal3 along the west and
-east edges. The positions below are pin centers in the same run, and the LEF view gives each pin.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 44 8 38
+   :widths: 10 34 12 8 36
 
    * - Edge
-     - Ports
+     - Port
+     - Layer
      - Pins
      - Position
-   * - West
-     - pixel stream (``s_axis_*``)
-     - 35
-     - y = 654 to 724 um, except ``s_axis_tdata[30]``, which the block ignores, at y = 1347 um
-   * - East
-     - result stream (``m_axis_*``)
-     - 35
-     - y = 457 to 528 um, below the macros
-   * - South
-     - register port, ``cfg_clk`` and ``cfg_rst_n``
-     - 81
-     - x = 751 to 943 um
-   * - South
-     - ``clk``
+   * - west
+     - ``s_axis_tdata[31,29:0]``
+     - Metal3
+     - 31
+     - y = 658.56 to 727.86
+   * - west
+     - ``s_axis_tlast``
+     - Metal3
      - 1
-     - x = 965.76 um, the middle of the edge, under the root clock gate
-   * - South
-     - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[5:0]``, ``scan_out[5:0]``
-     - 15
-     - x = 986 to 1020 um
-   * - North
-     - none
-     - 0
-     -
+     - y = 666.96
+   * - west
+     - ``s_axis_tready``
+     - Metal3
+     - 1
+     - y = 706.86
+   * - west
+     - ``s_axis_tvalid``
+     - Metal3
+     - 1
+     - y = 723.66
+   * - west
+     - ``s_axis_tdata[30]``
+     - Metal3
+     - 1
+     - y = 1355.76
+   * - east
+     - ``m_axis_tdata[31:0]``
+     - Metal3
+     - 32
+     - y = 463.26 to 534.66
+   * - east
+     - ``m_axis_tvalid``
+     - Metal3
+     - 1
+     - y = 465.36
+   * - east
+     - ``m_axis_tready``
+     - Metal3
+     - 1
+     - y = 467.46
+   * - east
+     - ``m_axis_tlast``
+     - Metal3
+     - 1
+     - y = 469.56
+   * - south
+     - ``cfg_clk``
+     - Metal2
+     - 1
+     - x = 757.92
+   * - south
+     - ``reg_we``
+     - Metal2
+     - 1
+     - x = 760.32
+   * - south
+     - ``reg_wdata[31:0]``
+     - Metal2
+     - 32
+     - x = 762.72 to 837.12
+   * - south
+     - ``reg_req``
+     - Metal2
+     - 1
+     - x = 839.52
+   * - south
+     - ``reg_rdata[31:0]``
+     - Metal2
+     - 32
+     - x = 841.92 to 916.32
+   * - south
+     - ``reg_addr[11:0]``
+     - Metal2
+     - 12
+     - x = 918.72 to 945.12
+   * - south
+     - ``reg_ack``
+     - Metal2
+     - 1
+     - x = 947.52
+   * - south
+     - ``cfg_rst_n``
+     - Metal2
+     - 1
+     - x = 949.92
+   * - south
+     - ``clk``
+     - Metal2
+     - 1
+     - x = 970.08
+   * - south
+     - ``scan_out[5:0]``
+     - Metal2
+     - 6
+     - x = 990.72 to 1007.52
+   * - south
+     - ``test_mode``
+     - Metal2
+     - 1
+     - x = 993.12
+   * - south
+     - ``scan_en``
+     - Metal2
+     - 1
+     - x = 1000.32
+   * - south
+     - ``rst_n``
+     - Metal2
+     - 1
+     - x = 1009.92
+   * - south
+     - ``scan_in[5:0]``
+     - Metal2
+     - 6
+     - x = 1012.32 to 1024.32
 
 Supply and layers
 =================
 
-The block has one supply pair, ``VDD`` and ``VSS``, which also feeds the macros' periphery and array
-supplies. Its supply pins are the vertical ``VDD`` and ``VSS`` stripes on TopMetal1, 4.0 um wide at a
-pitch of 75.6 um from an offset of 13.6 um, 25 of each across the core. Inside, Metal5 stripes and the
-Metal1 rails carry the supply down to the cells and the macros.
+The block has one supply pair, ``VDD`` and ``VSS``, which also feeds the periphery and array supplies
+of the macros. Its supply pins are the vertical TopMetal1 stripes in the table below, which alternate
+between ``VDD`` and ``VSS`` every 37.8 um. Inside the block, horizontal Metal5 stripes and the Metal1
+rails carry the supply down to the cells and the macros.
 
-The block uses Metal1 to TopMetal1. TopMetal2 is left to the chip, so you connect your grid to the
-TopMetal1 stripes from TopMetal2 and route over the block only on TopMetal2. The LEF view blocks every
-layer that the block occupies over its whole area.
+The block uses Metal1 to TopMetal1, and TopMetal2 is left to the chip. You connect your grid to every
+TopMetal1 stripe from TopMetal2, and over the block you route only on TopMetal2. The LEF blocks Metal1
+to TopMetal1 up to y = 1368.99 um, which is 18.27 um short of the north die edge. Keep your wiring
+below TopMetal2 out of the whole outline all the same.
 
-Static IR drop inside the block is at most 2.5% per rail, counted from its TopMetal1 pins. The drop of
-your grid down to those pins adds to it, so the chip's IR budget has to cover both levels.
-The block's figure is measured by the sign-off run and reported in the README.
+.. list-table:: Supply pins
+   :header-rows: 1
+   :widths: 10 14 10 12 12 42
+
+   * - Net
+     - Layer
+     - Stripes
+     - Width
+     - Pitch
+     - Extent
+   * - ``VDD``
+     - TopMetal1
+     - 25
+     - 4.00 um
+     - 75.60 um
+     - x = 69.56 to 1887.96, y = 18.68 to 1368.99 um
+   * - ``VSS``
+     - TopMetal1
+     - 25
+     - 4.00 um
+     - 75.60 um
+     - x = 31.76 to 1850.16, y = 18.27 to 1368.58 um
+
+.. list-table:: Obstructions
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Layers
+     - Blocked area (um)
+   * - Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1
+     - 0.00, 0.00 to 1939.68, 1368.99
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Rail
+     - Limit, from the TopMetal1 pins
+     - Block's drop
+     - Share of the limit used
+   * - ``VDD``
+     - 2.5%
+     - 0.073% (0.88 mV)
+     - 2.9%
+   * - ``VSS``
+     - 2.5%
+     - 0.055% (0.66 mV)
+     - 2.2%
+
+Because the drop of your grid down to the TopMetal1 pins adds to the block's drop, the chip's IR
+budget must cover both levels. The block's figure comes from the sign-off run (check ``ir``) at the
+power of the full-load workload (72.7 mW), with each TopMetal1 stripe held at the supply along its
+whole length. It therefore covers the Metal1 rails, the Metal5 straps and the via stacks, and leaves
+out the stripes' own resistance (about 7 ohm each over the core height). You account for that part
+with the pitch of your TopMetal2 straps across the stripes.
 
 Clocks
 ======
@@ -99,87 +240,153 @@ Clocks
      - 25 MHz (40 ns)
      - register port
 
-In functional mode the two clocks are asynchronous, and you need no phase or frequency relation
-between them. The block's own constraints bound its crossings between them by one compute period,
-so you treat the clocks as asynchronous at chip level too. You deliver ``clk`` free-running, because
-the block gates its own tree at a root clock gate next to the pin. Both clocks must run for a
-register access to complete, because the compute side performs it, and ``clk`` must run for the
-compute reset to be released and for the clear pass that follows it.
-
-In shift mode you drive both clocks at 25 MHz and in phase. The lockup latch between the
-configuration and compute flip-flops of chain 0 is timed on that assumption.
+In functional mode the two clocks are asynchronous, and the block needs no phase or frequency relation
+between them. Its own constraints bound every crossing by one compute period, so you treat the clocks
+as asynchronous at chip level too. You deliver ``clk`` free-running, because the block gates its own
+tree at a root clock gate next to the pin. Both clocks must run for a register access to complete,
+because the compute side performs it, and ``clk`` must run for the compute reset to be released and for
+the clear pass that follows it.
 
 Insertion delay
 ---------------
 
-The insertion delay of ``clk``, from the pin to the block's registers, is at most 2.7 ns at the slow
-corner. The neighbors' budgets assume this limit, and the tree is designed for 2.4 ns. The block's
-port budgets count from the mean arrival of ``clk`` at its registers, so you balance the DMA's and the
-compressor's clocks against that arrival, which is the pin's arrival plus the insertion delay. The
-final figure is measured at every corner with ``scripts/clock_latency.tcl`` on the handed-off database
-and the views' extracted parasitics, and reported in the README. The handed-off layout of this
-revision reaches 2.867 ns at one leaf at the slow corner, over the limit, with a mean of 2.440 ns.
+The insertion delay of ``clk`` from the pin to the registers is at most 2.7 ns at the slow corner, and
+the budgets of the DMA and the compressor assume that limit. The figures below are those of the
+handed-off layout with the extracted parasitics of the views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Mean arrival
+     - Earliest register
+     - Latest register
+     - Limit
+   * - slow
+     - 2.475 ns
+     - 2.293 ns
+     - 2.886 ns
+     - 2.7 ns
+   * - typical
+     - 1.567 ns
+     - 1.442 ns
+     - 1.864 ns
+     -
+   * - fast
+     - 1.046 ns
+     - 0.951 ns
+     - 1.277 ns
+     -
+
+The latest registers exceed the 2.7 ns limit at the slow corner. The latest,
+``u_splat.u_lane_r1c1.weight_addend_q[3]``, reaches 2.886 ns, one buffer deeper than its group
+because its leaf's wire crossed the lane's banks. The mean, which the port budgets count from, is
+2.475 ns. This stands
+in ``signoff/pending`` as ``insertion_delay`` until it is fixed, so your budgets must allow for it.
+
+You measure them on the database and the views with::
+
+    LIMIT_NS=2.7 SPEF_DIR=build/flow/views/ openroad -no_init -threads 2 \
+        -db build/flow/eco/tdi.odb -exit scripts/clock_latency.tcl
 
 Port timing
 ===========
 
-The budgets below are the specification's. They count from the mean clock arrival at the block's
-registers, so the block's insertion delay does not reduce them. Every input is driven by an
-``sg13g2_buf_4`` and every port carries 10 fF, because the DMA and the compressor sit close by. A
-neighbor farther away, or a weaker driver, needs its own repeaters and its own check at chip level.
-The stream and register ports keep these budgets in shift mode.
+The budgets below are the specification's. They count from the mean arrival of the port's clock at
+the block's registers, which is the arrival at the pin plus the mean insertion delay above, so the
+insertion delay does not reduce them. For example, an input delay of 3.0 ns means that your data
+reaches the ``s_axis_tdata`` pins no later than 3.0 ns after the mean arrival of ``clk`` at the
+block's registers. You therefore balance the DMA's and the compressor's clocks against that mean arrival, not
+against the ``clk`` pin. Every input is driven by an ``sg13g2_buf_4`` and every port carries 10 fF,
+because the DMA and the compressor sit close by. A neighbor farther away, or a weaker driver, needs its
+own repeaters and its own check at chip level. Every minimum input and output delay is 0 ns.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 14 20 20
+   :widths: 36 12 13 13 13 13
 
    * - Ports
      - Clock
-     - Input delay
-     - Output delay
+     - Functional input
+     - Functional output
+     - Shift input
+     - Shift output
    * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``m_axis_tready``
      - ``clk``
+     - 3.0 ns
+     -
      - 3.0 ns
      -
    * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``s_axis_tready``
      - ``clk``
      -
      - 3.4 ns
+     -
+     - 3.4 ns
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - ``cfg_clk``
+     - 9.0 ns
+     -
      - 9.0 ns
      -
    * - ``reg_ack``, ``reg_rdata``
      - ``cfg_clk``
      -
      - 8.0 ns
+     -
+     - 8.0 ns
    * - ``scan_in[0]``
      - ``cfg_clk``
-     - a quarter period
+     - 5.0 ns
+     -
+     - 10.0 ns
      -
    * - ``scan_in[5:1]``
      - ``clk``
-     - a quarter period
+     - 1.88 ns
+     -
+     - 10.0 ns
      -
    * - ``scan_out[5:0]``
      - ``clk``
      -
-     - a quarter period
+     - 1.88 ns
+     -
+     - 10.0 ns
 
-Every stream and register output comes from a register next to its pin, and every stream and
-register input except ``m_axis_tready`` goes to one. ``m_axis_tready`` reaches the load enables of the
-egress output register and its skid entry directly, because a registered copy would repeat or drop
-beats. The minimum input and output delays are 0 ns. The resets are asynchronous, and their paths to
+The scan budgets are a quarter of the period in both modes, because the tester drives and strobes the
+chains a quarter of the shift cycle from the clock. Every stream and register output comes from a
+register next to its pin, and every stream and register input except ``m_axis_tready`` goes to one.
+``m_axis_tready`` drives the load enables of the egress output register and its skid entry directly,
+so it is the tightest use of the 3.0 ns input budget. The resets are asynchronous, and their paths to
 the reset bridges are bounded by one compute period.
 
 Resets
 ======
 
-Each domain can be reset alone. Both resets are asserted asynchronously and released through a
-two-flop bridge on their own clock, so a release takes effect at the second edge of that clock. You
-can release them in either order.
+Each domain has its own reset and can be reset alone. Both resets are asserted asynchronously and
+released through a two-flop bridge on their own clock, so a release takes effect at the second edge of
+that clock. You can release them in either order.
 
-.. list-table::
+.. list-table:: Reset sequence
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Domain
+     - Sequence
+   * - compute (``rst_n``)
+     - Pull ``rst_n`` low at any time, with ``clk`` running or not. Release it with ``clk`` running.
+       A clear pass of 256 ``clk`` cycles then writes zeros to all eight banks, and ``s_axis_tready``
+       stays low until it has ended. Every register is at its reset value, so you write the
+       motion-vector slots and then enable = 1. The DMA starts with a header that carries the first
+       flag, because the ingress discards every beat until one.
+   * - configuration (``cfg_rst_n``)
+     - Pull ``cfg_rst_n`` low at any time and release it with ``cfg_clk`` running. A request raised in
+       the first ``cfg_clk`` cycle after release is taken once the acknowledge of any earlier request
+       has fallen, and is then served normally. No register changes.
+
+.. list-table:: Reset of one domain alone
    :header-rows: 1
    :widths: 16 42 42
 
@@ -187,27 +394,25 @@ can release them in either order.
      - What the block does
      - What the neighbors see
    * - ``rst_n``
-     - clears the compute domain, the slots and the control register. After release a clear pass of
-       256 ``clk`` cycles runs, then the ingress waits for a header with the first flag.
-     - The DMA sees ``s_axis_tready`` low at once and until the pass has ended and enable has been
+     - Clears the compute domain, the slots and the control register, and aborts any stack and result
+       tile. The clear pass and resync follow the release.
+     - The DMA sees ``s_axis_tready`` low at once, and until the pass has ended and enable has been
        written 1. The compressor sees ``m_axis_tvalid`` and ``m_axis_tlast`` low at once, and must
-       discard the beats of a tile that ends without ``m_axis_tlast``. The register master can still see
-       ``reg_ack`` in the first two ``cfg_clk`` cycles, for an access completed before the reset, and
-       a request in flight is served after the release.
+       discard the beats of a tile that ends without ``m_axis_tlast``. The register master can still
+       see ``reg_ack`` in the first two ``cfg_clk`` cycles, for an access that was completed before
+       the reset. A request in flight is served after the release, on reset register values.
    * - ``cfg_rst_n``
-     - clears the register port's handshake. The compute domain goes on with its job.
+     - Clears the register port's handshake. A request that the compute side has already sampled still
+       completes there. The compute domain goes on with its job.
      - The register master sees ``reg_ack`` low at once and ``reg_rdata`` unchanged. A request in
-       flight is not acknowledged and has to be repeated. The streams run on.
+       flight is not acknowledged and must be repeated. The streams run on.
 
-After a compute reset, you write the motion-vector slots, then write enable = 1, and the DMA starts
-with a header that carries the first flag. The Deveron-TDI interface lists every reset case at the
-ports (section Resets at the ports).
+The Deveron-TDI interface document lists every reset case at the ports (section Resets at the ports).
 
-In test mode the reset bridges are bypassed, and the reset ports reach the flip-flops directly. You
-hold ``rst_n`` and ``cfg_rst_n`` high while shifting.
+Test mode and scan
+==================
 
-Scan
-====
+In functional mode you hold ``test_mode`` and ``scan_en`` at 0.
 
 .. list-table::
    :header-rows: 1
@@ -218,74 +423,143 @@ Scan
      - Function
    * - ``test_mode``
      - in
-     - 1 in scan, bypasses the reset bridges
+     - 1 in test, bypasses both reset bridges so that ``rst_n`` and ``cfg_rst_n`` reach the registers
+       directly
    * - ``scan_en``
      - in
-     - 1 while shifting, also the test enable of every clock gate, so all gates are open
+     - 1 while shifting. It is also the test enable of every clock gate, so all gates are open.
    * - ``scan_in[5:0]``
      - in
-     - chain inputs, chain k from ``scan_in[k]``
+     - chain k from ``scan_in[k]``
    * - ``scan_out[5:0]``
      - out
-     - chain outputs, chain k to ``scan_out[k]``
+     - chain k to ``scan_out[k]``, tied low in the RTL and meaningless in functional mode
 
-The design has full scan in six chains, stitched by location after global placement. In the placement
-run of commit 413bd20 chains 0 and 1 hold 1,135 flip-flops and chains 2 to 5 hold 1,134. Chain 0 takes
-the configuration-domain flip-flops first and passes to the compute domain through a lockup latch
-(``sg13g2_dllrq_1``), and every chain ends on a compute flip-flop. Each synchronizer's two stages stay
-adjacent and in order within its chain.
+The design has full scan in six chains, balanced within one flip-flop and stitched by location after
+global placement, so only the netlist view contains them. Chain 0 takes the configuration-domain
+flip-flops first and passes to the compute domain through a lockup latch (``sg13g2_dllrq_1``, instance
+``scan_lockup``) clocked by ``cfg_clk``. The latch is open while ``cfg_clk`` is low and holds the data
+for half a period against the skew between the two trees. Every chain ends on a compute flip-flop, and
+the two stages of each synchronizer stay adjacent and in order.
 
-You shift with ``test_mode`` = 1 and ``scan_en`` = 1 and both clocks at 25 MHz. The constraints cover
-the functional and shift modes. ``scripts/scan_shift`` simulates a shift through every chain of a
-stitched netlist.
+You shift with ``test_mode`` = 1, ``scan_en`` = 1, both resets high, and both clocks at 25 MHz and in
+phase. The lockup latch is timed on that phase relation. In test mode a pulse on ``rst_n`` resets the
+compute registers even when ``clk`` does not toggle during the pulse. ``scripts/scan_shift`` simulates a
+shift through every chain of the netlist view::
+
+    scripts/scan_shift build/flow/views/tdi.v 6
+
+Power
+=====
+
+Power is computed at the typical corner (1.20 V, 25 C) on the routed netlist with the typical
+parasitics, from the activity of three runs of the same testbench. Full load is the sustained run
+(``+test=workload``), quarter load a pixel beat every 8 cycles on average (``+test=quarter``), and idle
+the clocks running with no job (``+test=idle``). Figures are in mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 11 11 10 10 12 10 10
+
+   * - Workload
+     - Clock network
+     - Registers
+     - Logic
+     - Leakage
+     - Standard cells total
+     - Banks
+     - Total
+   * - full load
+     - 10.733
+     - 12.591
+     - 5.698
+     - 0.012
+     - 29.034
+     - 45.374
+     - 74.407
+   * - quarter load
+     - 5.052
+     - 3.935
+     - 1.742
+     - 0.012
+     - 10.740
+     - 12.130
+     - 22.870
+   * - idle
+     - 0.162
+     - 0.086
+     - 0.000
+     - 0.012
+     - 0.259
+     - 0.001
+     - 0.260
+
+.. list-table:: Standard-cell power against full load
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Ratio
+     - Limit
+     - Figure
+   * - idle / full load
+     - at most 15%
+     - 0.9%
+   * - quarter load / full load
+     - at most 40%
+     - 37.0%
+
+The payload's power budget during slews between stares assumes the idle ratio. The figures are
+printed by::
+
+    scripts/power_ratio build/flow/eco/tdi.odb build/flow/views/tdi_typical.spef
 
 Hand-off views
 ==============
 
-The Makefile builds every view from the checkout and the installed tools. Each timing view is written
-from the ECO round's database (``build/flow/eco``), in a session of its own.
+The Makefile builds every view from the checkout and the installed tools, from the ECO round's
+database (``build/flow/eco/tdi.odb``). If an earlier stage is missing or out of date, the target
+rebuilds it first, which takes hours.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 36 34
+   :widths: 12 14 40 34
 
    * - View
      - Target
-     - File under ``build/flow``
+     - File
      - Content
    * - GDS
      - ``make gds``
-     - ``eco/tdi.gds``
+     - ``build/flow/eco/tdi.gds``
      - layout with the kit's cell and SRAM layouts merged
    * - LEF
      - ``make views``
-     - ``views/tdi.lef``
-     - abstract with pins and blocked layers
+     - ``build/flow/views/tdi.lef``
+     - abstract with pins, supply stripes and blocked layers
    * - Liberty
      - ``make views``
-     - ``views/tdi_slow.lib``, ``tdi_typical.lib``, ``tdi_fast.lib``
-     - functional-mode timing model, one per corner
+     - ``build/flow/views/tdi_slow.lib``, ``tdi_typical.lib``, ``tdi_fast.lib``
+     - functional-mode timing model for each corner, with ``VDD`` and ``VSS`` as supply pins
    * - Netlist
      - ``make views``
-     - ``views/tdi.v``
+     - ``build/flow/views/tdi.v``
      - stitched netlist with the clock tree and hold buffers, without fill cells
    * - SPEF
      - ``make views``
-     - ``views/tdi_slow.spef``, ``tdi_typical.spef``, ``tdi_fast.spef``
-     - extraction with the flow platform's nominal rules, coupling and ground capacitance scaled by
+     - ``build/flow/views/tdi_slow.spef``, ``tdi_typical.spef``, ``tdi_fast.spef``
+     - extraction with the platform's nominal rules, with coupling and ground capacitance scaled by
        1.12 (slow) and 0.88 (fast)
    * - SDC
      - ``make views``
-     - ``views/tdi_func.sdc``, ``tdi_shift.sdc``, ``tdi_shared.sdc``
-     - constraints by mode. Each mode file sets its periods and reads the shared file.
+     - ``build/flow/views/tdi_func.sdc``, ``tdi_shift.sdc``
+     - stand-alone constraints of each mode, written by ``scripts/handoff_sdc.tcl``
 
-The mode files read ``tdi_shared.sdc`` from ``constraints/`` and take the mean clock arrival from the
-sign-off command's SDC helper, so you read them from the repository's root on a machine with that
-command installed.
+Each timing view is written in an OpenROAD session of its own. The project's constraints take the mean
+clock arrival from the sign-off command's SDC helper, so the views stage resolves each mode once on the
+slow extraction, where sign-off picks the reference registers of the port budgets, and writes the
+result as plain SDC that you can read without that command.
 
-The corners pair the standard cells and the SRAM macros as follows.
-
-.. list-table::
+.. list-table:: Corners
    :header-rows: 1
    :widths: 16 42 42
 
@@ -302,16 +576,21 @@ The corners pair the standard cells and the SRAM macros as follows.
      - 1.32 V, -40 C
      - 1.32 V, -55 C, the kit's nearest view
 
-Figures and estimates
-=====================
+Estimates and what was not run
+==============================
 
-The SRAM Liberty comes in slow, typical and fast views, so the macro paths are timed on characterized
-data at both sign-off corners, and no timing figure rests on a typical-only model. Power is computed at
-the typical corner alone, from the typical views of the cells and the macros. The power figures, the
-idle and quarter-load ratios and the static IR drop that follows from them are therefore estimates.
-The IR drop is an estimate for a second reason, because it sees each macro only through its LEF
-abstract and not through its internal grid.
+The tables of pins, supply pins and obstructions are generated from the LEF view of the handed-off
+layout. The figures are those of the handed-off layout (run D3 of the closure run record), and until
+sign-off passes its open items stand in ``signoff/pending`` with their figures.
 
-Timing, IR drop and power of the handed-off layout are measured by the whole sign-off run and
-reported in the README and in ``runs/r07_frozen_rtl.rst``, together with what was run and what was
-not.
+* Power is computed at the typical corner alone, so the power figures and both ratios are estimates.
+* The static IR drop follows from that power and sees each macro only through its LEF abstract, not
+  through its internal grid, so it is an estimate too.
+* The SPEF of the slow and fast corners scales the nominal extraction rather than using rule sets of
+  those corners.
+* The Liberty views model the functional mode only. Shift-mode timing is signed off inside the block
+  and is not in the views.
+* The SRAM macros are timed on the kit's slow, typical and fast Liberty views, so no timing figure
+  rests on a typical-only model.
+* Timing against your clock tree, your grid's drop above the TopMetal1 pins and the wiring beyond the
+  10 fF port load were not run, because they depend on the chip.

@@ -832,6 +832,20 @@ is flat at about 1.1 to 1.2 ns for 6 to 8 repeaters. With repeaters every 200 um
 take 1.50 ns and the total to about 2.7 ns, so the spacing is part of the budget. A trial clock tree on
 the first placed database checks it.
 
+The tree as built differs from this budget. The tree builder distributes the root gate's output in
+six binary levels of ``sg13g2_buf_8`` behind two trunk repeaters, and the local gates balance their
+groups with delay cells. On the handed-off layout, with extracted parasitics at the slow corner, a
+lane (1, 0) register reads: port buffer 0.17 ns, root gate 0.21 ns, trunk 0.33 ns, tree levels
+1.35 ns, local gate 0.17 ns, delay cells 0.24 ns and two leaf levels 0.40 ns, 2.86 ns in all. The
+mean arrival is 2.475 ns against the 2.4 ns design figure, and the latest register 2.886 ns, over
+the limit.
+
+Every leaf buffer drives at most eight registers. A leaf whose buffer stands over 80 um from its
+registers' centroid, or whose clock-pin slew estimate exceeds 0.12 ns, is split into groups of at
+most 200 um, and each group's buffer is placed at the register nearest the group's centroid, which
+is always a placeable spot beside the group. The centroid itself can fall in the free channel
+between the bank columns, from which legalization moved one buffer 70 um.
+
 The slot word gates sit behind the slot gate, one gate and one buffer level deeper than any other
 register group, and their registers would set the latest sink of the tree. The slot gate is therefore
 driven from a copy of a tree buffer some levels up, chosen so that its registers come no later than the
@@ -874,8 +888,8 @@ any logic to the endpoints. A level is the number of cells between the port and 
 loads of the port's own net are at level 0. The root gate is the gate with no gate above it and other
 gates below it. Dummy loads are the clock tree's balancing cells, whose outputs drive nothing.
 
-The figures below are from the hand-off netlist of the handed-off layout (the routed ECO round of the
-frozen RTL, ``build/flow/views/tdi.v``). Both modes give the same counts, because the walk follows the
+The figures below are from the hand-off netlist of the handed-off layout (run D3 of the closure run
+record, ``build/flow/views/tdi.v``). Both modes give the same counts, because the walk follows the
 netlist's connections.
 
 .. list-table::
@@ -898,7 +912,7 @@ netlist's connections.
      - 3
      - 2, behind no gate
    * - Tree buffers
-     - 2,489
+     - 2,487
      - 0 to 15
      - 38
      - 0 to 5
@@ -908,7 +922,7 @@ netlist's connections.
      - 3
      - 1 to 2
    * - Dummy loads
-     - 315
+     - 316
      - 9 to 15
      - 7
      - 2 to 6
@@ -919,7 +933,7 @@ netlist's connections.
      - 5 to 6
    * - Bank clock pins (``A_CLK``, ``B_CLK``)
      - 16
-     - 13 to 14
+     - 11 to 15
      - 0
      -
    * - Lockup latch (``scan_lockup``)
@@ -986,7 +1000,7 @@ setup slack of the pair without parasitics. No endpoint of any pair is left unti
      - 0
      - 33
      - 0
-     - 6.796
+     - 6.794
      - ``acknowledge_level``, ``read_hold``
    * - func
      - ``cfg_clk`` to ``clk``
@@ -994,7 +1008,7 @@ setup slack of the pair without parasitics. No endpoint of any pair is left unti
      - 0
      - 47
      - 0
-     - 6.783
+     - 6.797
      - ``request_fields``, ``request_level``, ``lockup_latches``
    * - func
      - ``cfg_clk`` to ``cfg_clk``
@@ -1002,7 +1016,7 @@ setup slack of the pair without parasitics. No endpoint of any pair is left unti
      - 271
      - 0
      - 271
-     - 8.521
+     - 8.517
      -
    * - shift
      - ``clk`` to ``clk``
@@ -1010,7 +1024,7 @@ setup slack of the pair without parasitics. No endpoint of any pair is left unti
      - 14,066
      - 0
      - 14,066
-     - 28.023
+     - 28.034
      -
    * - shift
      - ``clk`` to ``cfg_clk``
@@ -1018,7 +1032,7 @@ setup slack of the pair without parasitics. No endpoint of any pair is left unti
      - 0
      - 33
      - 0
-     - 6.796
+     - 6.794
      - ``acknowledge_level``, ``read_hold``
    * - shift
      - ``cfg_clk`` to ``clk``
@@ -1026,7 +1040,7 @@ setup slack of the pair without parasitics. No endpoint of any pair is left unti
      - 0
      - 47
      - 1
-     - 6.783
+     - 6.797
      - ``request_fields``, ``request_level``, ``lockup_latches``
    * - shift
      - ``cfg_clk`` to ``cfg_clk``
@@ -1034,13 +1048,13 @@ setup slack of the pair without parasitics. No endpoint of any pair is left unti
      - 264
      - 0
      - 264
-     - 18.521
+     - 18.517
      -
 
 No pair is unsafe. The one timed hold check between the two clocks is the lockup latch's in shift mode,
 which the related clocks allow. With the slow extracted parasitics the classes and counts are the
-same. The crossings then keep at least 5.976 ns, and the worst ``clk`` to ``clk`` setup slack in
-functional mode is -0.037 ns, a figure that sign-off judges and this review does not.
+same. The worst ``clk`` to ``clk`` setup slack in functional mode is then -0.050 ns, a figure that
+sign-off judges and this review does not.
 
 Crossings by path group
 -----------------------
@@ -1117,8 +1131,8 @@ bypass multiplexers that ``test_mode`` holds off, and four antenna diodes in shi
 script lists them under the capture clock ``none``. An excerpt of the run::
 
     clock_review: func request_fields     cfg_clk  clk         45  max delay 7.518, no latency      6.823  false path
-    clock_review: func acknowledge_level  clk      cfg_clk      1  max delay 7.518, no latency      6.796  false path
-    clock_review: func cfg_clk  clk      excepted        0      47       0      0    6.783  request_fields, request_level, lockup_latches
+    clock_review: func acknowledge_level  clk      cfg_clk      1  max delay 7.518, no latency      6.794  false path
+    clock_review: func cfg_clk  clk      excepted        0      47       0      0    6.797  request_fields, request_level, lockup_latches
     clock_review: shift clk and cfg_clk are related, because the tester pulses both clocks in phase at the shift frequency
     clock_review: PASS
 
@@ -1209,6 +1223,11 @@ channel. This is why port A only reads, port B only writes and the masks are tie
 9 pins on each port A (``A_MEN`` and the address), 41 pins on the sum macro's port B and 25 on the
 weight macro's. That is 84 pins to fix, against about 240 with both ports reading and writing through
 driven masks.
+
+The flow repairs hold in the order of its causes. Shift-mode hold on the scan chains is repaired first,
+with one delay cell ahead of each scan data pin, so that no functional path carries a delay for shift.
+The functional repair then keeps 0.3 ns of setup slack at global route, and the ECO round swaps any
+delay cell left on a path that misses setup for a smaller one where hold keeps its margin.
 
 Throughput
 ==========

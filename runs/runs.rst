@@ -151,3 +151,83 @@ each whole sign-off run are in ``signoff.csv``, which ``signoff run --record`` w
      - -
      - -
      - r07_frozen_rtl.rst
+   * - subtrees built from the registers up below every local gate, builder's root
+     - not committed (r08)
+     - global route, 4 threads
+     - -0.932
+     - -10.53
+     - +0.054
+     - 0
+     - -
+     - -
+     - r08_closure.rst
+   * - subtrees built from the registers up below every gate, root included
+     - not committed (r08)
+     - global route
+     - -0.423
+     - -6.466
+     - +0.048
+     - 0
+     - -
+     - -
+     - r08_closure.rst
+   * - subtrees built from the registers up below every gate, root included: final
+     - not committed (r08)
+     - final, 4 threads
+     - -0.953
+     - -10.76
+     - -0.000
+     - 0
+     - 0 router
+     - -
+     - r08_closure.rst
+   * - run D, rebuilt from an empty build/ by make signoff: global route
+     - 770157a
+     - global route
+     - -0.289
+     - -2.580
+     - +0.141
+     - 0
+     - -
+     - -
+     - r08_closure.rst
+   * - run D, rebuilt from an empty build/ by make signoff: final stage
+     - 770157a
+     - final
+     - -0.307
+     - -2.436
+     - +0.004
+     - 0
+     - 0 router
+     - -
+     - r08_closure.rst
+   * - run D with the ECO round of 7f5225e
+     - 7f5225e (ECO round), stages of 6bbf439
+     - ECO, GDS and sign-off
+     - +0.014
+     - 0
+     - +0.060
+     - 0
+     - 0 (KLayout deck), 0 router
+     - -
+     - r08_closure.rst
+   * - run D2, ECO round of c6d2af1
+     - c6d2af1 (ECO round), stages of 6bbf439
+     - ECO, GDS and sign-off
+     - -0.261
+     - -0.382
+     - +0.057
+     - 0
+     - 0 (KLayout deck), 0 router
+     - -
+     - r08_closure.rst
+   * - run D3, ECO round of fc2a73b, handed off
+     - fc2a73b (ECO round), stages of 6bbf439
+     - ECO, GDS and sign-off
+     - -0.050
+     - -0.050
+     - +0.054
+     - 0
+     - 0 (KLayout deck), 0 router
+     - 867,280
+     - r08_closure.rst
