@@ -32,7 +32,7 @@ one endpoint, and the project's insertion-delay check fails, so the block is **n
 | Stack throughput, 16 frames | at most 17,000 cycles | 16,926 | bench `workload`, r08 run D3 (fc2a73b) |
 | Compute insertion delay, slow | at most 2.7 ns | 2.293 to **2.886 ns**, mean 2.475 ns (extracted); typical mean 1.567 ns, fast 1.046 ns | `scripts/clock_latency.tcl`, r08 run D3 (fc2a73b) |
 | Clock-pin slew, typical | at most 150 ps | met on all 6,910 pins | sign-off `clocks`, r08 run D3 (fc2a73b) |
-| Clock fanout | at most 8 | at most 8 cells on every clock net, antenna diodes aside | tree audit, r08 run D (770157a) |
+| Clock fanout | at most 8 | at most 8 cells on every clock net, antenna diodes aside | clock-tree stage audit, r08 run D (770157a) |
 | Static IR drop per rail | at most 2.5% | 0.073% (0.88 mV) on VDD, 0.055% on VSS, each TopMetal1 stripe fed along its length | sign-off `ir`, r08 run D3 (fc2a73b) |
 | Flip-flops behind clock gates | at least 90% | 99.7%, 96.6% behind a local gate | `scripts/gate_coverage.tcl`, r08 run D3 (fc2a73b) |
 | Idle standard-cell power | at most 15% of full load | 0.9% (0.259 of 29.03 mW) | `scripts/power_ratio`, r08 run D3 (fc2a73b) |
@@ -75,8 +75,9 @@ Open, each a row of `signoff/pending` with its figure (`runs/r08_closure.rst`):
 
 Also open, and listed in the run record: the clock tree is the builder's, whose leaves under a
 slot word reach up to 358 um (trees built from the registers up bounded them to 138 um but lost
-their balance at global route and read -0.953 ns of setup once extracted); the last setup misses
-run through the register read multiplexer and the lane adders, where weak cells drive long nets;
+their balance at global route and read -0.953 ns of setup once extracted); the last setup miss runs
+through a lane's accumulate adder, from a register behind two balancing delay cells and through a
+hold cell that the ECO round kept;
 the cause of GRT-0183 in the detailed router's antenna rounds (run C) was not found; the handed-off
 layout comes from a clean rebuild at 6bbf439 whose ECO round was run again at fc2a73b, not from one
 clean `make signoff` at fc2a73b; and the IR-drop figure feeds each TopMetal1 stripe along its whole
@@ -85,8 +86,8 @@ length, so it leaves out the stripes' own resistance.
 ## Release 1.0
 
 Release 1.0 is the commit tagged `v1.0`, with the figures of run D3 above (layout of fc2a73b). It is
-released **not signed off**: `signoff run signoff/tdi.toml` ends SIGNOFF OPEN on setup, and the
-release bars (`--release`) therefore fail. Setup was attempted at its cause three times (hold
+released **not signed off**: `signoff run signoff/tdi.toml` ends SIGNOFF OPEN on setup. The release
+bars (`--release`), under which nothing may be open, were not run. Setup was attempted at its cause three times (hold
 cells kept off tight paths at global route, delay cells made smaller in the ECO round, and setup
 aimed at 0.3 ns ahead of the ECO round's reroute), and its best figure is the -0.050 ns above.
 
