@@ -83,7 +83,7 @@ Items marked planned are checks on layout databases that do not exist yet.
        an error otherwise, and its chain report (``build/flow/place/chains.txt``).
        ``scripts/scan_shift`` shifts through all six chains of the placed and the clock-tree netlists
        without a mismatch. The crossings check of sign-off passes in both modes on the handed-off
-       routed layout (``runs/r07_frozen_rtl.rst``).
+       routed layout (``runs/r08_closure.rst``).
    * - R8
      - At a quarter load the root gate stays open. With 10% of about 4,900 flip-flops behind the root
        gate alone, their clock pins and the always-running tree cost about 35 of 152 pJ a cycle at both
@@ -95,7 +95,7 @@ Items marked planned are checks on layout databases that do not exist yet.
        6,806 flip-flops behind a local gate on the synthesized netlist (commit 413bd20), and
        ``scripts/power_ratio`` gives the idle and quarter-load ratios. On the handed-off routed layout
        96.6% of 6,925 flip-flops are behind a local gate, and quarter-load power is 37.0% of full load
-       (``runs/r07_frozen_rtl.rst``).
+       (``runs/r08_closure.rst``).
    * - R9
      - With the root gate in the south-west, the farthest sinks in lane (0, 0) are about 2.4 mm away.
        With repeaters every 200 um the insertion delay comes to about 2.7 ns, and about 3.0 ns with the
