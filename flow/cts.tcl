@@ -91,10 +91,238 @@ proc partition {iterms span {most 1000000}} {
         [partition [lrange $sorted $half end] $span $most]]
 }
 
+# The banks block Metal1 to Metal4, and Metal5 over them carries their supply straps, so a wire
+# that joins the logic strips above and below a row of banks has to pass beside the row: left of
+# the banks, through the gap between the two bank columns, or right of them. In run D a tree net
+# with its driver just above the lane (1, 0) banks and a load just below them was routed 908 um
+# long for 415 um between its pins, and every register behind it came 0.25 ns later than the
+# placement estimate that the tree was balanced on. The procedures below measure wire with these
+# detours, so that clock buffers and leaf groups are kept on the side of the banks that they drive.
+proc bank_rows {block} {
+    set rows {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} continue
+        set box [$inst getBBox]
+        set key [list [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+        dict lappend rows $key [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+    }
+    set core [$block getCoreArea]
+    set core_left [ord::dbu_to_microns [$core xMin]]
+    set core_right [ord::dbu_to_microns [$core xMax]]
+    set result {}
+    dict for {key spans} $rows {
+        # passages: the stretches of the core's width that no bank of the row covers
+        set passages {}
+        set from $core_left
+        foreach span [lsort -real -index 0 $spans] {
+            lassign $span left right
+            if {$left > $from} {
+                lappend passages [list $from $left]
+            }
+            set from [expr {max($from, $right)}]
+        }
+        if {$from < $core_right} {
+            lappend passages [list $from $core_right]
+        }
+        lappend result [list {*}$key $passages]
+    }
+    return $result
+}
+
+# Length in um of a wire between two points that passes beside the bank rows between them
+proc bank_distance {x1 y1 x2 y2} {
+    set low [expr {min($y1, $y2)}]
+    set high [expr {max($y1, $y2)}]
+    set horizontal [expr {abs($x1 - $x2)}]
+    foreach row $::bank_rows {
+        lassign $row bottom top passages
+        if {$low >= $top || $high <= $bottom} continue
+        set best 1e9
+        foreach passage $passages {
+            lassign $passage left right
+            set cost [expr {abs($x1 - $x2) + 2 * max(0.0, max($left - max($x1, $x2), min($x1, $x2) - $right))}]
+            set best [expr {min($best, $cost)}]
+        }
+        set horizontal [expr {max($horizontal, $best)}]
+    }
+    return [expr {$horizontal + $high - $low}]
+}
+
+proc location {inst} {
+    lassign [$inst getLocation] x y
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# The strip between bank rows that a point lies in, counted from the bottom, or -1 for a point
+# beside every row (left or right of the banks, or in the gap between the bank columns), from
+# where a wire reaches any strip without a detour
+proc bank_strip {x y} {
+    set strip 0
+    set free 1
+    foreach row $::bank_rows {
+        lassign $row bottom top passages
+        set beside 0
+        foreach passage $passages {
+            lassign $passage left right
+            if {$x >= $left && $x <= $right} {
+                set beside 1
+            }
+        }
+        if {!$beside} {
+            set free 0
+        }
+        if {$y >= $top} {
+            incr strip
+        }
+    }
+    return [expr {$free ? -1 : $strip}]
+}
+
+# Split pins as partition does, but never put pins of two strips between bank rows in one group
+proc partition_by_strip {iterms span {most 1000000}} {
+    set by_strip {}
+    foreach iterm $iterms {
+        dict lappend by_strip [bank_strip {*}[location [$iterm getInst]]] $iterm
+    }
+    set groups {}
+    dict for {strip members} $by_strip {
+        lappend groups {*}[partition $members $span $most]
+    }
+    return $groups
+}
+
+# Clock tree buffers, from the root down
+proc tree_buffers {block} {
+    set levels {}
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || ![clock_buffer $output]
+            || ![string match sg13g2_buf_* [[$inst getMaster] getName]]
+            || ![sta::is_clock [timer_pin [$inst findITerm A]]]} continue
+        set depth 0
+        set net [[$inst findITerm A] getNet]
+        while {$net ne "NULL" && [$net getFirstOutput] ne "NULL" && [clock_buffer [$net getFirstOutput]]} {
+            incr depth
+            set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+        }
+        lappend levels [list $depth $inst]
+    }
+    return [lmap pair [lsort -integer -index 0 $levels] {lindex $pair 1}]
+}
+
+# Wire of a clock buffer standing at a point: from the driver of its input, and to each load
+proc buffer_wire {inst x y} {
+    set wire 0.0
+    set input [[$inst findITerm A] getNet]
+    if {$input ne "NULL" && [$input getFirstOutput] ne "NULL"} {
+        set wire [bank_distance $x $y {*}[location [[$input getFirstOutput] getInst]]]
+    }
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set wire [expr {$wire + [bank_distance $x $y {*}[location [$iterm getInst]]]}]
+        }
+    }
+    return $wire
+}
+
+# Move each tree buffer to the side of the nearest bank rows where its wires, detours beside the
+# banks included, are shortest, onto the spot of a standard cell in that strip, from the root down.
+# The builder places its buffers at the middle of their loads, which can fall just above a bank
+# row whose far side holds the buffer's driver and half its loads.
+proc buffers_to_bank_sides {block buffers} {
+    # spots of standard cells, by strip, as places that legalization keeps
+    set spots {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} continue
+        lassign [location $inst] x y
+        dict lappend spots [bank_strip $x $y] [list $x $y]
+    }
+    set moved 0
+    set saved 0.0
+    foreach inst $buffers {
+        lassign [location $inst] x y
+        set here [buffer_wire $inst $x $y]
+        set strip [bank_strip $x $y]
+        set best_wire $here
+        set best {}
+        foreach other [list [expr {$strip - 1}] [expr {$strip + 1}]] {
+            if {$strip < 0 || ![dict exists $spots $other]} continue
+            # nearest spot in the other strip
+            set nearest 1e9
+            set spot {}
+            foreach candidate [dict get $spots $other] {
+                lassign $candidate spot_x spot_y
+                set distance [expr {abs($spot_x - $x) + abs($spot_y - $y)}]
+                if {$distance < $nearest} {
+                    set nearest $distance
+                    set spot $candidate
+                }
+            }
+            if {$nearest > 250} continue
+            set wire [buffer_wire $inst {*}$spot]
+            if {$wire < $best_wire - 50} {
+                set best_wire $wire
+                set best $spot
+            }
+        }
+        if {[llength $best]} {
+            lassign $best spot_x spot_y
+            $inst setLocation [ord::microns_to_dbu $spot_x] [ord::microns_to_dbu $spot_y]
+            incr moved
+            set saved [expr {$saved + $here - $best_wire}]
+        }
+    }
+    puts [format "cts: %d tree buffers moved to the other side of a bank row, %.0f um of wire saved" $moved $saved]
+}
+
+# Clock nets with a load in another strip than their driver, and those loads
+proc straddling_nets {block} {
+    set nets 0
+    set loads 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+        set strip [bank_strip {*}[location [[$net getFirstOutput] getInst]]]
+        set across 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set other [bank_strip {*}[location [$iterm getInst]]]
+            if {$other != $strip && $other >= 0 && $strip >= 0} {
+                incr across
+            }
+        }
+        incr nets [expr {$across > 0}]
+        incr loads $across
+    }
+    return [list $nets $loads]
+}
+
 # A dummy load that the builder hung on a leaf net to balance it, an inverter driving nothing
 proc dummy_load {iterm} {
     set output [[$iterm getInst] findITerm Y]
     return [expr {$output ne "NULL" && ([$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] == 1)}]
+}
+
+# Move every dummy load that stands across a bank row from its driver beside the driver. In the
+# first build with buffers kept on their side of the banks, the leaf of u_drain.first_clk above the
+# lane (1, 0) banks kept a dummy load below them, and its wire through the gap between the bank
+# columns made its registers the latest of the tree at 2.92 ns extracted (2.53 ns estimated).
+proc dummies_to_drivers {block} {
+    set moved 0
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || ![clock_buffer $output]} continue
+        lassign [location $inst] x y
+        set strip [bank_strip $x $y]
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isInputSignal] || ![dummy_load $iterm]} continue
+            set dummy [$iterm getInst]
+            if {[bank_strip {*}[location $dummy]] != $strip} {
+                $dummy setLocation {*}[$inst getLocation]
+                incr moved
+            }
+        }
+    }
+    puts "cts: $moved dummy loads across a bank row from their driver moved beside it"
 }
 
 # Move the buffer of a slow or distant leaf net beside its registers, with its dummy loads, and
@@ -122,7 +350,15 @@ proc spread_leaves {block span limit offset} {
         set slew [tcl::mathfunc::max {*}[lmap iterm $loads {get_property [timer_pin $iterm] slew_max}]]
         lassign [centroid $loads] x y
         lassign [centroid [list $output]] buffer_x buffer_y
-        if {$slew > $limit || abs($x - $buffer_x) + abs($y - $buffer_y) > $offset} {
+        set strip [bank_strip $buffer_x $buffer_y]
+        set across 0
+        foreach iterm $loads {
+            set other [bank_strip {*}[location [$iterm getInst]]]
+            if {$other != $strip && $other >= 0} {
+                set across 1
+            }
+        }
+        if {$slew > $limit || abs($x - $buffer_x) + abs($y - $buffer_y) > $offset || $across} {
             lappend slow_leaves $inst
         }
     }
@@ -148,10 +384,15 @@ proc spread_leaves {block span limit offset} {
             }
         }
         set width $span
-        set groups [partition $loads $width $::env(CTS_CLUSTER_SIZE)]
+        set groups [partition_by_strip $loads $width $::env(CTS_CLUSTER_SIZE)]
         while {[llength $groups] > $room + 1} {
             set width [expr {$width * 1.5}]
-            set groups [partition $loads $width $::env(CTS_CLUSTER_SIZE)]
+            if {$width > 4000} {
+                # The strips alone need more copies than the input net has room for.
+                set groups [partition $loads $width $::env(CTS_CLUSTER_SIZE)]
+            } else {
+                set groups [partition_by_strip $loads $width $::env(CTS_CLUSTER_SIZE)]
+            }
             incr widened
         }
         foreach group [lrange $groups 1 end] {
@@ -175,7 +416,7 @@ proc spread_leaves {block span limit offset} {
             $moved setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
         }
     }
-    puts "cts: [llength $slow_leaves] leaf nets over $limit ns or $offset um from their registers moved beside them, with $copies copies of their buffers, $widened groups widened to fit the fanout limit"
+    puts "cts: [llength $slow_leaves] leaf nets over $limit ns, $offset um from their registers or across a bank row moved beside them, with $copies copies of their buffers, $widened groups widened to fit the fanout limit"
 }
 
 # Take the free-running sinks off both clock nets while the tree is built. The builder would
@@ -233,6 +474,14 @@ foreach inst [$block getInsts] {
 }
 puts "cts: loads of $split clock buffers split"
 
+# Keep the tree buffers on the side of the bank rows that they drive.
+set ::bank_rows [bank_rows $block]
+puts "cts: [lindex [straddling_nets $block] 0] clock nets with [lindex [straddling_nets $block] 1] loads across a bank row from their driver"
+buffers_to_bank_sides $block [tree_buffers $block]
+buffers_to_bank_sides $block [tree_buffers $block]
+detailed_placement
+puts "cts: [lindex [straddling_nets $block] 0] clock nets with [lindex [straddling_nets $block] 1] loads across a bank row from their driver, after the moves"
+
 # Drive the trunk to the tree's root from repeaters, the first beside the root gate. The builder
 # leaves this wire unbuffered, and the root gate took 0.7 ns to drive it, with a 0.87 ns slew.
 set trunk [[$root_gate findITerm GCLK] getNet]
@@ -266,6 +515,7 @@ sta::worst_slack_cmd max
 
 # split slow leaf nets
 spread_leaves $block $::env(CTS_LEAF_SPAN) $::env(CTS_LEAF_SLEW) $::env(CTS_LEAF_OFFSET)
+dummies_to_drivers $block
 detailed_placement
 estimate_parasitics -placement
 sta::worst_slack_cmd max
@@ -439,7 +689,7 @@ foreach clock {clk cfg_clk} {
     }
     estimate_parasitics -placement
     set leaves {}
-    foreach cluster [partition $sinks $::env(CTS_LEAF_SPAN) $::env(CTS_CLUSTER_SIZE)] {
+    foreach cluster [partition_by_strip $sinks $::env(CTS_LEAF_SPAN) $::env(CTS_CLUSTER_SIZE)] {
         insert_buffer -load_pins [lmap iterm $cluster {timer_pin $iterm}] -buffer_cell $tree_buffer \
             -buffer_name ${clock}_free_leaf -location [beside $cluster]
         lappend leaves [list [[[[[lindex $cluster 0] getNet] getFirstOutput] getInst] findITerm A] [lindex $cluster 0]]
@@ -485,6 +735,8 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 lassign [audit_clock_leaves cts $::env(CTS_LEAF_OFFSET)] far_leaves farthest_leaf
+lassign [straddling_nets $block] straddling_nets straddling_loads
+puts "cts: $straddling_nets clock nets with $straddling_loads loads across a bank row from their driver at the end"
 
 save_stage cts
 
@@ -541,4 +793,5 @@ set slews [lsort -real -decreasing -index 0 [lmap pin [all_registers -clock_pins
 puts $report [format "clock pin slew at most %.3f ns at %s" {*}[lindex $slews 0]]
 puts $report [format "leaf nets with a register over %s um from the buffer %d, farthest %.0f um" \
     $::env(CTS_LEAF_OFFSET) $far_leaves $farthest_leaf]
+puts $report "clock nets with a load across a bank row from their driver $straddling_nets ($straddling_loads loads)"
 close $report

@@ -1,21 +1,61 @@
 # Deveron-TDI ECO round
 
+# The round runs twice: stage eco1 on the final stage's database, and stage eco on eco1's, each
+# timed on the extraction of the database that it opens. The reroute of the first round's touched
+# nets moved the worst path by up to 0.28 ns, and left the rebuild of the frozen RTL at -0.050 ns
+# on one endpoint, which only a round that times the rerouted nets can see.
+
 source flow/session.tcl
 source flow/repair.tcl
-open_stage final 1
+open_stage $::env(ECO_FROM) 1
 set block [ord::get_db_block]
-set report_dir $build_dir/eco
+set report_dir $build_dir/$::env(ECO_STAGE)
 file mkdir $report_dir
 
-# Time on the final stage's extraction.
-read_spef -corner slow $build_dir/final/tdi_slow.spef
-read_spef -corner fast $build_dir/final/tdi_fast.spef
+# Time on the extraction of the stage opened.
+read_spef -corner slow $build_dir/$::env(ECO_FROM)/tdi_slow.spef
+read_spef -corner fast $build_dir/$::env(ECO_FROM)/tdi_fast.spef
 set before {}
 foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
     foreach side {max min} {
         lappend before [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
     }
+}
+
+# A database with no setup or hold miss at either corner, no slew or capacitance over its limit
+# and no clock pin over ECO_CLOCK_SLEW passes through the round unchanged.
+set slow_clock_pins 0
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
+        incr slow_clock_pins
+    }
+}
+unset_case_analysis [get_ports {test_mode scan_en}]
+set shift_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+puts [format "eco: on %s setup %.3f ns, hold %.3f ns (slow), setup %.3f ns, hold %.3f ns (fast), shift-mode hold %.3f ns, %d slow clock pins, %d slew and %d capacitance violations" \
+    $::env(ECO_FROM) {*}$before $shift_hold $slow_clock_pins [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+if {[tcl::mathfunc::min {*}$before $shift_hold] >= 0 && $slow_clock_pins == 0
+        && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+    save_stage $::env(ECO_STAGE)
+    write_def $report_dir/tdi.def
+    foreach corner {slow fast} {
+        file copy -force $build_dir/$::env(ECO_FROM)/tdi_$corner.spef $report_dir/tdi_$corner.spef
+    }
+    foreach name {setup_slow.txt hold_fast.txt setup_endpoints.txt electrical.txt} {
+        file copy -force $build_dir/$::env(ECO_FROM)/$name $report_dir/$name
+    }
+    set report [open $report_dir/report.txt w]
+    puts $report "nothing to repair on $::env(ECO_FROM): the database passes unchanged"
+    foreach corner {slow fast} {
+        foreach check {setup hold} {
+            puts $report [format "%-5s %-5s WNS %8.3f ns" $corner $check [lindex $before 0]]
+            set before [lrange $before 1 end]
+        }
+    }
+    close $report
+    exit
 }
 
 # Note every cell's master and place. The cells stay movable, because the placer could not
@@ -329,8 +369,8 @@ foreach net [$block getNets] {
 puts "eco: $renamed nets renamed apart from their cells"
 
 # Write the database and the DEF before extraction, which drops the router's patches.
-save_stage eco
-write_def $build_dir/eco/tdi.def
+save_stage $::env(ECO_STAGE)
+write_def $report_dir/tdi.def
 
 # Extract as the final stage does, with the capacitance spread for each corner.
 define_process_corner -ext_model_index 0 nominal
