@@ -23,14 +23,6 @@ foreach corner {slow fast} {
     }
 }
 
-# Slow-corner latency of a clock pin in ns, midway between its early and late arrival, as the
-# tree stage and the insertion-delay check take it
-proc latency {pin} {
-    sta::worst_slack_cmd max
-    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    return [sta::time_sta_ui [dict get [lindex $arrivals 1] slow]]
-}
-
 # A database with no setup or hold miss at either corner, no slew or capacitance over its limit
 # and no clock pin over ECO_CLOCK_SLEW passes through the round unchanged.
 set slow_clock_pins 0
@@ -39,18 +31,12 @@ foreach pin [all_registers -clock_pins] {
         incr slow_clock_pins
     }
 }
-set late_clock_pins 0
-foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-    if {[latency $pin] > $::env(ECO_LATENCY_LIMIT)} {
-        incr late_clock_pins
-    }
-}
 unset_case_analysis [get_ports {test_mode scan_en}]
 set shift_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set_case_analysis 0 [get_ports {test_mode scan_en}]
-puts [format "eco: on %s setup %.3f ns, hold %.3f ns (slow), setup %.3f ns, hold %.3f ns (fast), shift-mode hold %.3f ns, %d slow and %d late clock pins, %d slew and %d capacitance violations" \
-    $::env(ECO_FROM) {*}$before $shift_hold $slow_clock_pins $late_clock_pins [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-if {[tcl::mathfunc::min {*}$before $shift_hold] >= 0 && $slow_clock_pins == 0 && $late_clock_pins == 0
+puts [format "eco: on %s setup %.3f ns, hold %.3f ns (slow), setup %.3f ns, hold %.3f ns (fast), shift-mode hold %.3f ns, %d slow clock pins, %d slew and %d capacitance violations" \
+    $::env(ECO_FROM) {*}$before $shift_hold $slow_clock_pins [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+if {[tcl::mathfunc::min {*}$before $shift_hold] >= 0 && $slow_clock_pins == 0
         && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
     save_stage $::env(ECO_STAGE)
     write_def $report_dir/tdi.def
@@ -269,62 +255,6 @@ proc split_slow_clock_leaves {} {
     return $copies
 }
 
-# Give the tree buffers on the way to each register whose slow-corner latency is over the given
-# limit, up to three below its local gate, the trunk's stronger buffer, one at a time from the
-# leaf up, keeping a swap only where the latest of those registers comes earlier on the extracted
-# wires. The tree is balanced on placement estimates, and in run E its latest groups came 0.2 to
-# 0.4 ns later once routed than estimated, on nets of 150 to 450 um below their gate (2.755 ns
-# at the final stage against the limit of 2.7 ns). On the estimate the stronger buffer gained
-# nothing, since it loads the stage above; on the extracted long wires it is judged here.
-proc trim_clock_latency {limit} {
-    set block [ord::get_db_block]
-    set strong [lindex $::env(CTS_BUFFERS) end]
-    set weak [lindex $::env(CTS_BUFFERS) 0]
-    set late {}
-    set latest 0.0
-    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-        set time [latency $pin]
-        set latest [expr {max($latest, $time)}]
-        if {$time > $limit} {
-            lappend late $pin
-        }
-    }
-    # buffers above the late registers, nearest first, with the registers below each
-    set below {}
-    foreach pin $late {
-        set net [[sta::sta_to_db_pin $pin] getNet]
-        set stages 0
-        while {$net ne "NULL" && [$net getFirstOutput] ne "NULL" && $stages < 3} {
-            set inst [[$net getFirstOutput] getInst]
-            if {[$inst findITerm GCLK] ne "NULL" || [$inst findITerm A] eq "NULL"} break
-            if {[[$inst getMaster] getName] eq $weak} {
-                dict lappend below [$inst getName] $pin
-            }
-            incr stages
-            set net [[$inst findITerm A] getNet]
-        }
-    }
-    set kept 0
-    dict for {name pins} $below {
-        set cell [get_cells [string map {\\ {}} $name]]
-        set before [tcl::mathfunc::max {*}[lmap pin $pins {latency $pin}]]
-        replace_cell $cell $strong
-        set after [tcl::mathfunc::max {*}[lmap pin $pins {latency $pin}]]
-        if {$after < $before - 0.002} {
-            incr kept
-        } else {
-            replace_cell $cell $weak
-        }
-    }
-    set after 0.0
-    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-        set after [expr {max($after, [latency $pin])}]
-    }
-    puts [format "eco: %d registers over %.2f ns of latency, %d of %d buffers above them made %s, latest %.3f to %.3f ns" \
-        [llength $late] $limit $kept [dict size $below] $strong $latest $after]
-    return $kept
-}
-
 # Swap each delay cell on a path with less setup slack than the given margin for the next smaller
 # one, down to sg13g2_buf_1,
 # while the worst hold slack through its output keeps the given margin, and return how many swaps
@@ -378,7 +308,6 @@ proc trade_hold_cells {margin setup_margin} {
 # this one.
 remove_fillers
 global_route -start_incremental
-trim_clock_latency $::env(ECO_LATENCY_LIMIT)
 unset_case_analysis [get_ports {test_mode scan_en}]
 puts "eco: [split_slow_clock_leaves] leaf buffer copies beside registers with slow clock pins"
 

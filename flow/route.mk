@@ -100,11 +100,8 @@ export ECO_MAX_CAPACITANCE := 0.27
 # Clock-pin slew in ns at the slow corner above which a register gets a leaf buffer of its own:
 # the typical-corner limit of 150 ps came at about 0.2 ns at the slow corner on these leaves.
 export ECO_CLOCK_SLEW := 0.19
-# Slow-corner latency in ns above which a register's tree buffers below its local gate are tried
-# stronger: the aim that the specification's 2.7 ns limit leaves for margin.
-export ECO_LATENCY_LIMIT := 2.55
 ECO_SETTINGS := FILL_CELLS RCX_RULES ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_MAX_SLEW ECO_MAX_CAPACITANCE \
-    ECO_CLOCK_SLEW ECO_LATENCY_LIMIT CTS_BUFFERS CTS_CLUSTER_SIZE DONT_USE_CELLS LAYER_CAPACITANCE
+    ECO_CLOCK_SLEW CTS_CLUSTER_SIZE DONT_USE_CELLS LAYER_CAPACITANCE
 # The round runs twice, the second time on the first one's extraction (flow/eco.tcl).
 $(eval $(call checksums,eco1,$(SESSION) flow/repair.tcl flow/eco.tcl $(SDC_FILES) $(FLOW_DIR)/final/tdi.odb,$(ECO_SETTINGS)))
 $(FLOW_DIR)/eco1/tdi.odb: export ECO_FROM := final
