@@ -23,6 +23,14 @@ foreach corner {slow fast} {
     }
 }
 
+# Slow-corner latency of a clock pin in ns, midway between its early and late arrival, as the
+# tree stage and the insertion-delay check take it
+proc latency {pin} {
+    sta::worst_slack_cmd max
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    return [sta::time_sta_ui [dict get [lindex $arrivals 1] slow]]
+}
+
 # A database with no setup or hold miss at either corner, no slew or capacitance over its limit
 # and no clock pin over ECO_CLOCK_SLEW passes through the round unchanged.
 set slow_clock_pins 0
@@ -227,6 +235,24 @@ proc split_slow_clock_leaves {} {
             # Hang the copy on the net of the nearest sibling of the leaf's driver that has room,
             # which is as many stages from the root.
             set input [sibling_with_room $input [[lindex $iterms 0] getInst]]
+            if {$input eq "NULL" && [[$leaf getMaster] getName] eq [lindex $::env(CTS_BUFFERS) 0]} {
+                # First the stronger buffer for the leaf itself, which adds no stage.
+                set cell [get_cells [string map {\\ {}} [$leaf getName]]]
+                replace_cell $cell [lindex $::env(CTS_BUFFERS) end]
+                sta::worst_slack_cmd max
+                set slow 0
+                foreach iterm $iterms {
+                    if {[get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max] > $::env(ECO_CLOCK_SLEW)} {
+                        set slow 1
+                    }
+                }
+                if {!$slow} {
+                    puts "eco: [$leaf getName] made [lindex $::env(CTS_BUFFERS) end] for [llength $iterms] slow clock pins"
+                    incr copies
+                    continue
+                }
+                replace_cell $cell [lindex $::env(CTS_BUFFERS) 0]
+            }
             if {$input eq "NULL"} {
                 # Buffer those registers beside them, one stage deeper. Made sg13g2_buf_16 instead,
                 # the leaf of lane (1, 1) still gave its far registers 153.5 ps at the typical corner.
@@ -253,6 +279,64 @@ proc split_slow_clock_leaves {} {
         incr copies
     }
     return $copies
+}
+
+# Give the tree buffers on the way to each register whose slow-corner latency is over the given
+# limit, up to three below its local gate, the trunk's stronger buffer, one at a time from the
+# leaf up, keeping a swap only where the latest of those registers comes at least
+# ECO_LATENCY_GAIN earlier on the extracted wires. The tree is balanced on placement estimates,
+# and in run E its latest groups came 0.2 to 0.4 ns later once routed than estimated, on nets of
+# 150 to 450 um below their gate (2.755 ns at the final stage against the limit of 2.7 ns). On the
+# estimate the stronger buffer gained nothing, since it loads the stage above; on the extracted
+# long wires it is judged here. Only the first round swaps, since each swap moves cells and sends
+# their nets back to the router: 324 swaps on run E undid their own gain after the reroute.
+proc trim_clock_latency {limit} {
+    set block [ord::get_db_block]
+    set strong [lindex $::env(CTS_BUFFERS) end]
+    set weak [lindex $::env(CTS_BUFFERS) 0]
+    set late {}
+    set latest 0.0
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+        set time [latency $pin]
+        set latest [expr {max($latest, $time)}]
+        if {$time > $limit} {
+            lappend late $pin
+        }
+    }
+    # buffers above the late registers, nearest first, with the registers below each
+    set below {}
+    foreach pin $late {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set stages 0
+        while {$net ne "NULL" && [$net getFirstOutput] ne "NULL" && $stages < 3} {
+            set inst [[$net getFirstOutput] getInst]
+            if {[$inst findITerm GCLK] ne "NULL" || [$inst findITerm A] eq "NULL"} break
+            if {[[$inst getMaster] getName] eq $weak} {
+                dict lappend below [$inst getName] $pin
+            }
+            incr stages
+            set net [[$inst findITerm A] getNet]
+        }
+    }
+    set kept 0
+    dict for {name pins} $below {
+        set cell [get_cells [string map {\\ {}} $name]]
+        set before [tcl::mathfunc::max {*}[lmap pin $pins {latency $pin}]]
+        replace_cell $cell $strong
+        set after [tcl::mathfunc::max {*}[lmap pin $pins {latency $pin}]]
+        if {$after < $before - $::env(ECO_LATENCY_GAIN)} {
+            incr kept
+        } else {
+            replace_cell $cell $weak
+        }
+    }
+    set after 0.0
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+        set after [expr {max($after, [latency $pin])}]
+    }
+    puts [format "eco: %d registers over %.2f ns of latency, %d of %d buffers above them made %s, latest %.3f to %.3f ns" \
+        [llength $late] $limit $kept [dict size $below] $strong $latest $after]
+    return $kept
 }
 
 # Swap each delay cell on a path with less setup slack than the given margin for the next smaller
@@ -308,6 +392,9 @@ proc trade_hold_cells {margin setup_margin} {
 # this one.
 remove_fillers
 global_route -start_incremental
+if {$::env(ECO_FROM) eq "final"} {
+    trim_clock_latency $::env(ECO_LATENCY_LIMIT)
+}
 unset_case_analysis [get_ports {test_mode scan_en}]
 puts "eco: [split_slow_clock_leaves] leaf buffer copies beside registers with slow clock pins"
 
