@@ -206,12 +206,12 @@ below TopMetal2 out of the whole outline all the same.
      - Share of the limit used
    * - ``VDD``
      - 2.5%
-     - 0.073% (0.88 mV)
-     - 2.9%
+     - 0.069% (0.83 mV)
+     - 2.8%
    * - ``VSS``
      - 2.5%
-     - 0.055% (0.66 mV)
-     - 2.2%
+     - 0.060% (0.72 mV)
+     - 2.4%
 
 Because the drop of your grid down to the TopMetal1 pins adds to the block's drop, the chip's IR
 budget must cover both levels. The block's figure comes from the sign-off run (check ``ir``) at the
@@ -264,25 +264,25 @@ handed-off layout with the extracted parasitics of the views.
      - Latest register
      - Limit
    * - slow
-     - 2.475 ns
-     - 2.293 ns
-     - 2.886 ns
+     - 2.473 ns
+     - 2.307 ns
+     - 2.920 ns
      - 2.7 ns
    * - typical
-     - 1.567 ns
-     - 1.442 ns
-     - 1.864 ns
+     - 1.555 ns
+     - 1.443 ns
+     - 1.866 ns
      -
    * - fast
-     - 1.046 ns
-     - 0.951 ns
-     - 1.277 ns
+     - 1.029 ns
+     - 0.945 ns
+     - 1.262 ns
      -
 
 The latest registers exceed the 2.7 ns limit at the slow corner. The latest,
-``u_splat.u_lane_r1c1.weight_addend_q[3]``, reaches 2.886 ns, one buffer deeper than its group
-because its leaf's wire crossed the lane's banks. The mean, which the port budgets count from, is
-2.475 ns. This stands
+``u_splat.u_lane_r1c1.weight_addend_q[3]``, reaches 2.920 ns, one buffer deeper than its group,
+because the first ECO round buffered it a stage deeper for its clock-pin slew; before that round the
+latest register read 2.755 ns. The mean, which the port budgets count from, is 2.473 ns. This stands
 in ``signoff/pending`` as ``insertion_delay`` until it is fixed, so your budgets must allow for it.
 
 You measure them on the database and the views with::
@@ -470,29 +470,29 @@ the clocks running with no job (``+test=idle``). Figures are in mW.
      - Banks
      - Total
    * - full load
-     - 10.733
-     - 12.591
+     - 10.710
+     - 12.576
      - 5.698
      - 0.012
-     - 29.034
+     - 28.995
      - 45.374
-     - 74.407
+     - 74.369
    * - quarter load
-     - 5.052
+     - 4.964
      - 3.935
-     - 1.742
+     - 1.729
      - 0.012
-     - 10.740
+     - 10.640
      - 12.130
-     - 22.870
+     - 22.770
    * - idle
-     - 0.162
+     - 0.160
      - 0.086
      - 0.000
      - 0.012
-     - 0.259
+     - 0.258
      - 0.001
-     - 0.260
+     - 0.259
 
 .. list-table:: Standard-cell power against full load
    :header-rows: 1
@@ -506,7 +506,7 @@ the clocks running with no job (``+test=idle``). Figures are in mW.
      - 0.9%
    * - quarter load / full load
      - at most 40%
-     - 37.0%
+     - 36.7%
 
 The payload's power budget during slews between stares assumes the idle ratio. The figures are
 printed by::
@@ -580,8 +580,9 @@ Estimates and what was not run
 ==============================
 
 The tables of pins, supply pins and obstructions are generated from the LEF view of the handed-off
-layout. The figures are those of the handed-off layout (run D3 of the closure run record), and until
-sign-off passes its open items stand in ``signoff/pending`` with their figures.
+layout. The figures are those of the handed-off layout (run F of the run record on clock nets across
+the bank rows), whose whole sign-off passes; the insertion delay, which the project's own check
+judges, stands in ``signoff/pending`` with its figure.
 
 * Power is computed at the typical corner alone, so the power figures and both ratios are estimates.
 * The static IR drop follows from that power and sees each macro only through its LEF abstract, not

@@ -834,17 +834,26 @@ the first placed database checks it.
 
 The tree as built differs from this budget. The tree builder distributes the root gate's output in
 six binary levels of ``sg13g2_buf_8`` behind two trunk repeaters, and the local gates balance their
-groups with delay cells. On the handed-off layout, with extracted parasitics at the slow corner, a
-lane (1, 0) register reads: port buffer 0.17 ns, root gate 0.21 ns, trunk 0.33 ns, tree levels
-1.35 ns, local gate 0.17 ns, delay cells 0.24 ns and two leaf levels 0.40 ns, 2.86 ns in all. The
-mean arrival is 2.475 ns against the 2.4 ns design figure, and the latest register 2.886 ns, over
-the limit.
+groups with delay cells. On the handed-off layout (run F), with extracted parasitics at the slow
+corner, the latest register, ``u_splat.u_lane_r1c1.weight_addend_q[3]``, reads: port buffer 0.16 ns,
+root gate 0.20 ns, trunk 0.35 ns, tree levels 1.06 ns, local gate 0.15 ns, one delay cell 0.13 ns,
+two leaf levels 0.68 ns on nets of up to 167 um, and 0.19 ns in a buffer that the first ECO round
+added for its clock-pin slew, 2.92 ns in all. The mean arrival is 2.473 ns against the 2.4 ns design
+figure, and the latest register is over the limit.
 
 Every leaf buffer drives at most eight registers. A leaf whose buffer stands over 80 um from its
 registers' centroid, or whose clock-pin slew estimate exceeds 0.12 ns, is split into groups of at
 most 200 um, and each group's buffer is placed at the register nearest the group's centroid, which
 is always a placeable spot beside the group. The centroid itself can fall in the free channel
 between the bank columns, from which legalization moved one buffer 70 um.
+
+The banks block Metal1 to Metal4 and carry their supply straps on Metal5, so a clock wire between
+the logic strips above and below a bank row runs left of the banks, through the 30 um gap between
+the bank columns, or right of them. The tree stage measures wire with that detour: it moves each
+tree buffer to the side of a bank row where its wires are shortest, never groups registers of two
+strips on one leaf, splits any leaf with a register across a row, and moves the builder's dummy loads
+beside their driver when they stand across a row. Placement estimates do not see the detour, and
+the tree is balanced on them, so a branch left across a row comes out late once routed.
 
 The slot word gates sit behind the slot gate, one gate and one buffer level deeper than any other
 register group, and their registers would set the latest sink of the tree. The slot gate is therefore
@@ -888,8 +897,8 @@ any logic to the endpoints. A level is the number of cells between the port and 
 loads of the port's own net are at level 0. The root gate is the gate with no gate above it and other
 gates below it. Dummy loads are the clock tree's balancing cells, whose outputs drive nothing.
 
-The figures below are from the hand-off netlist of the handed-off layout (run D3 of the closure run
-record, ``build/flow/views/tdi.v``). Both modes give the same counts, because the walk follows the
+The figures below are from the hand-off netlist of the handed-off layout (run F of the run record on
+clock nets across the bank rows, ``build/flow/views/tdi.v``). Both modes give the same counts, because the walk follows the
 netlist's connections.
 
 .. list-table::
@@ -908,22 +917,22 @@ netlist's connections.
      -
    * - Local gates
      - 180
-     - 4 to 13, behind 1 or 2 gates
+     - 4 to 14, behind 1 or 2 gates
      - 3
      - 2, behind no gate
    * - Tree buffers
-     - 2,487
+     - 2,633
      - 0 to 15
-     - 38
+     - 39
      - 0 to 5
    * - Delay cells
-     - 121
+     - 114
      - 1 to 12
      - 3
      - 1 to 2
    * - Dummy loads
-     - 316
-     - 9 to 15
+     - 315
+     - 9 to 16
      - 7
      - 2 to 6
    * - Flip-flops
@@ -933,7 +942,7 @@ netlist's connections.
      - 5 to 6
    * - Bank clock pins (``A_CLK``, ``B_CLK``)
      - 16
-     - 11 to 15
+     - 11 to 14
      - 0
      -
    * - Lockup latch (``scan_lockup``)
@@ -992,7 +1001,7 @@ setup slack of the pair without parasitics. No endpoint of any pair is left unti
      - 16,742
      - 0
      - 16,742
-     - 1.216
+     - 1.188
      -
    * - func
      - ``clk`` to ``cfg_clk``
@@ -1008,7 +1017,7 @@ setup slack of the pair without parasitics. No endpoint of any pair is left unti
      - 0
      - 47
      - 0
-     - 6.797
+     - 6.789
      - ``request_fields``, ``request_level``, ``lockup_latches``
    * - func
      - ``cfg_clk`` to ``cfg_clk``
@@ -1024,7 +1033,7 @@ setup slack of the pair without parasitics. No endpoint of any pair is left unti
      - 14,066
      - 0
      - 14,066
-     - 28.034
+     - 28.045
      -
    * - shift
      - ``clk`` to ``cfg_clk``
@@ -1040,7 +1049,7 @@ setup slack of the pair without parasitics. No endpoint of any pair is left unti
      - 0
      - 47
      - 1
-     - 6.797
+     - 6.789
      - ``request_fields``, ``request_level``, ``lockup_latches``
    * - shift
      - ``cfg_clk`` to ``cfg_clk``
@@ -1052,9 +1061,10 @@ setup slack of the pair without parasitics. No endpoint of any pair is left unti
      -
 
 No pair is unsafe. The one timed hold check between the two clocks is the lockup latch's in shift mode,
-which the related clocks allow. With the slow extracted parasitics the classes and counts are the
-same. The worst ``clk`` to ``clk`` setup slack in functional mode is then -0.050 ns, a figure that
-sign-off judges and this review does not.
+which the related clocks allow. With the slow extracted parasitics of run D3 the classes and counts
+were the same; that run of the review was not repeated on run F. The worst ``clk`` to ``clk`` setup
+slack with extracted parasitics is +0.137 ns on run F, a figure that sign-off judges and this review
+does not.
 
 Crossings by path group
 -----------------------

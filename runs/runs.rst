@@ -231,3 +231,93 @@ each whole sign-off run are in ``signoff.csv``, which ``signoff run --record`` w
      - 0 (KLayout deck), 0 router
      - 867,280
      - r08_closure.rst
+   * - run D4, rebuilt from an empty build/ by make signoff at release 1.0's commit
+     - c028f5f
+     - ECO, GDS and sign-off
+     - -0.050
+     - -0.050
+     - +0.054
+     - 0
+     - 0 (KLayout deck), 0 router
+     - 867,280
+     - r09_bank_rows.rst
+   * - X1, tree buffers and leaf groups kept on their side of the bank rows, from run D's placement
+     - 8f3d7c7 without the dummy-load move
+     - final
+     - -0.741
+     - -6.135
+     - +0.024
+     - 0
+     - 0 router
+     - -
+     - r09_bank_rows.rst
+   * - X1, both ECO rounds
+     - 8f3d7c7 without the dummy-load move
+     - ECO
+     - +0.206
+     - 0
+     - +0.041
+     - 0
+     - 0 router
+     - -
+     - r09_bank_rows.rst
+   * - run E, rebuilt from an empty build/ by make signoff: global route
+     - 8f3d7c7
+     - global route
+     - -0.185
+     - -0.759
+     - +0.142
+     - 0
+     - -
+     - -
+     - r09_bank_rows.rst
+   * - run E: final stage
+     - 8f3d7c7
+     - final
+     - -0.397
+     - -4.150
+     - +0.032
+     - 0
+     - 0 router
+     - -
+     - r09_bank_rows.rst
+   * - run E: both ECO rounds and sign-off
+     - 8f3d7c7 (pending list of ce7c38a)
+     - ECO, GDS and sign-off
+     - +0.103
+     - 0
+     - +0.036
+     - 0
+     - 0 (KLayout deck), 0 router
+     - 867,490
+     - r09_bank_rows.rst
+   * - X4, late clock branches strengthened in the ECO round, on run E's final stage
+     - ad48d3d
+     - first ECO round
+     - -0.912
+     - -
+     - -0.073
+     - 0
+     - 0 router
+     - -
+     - r09_bank_rows.rst
+   * - run F, rebuilt from an empty build/ by make signoff, handed off
+     - 91d8f02
+     - ECO, GDS and sign-off
+     - +0.137
+     - 0
+     - +0.036
+     - 0
+     - 0 (KLayout deck), 0 router
+     - 867,485
+     - r09_bank_rows.rst
+   * - X5, the few tree buffers that gain most strengthened in the first ECO round, on run F's final stage
+     - 10404cf
+     - ECO and views
+     - +0.115
+     - 0
+     - +0.031
+     - 0
+     - 0 router
+     - -
+     - r09_bank_rows.rst

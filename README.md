@@ -17,79 +17,81 @@ and south-west; the drain and egress in the south-east. The north-west corner ho
 
 ## Targets
 
-The RTL is frozen at commit 931cd09. The handed-off layout is run D3 of `runs/r08_closure.rst`:
-`make signoff` rebuilt every stage to the final one from an empty `build/` at commit 6bbf439, and
-the ECO round of commit fc2a73b finished it (the commits between change only the ECO round, so the
-earlier stages are those that fc2a73b rebuilds). Its whole sign-off run is recorded in
-`runs/signoff.csv`. Only SIGNOFF PASS from `signoff run signoff/tdi.toml` signs the block off. That
-run ends SIGNOFF OPEN (27 checks passed, slack open): setup at the slow corner is 0.050 ns short on
-one endpoint, and the project's insertion-delay check fails, so the block is **not signed off**.
+The RTL is frozen at commit 931cd09. The handed-off layout is run F of `runs/r09_bank_rows.rst`:
+`make signoff` rebuilt every stage from an empty `build/` at commit 91d8f02 and ended
+**SIGNOFF PASS** (28 checks passed), recorded in `runs/signoff.csv`. Only SIGNOFF PASS from
+`signoff run signoff/tdi.toml` signs the block off. One target of the specification that the
+sign-off command does not judge is missed: the project's insertion-delay check reads 2.920 ns at
+the slow corner against 2.7 ns, and stays open in `signoff/pending`.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Compute clock, slow corner | 7.518 ns | setup **-0.050 ns** on 1 of 14,339 endpoints, hold +0.054 ns (extracted, sign-off) | r08 run D3 (fc2a73b) |
-| Configuration clock | 20 ns | met at every corner | r08 run D3 (fc2a73b) |
-| Stack throughput, 16 frames | at most 17,000 cycles | 16,926 | bench `workload`, r08 run D3 (fc2a73b) |
-| Compute insertion delay, slow | at most 2.7 ns | 2.293 to **2.886 ns**, mean 2.475 ns (extracted); typical mean 1.567 ns, fast 1.046 ns | `scripts/clock_latency.tcl`, r08 run D3 (fc2a73b) |
-| Clock-pin slew, typical | at most 150 ps | met on all 6,910 pins | sign-off `clocks`, r08 run D3 (fc2a73b) |
-| Clock fanout | at most 8 | at most 8 cells on every clock net, antenna diodes aside | clock-tree stage audit, r08 run D (770157a) |
-| Static IR drop per rail | at most 2.5% | 0.073% (0.88 mV) on VDD, 0.055% on VSS, each TopMetal1 stripe fed along its length | sign-off `ir`, r08 run D3 (fc2a73b) |
-| Flip-flops behind clock gates | at least 90% | 99.7%, 96.6% behind a local gate | `scripts/gate_coverage.tcl`, r08 run D3 (fc2a73b) |
-| Idle standard-cell power | at most 15% of full load | 0.9% (0.259 of 29.03 mW) | `scripts/power_ratio`, r08 run D3 (fc2a73b) |
-| Quarter-load standard-cell power | at most 40% of full load | 37.0% (10.74 of 29.03 mW) | `scripts/power_ratio`, r08 run D3 (fc2a73b) |
-| Starting utilization, outline | 54%, 1.4:1 | 53.92%, die 1939.68 x 1387.26 um (1.398:1), the locked outline | `floorplan` and sign-off, r08 run D (770157a) |
-| Scan | six chains within one flip-flop | 1,151 and 1,152 flip-flops, one lockup latch; shift simulation passes | `scripts/scan_shift`, r08 run D3 (fc2a73b) |
-| DRC and LVS | clean | no marker from the kit's deck; LVS matches | sign-off `drc`, `lvs`, r08 run D3 (fc2a73b) |
-| Slew, capacitance, antennas | within limits | met | sign-off `electrical`, `antenna`, r08 run D3 (fc2a73b) |
+| Compute clock, slow corner | 7.518 ns | setup +0.137 ns, hold +0.036 ns (extracted, sign-off, both modes) | r09 run F (91d8f02) |
+| Configuration clock | 20 ns | met at every corner | r09 run F (91d8f02) |
+| Stack throughput, 16 frames | at most 17,000 cycles | 16,926 | bench `workload`, r09 run F (91d8f02) |
+| Compute insertion delay, slow | at most 2.7 ns | 2.307 to **2.920 ns**, mean 2.473 ns (extracted); typical mean 1.555 ns, fast 1.029 ns | `scripts/clock_latency.tcl`, r09 run F (91d8f02) |
+| Clock-pin slew, typical | at most 150 ps | 109.9 ps at most | sign-off `clocks`, r09 run F (91d8f02) |
+| Clock fanout | at most 8 | at most 8 cells on every clock net, antenna diodes aside | clock-tree stage audit, r09 run F (91d8f02) |
+| Static IR drop per rail | at most 2.5% | 0.069% (0.83 mV) on VDD, 0.060% on VSS, each TopMetal1 stripe fed along its length | sign-off `ir`, r09 run F (91d8f02) |
+| Flip-flops behind clock gates | at least 90% | 99.7%, 96.6% behind a local gate | `scripts/gate_coverage.tcl`, r09 run F (91d8f02) |
+| Idle standard-cell power | at most 15% of full load | 0.9% (0.258 of 29.00 mW) | `scripts/power_ratio`, r09 run F (91d8f02) |
+| Quarter-load standard-cell power | at most 40% of full load | 36.7% (10.64 of 29.00 mW) | `scripts/power_ratio`, r09 run F (91d8f02) |
+| Starting utilization, outline | 54%, 1.4:1 | 53.92%, die 1939.68 x 1387.26 um (1.398:1), the locked outline | `floorplan` and sign-off, r09 run F (91d8f02) |
+| Scan | six chains within one flip-flop | 1,151 and 1,152 flip-flops, one lockup latch; shift simulation passes | `scripts/scan_shift`, r09 run F (91d8f02) |
+| DRC and LVS | clean | no marker from the kit's deck; LVS matches | sign-off `drc`, `lvs`, r09 run F (91d8f02) |
+| Slew, capacitance, antennas | within limits | met | sign-off `electrical`, `antenna`, r09 run F (91d8f02) |
 | Logic cells | about 30,000 at `SLOTS` = 24 | 28,549 cells, buffers and ties aside | sign-off `size` (931cd09) |
-| Bench, coverage, mutants | every run; 90% lines and branches; 85% and 70% caught | 15 of 15 items; 99.66% and 99.51%; 30 of 30 and 20 of 20 | sign-off, r08 run D3 (fc2a73b) |
+| Bench, coverage, mutants | every run; 90% lines and branches; 85% and 70% caught | 15 of 15 items; 99.66% and 99.51%; 30 of 30 and 20 of 20 | sign-off, r09 run F (91d8f02) |
 
 Power of the three workloads at the typical corner, from a gate-level simulation of the routed
-netlist with typical extracted parasitics (`scripts/power_ratio`, run D3; estimates, because the
+netlist with typical extracted parasitics (`scripts/power_ratio`, run F; estimates, because the
 cells and banks have typical models here), in mW:
 
 | Workload | Clock network | Registers | Logic | Leakage | Standard cells | Banks | Total |
 |---|---|---|---|---|---|---|---|
-| full load (`workload`) | 10.733 | 12.591 | 5.698 | 0.012 | 29.034 | 45.374 | 74.407 |
-| quarter load (`quarter`) | 5.052 | 3.935 | 1.742 | 0.012 | 10.740 | 12.130 | 22.870 |
-| idle (`idle`) | 0.162 | 0.086 | 0.000 | 0.012 | 0.259 | 0.001 | 0.260 |
+| full load (`workload`) | 10.710 | 12.576 | 5.698 | 0.012 | 28.995 | 45.374 | 74.369 |
+| quarter load (`quarter`) | 4.964 | 3.935 | 1.729 | 0.012 | 10.640 | 12.130 | 22.770 |
+| idle (`idle`) | 0.160 | 0.086 | 0.000 | 0.012 | 0.258 | 0.001 | 0.259 |
 
 ## Status
 
 Closed: the specification, interface, review and integration documents; the bit-exact reference
 model; the full RTL at 24 slots, frozen at 931cd09; the self-checking testbench with its eleven
-runs, which now also catches the last mutant; coverage and mutants, in CI; the constraints of both
-modes with every crossing bounded; synthesis, floorplan, macro and pin placement, power grid, scan
-stitching, placement, the production clock tree, routing, the ECO round, GDS and the hand-off
-views, including a stand-alone SDC for each mode; and the project's own checks, each seen to fail
-on a bad case. In the whole sign-off run of the handed-off layout every check passes but setup:
-DRC, LVS, gate-level simulation, equivalence, structure, crossings, clocks, placement, macros,
-grid, routing, antennas, slew and capacitance, power, IR drop, corners and parasitics.
+runs; coverage and mutants, in CI; the constraints of both modes with every crossing bounded;
+synthesis, floorplan, macro and pin placement, power grid, scan stitching, placement, the
+production clock tree, routing, the two ECO rounds, GDS and the hand-off views, including a
+stand-alone SDC for each mode; the project's own checks, each seen to fail on a bad case; and the
+whole sign-off of the handed-off layout, which passes every check: DRC, LVS, gate-level
+simulation, equivalence, structure, crossings, clocks, placement, macros, grid, routing, antennas,
+slew and capacitance, setup and hold at every corner in both modes, power, IR drop, corners and
+parasitics.
 
-Open, each a row of `signoff/pending` with its figure (`runs/r08_closure.rst`):
+Open, a row of `signoff/pending` with its figure (`runs/r09_bank_rows.rst`):
 
-* Setup at the slow corner misses by 0.050 ns on one endpoint,
-  `u_splat.u_lane_r1c0.sum_newer_q[29]`, after three ECO rounds on the rebuild.
-* The compute clock's insertion delay reaches 2.886 ns at the slow corner against 2.7 ns (mean
-  2.475 ns), at registers behind leaves whose wires cross a lane's banks (`scripts/clock_latency.tcl`).
+* The compute clock's insertion delay reaches 2.920 ns at the slow corner against 2.7 ns (mean
+  2.473 ns). The final stage's latest register read 2.755 ns; the first ECO round then buffered
+  three registers with slow clock pins a stage deeper, and they are the latest. The tree is
+  balanced on placement estimates, and its latest branches come 0.2 to 0.4 ns later once routed.
+  A change that strengthens the few tree buffers that gain most above the latest registers is in
+  the flow since commit 10404cf (2.699 ns on run F's final database in the experiment build X5);
+  its clean rebuild is run G of the run record.
 
-Also open, and listed in the run record: the clock tree is the builder's, whose leaves under a
-slot word reach up to 358 um (trees built from the registers up bounded them to 138 um but lost
-their balance at global route and read -0.953 ns of setup once extracted); the last setup miss runs
-through a lane's accumulate adder, from a register behind two balancing delay cells and through a
-hold cell that the ECO round kept;
-the cause of GRT-0183 in the detailed router's antenna rounds (run C) was not found; the handed-off
-layout comes from a clean rebuild at 6bbf439 whose ECO round was run again at fc2a73b, not from one
-clean `make signoff` at fc2a73b; and the IR-drop figure feeds each TopMetal1 stripe along its whole
-length, so it leaves out the stripes' own resistance.
+Also open, and listed in the run records: 27 clock nets keep a load across a bank row; the cause of
+GRT-0183 in the detailed router's antenna rounds (run C) was not found; and the IR-drop figure
+feeds each TopMetal1 stripe along its whole length, so it leaves out the stripes' own resistance.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`, with the figures of run D3 above (layout of fc2a73b). It is
-released **not signed off**: `signoff run signoff/tdi.toml` ends SIGNOFF OPEN on setup. The release
-bars (`--release`), under which nothing may be open, were not run. Setup was attempted at its cause three times (hold
-cells kept off tight paths at global route, delay cells made smaller in the ECO round, and setup
-aimed at 0.3 ns ahead of the ECO round's reroute), and its best figure is the -0.050 ns above.
+Release 1.0 is tag `v1.0`, on the commit that records run F: its layout and figures are those of
+run F above (`make signoff` from an empty `build/` at 91d8f02; the commits after it change
+documents, records and the ECO round of commit 10404cf, whose clean rebuild is run G). Its whole
+sign-off ends SIGNOFF PASS. The release bars (`signoff run signoff/tdi.toml --release`) had not been
+run on it when this section was written. One target of the specification is missed, so the block is
+not closed against every target: the insertion delay, which the project's own check judges and the
+sign-off command does not. It was attempted at its cause three times (trees built from the
+registers up, tree buffers and leaf groups kept on their side of the bank rows, and tree buffers
+made stronger in the ECO round), and its figure stays in `signoff/pending`. The tag first marked
+commit c028f5f, whose layout (run D3, rebuilt as run D4) ended SIGNOFF OPEN on setup.
 
 ## Using the repository
 
@@ -104,8 +106,8 @@ and the IHP SG13G2 kit in `$PDK_ROOT`. Nothing else is fetched.
 | `make bench` | the eleven testbench runs on the RTL |
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan and placement |
 | `make cts-trial power-estimate` | the trial clock tree and the placed power estimate |
-| `make cts groute droute final eco` | the clock tree, routing, finishing and the ECO round on the routed database |
-| `make gds views picture` | GDS, hand-off views (LEF, Liberty, netlist, SPEF, SDC) and the layout picture, from the ECO round's database |
+| `make cts groute droute final eco` | the clock tree, routing, finishing and the two ECO rounds on the routed database (`eco1` on the final stage, `eco` on `eco1`) |
+| `make gds views picture` | GDS, hand-off views (LEF, Liberty, netlist, SPEF, SDC) and the layout picture, from the second ECO round's database |
 | `make signoff` | the whole rebuild, the whole sign-off run (recorded in `runs/signoff.csv`) and the project's own checks on the handed-off design |
 | `make own-checks` | the project's own checks alone: four-state reset, scan shift, gate coverage, clock review, view read-back, insertion delay, power ratios and the floorplan check |
 
