@@ -226,7 +226,13 @@ Its whole sign-off, recorded in ``runs/signoff.csv``::
     SIGNOFF PASS tdi: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 Lock, frozen, rebuilt, levels, faults and record are not applicable there because the rebuild's
-checkout had no locked limits beside it. Figures of the run: cell area 867,485 um2, power 72.68 mW on
+checkout had no locked limits beside it. The release bars, run afterwards from the project's own
+checkout on run F's build (``signoff run signoff/tdi.toml --release``), read::
+
+    PASS  lock         2 of 2 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS tdi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+ Figures of the run: cell area 867,485 um2, power 72.68 mW on
 sign-off's workload, static IR drop 0.069% (0.83 mV) on VDD and 0.060% (0.72 mV) on VSS, clock-pin
 slew 109.9 ps at most at the typical corner, port-register skew 0.173 ns, wire 2,757 mm.
 

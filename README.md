@@ -85,8 +85,10 @@ feeds each TopMetal1 stripe along its whole length, so it leaves out the stripes
 Release 1.0 is tag `v1.0`, on the commit that records run F: its layout and figures are those of
 run F above (`make signoff` from an empty `build/` at 91d8f02; the commits after it change
 documents, records and the ECO round of commit 10404cf, whose clean rebuild is run G). Its whole
-sign-off ends SIGNOFF PASS. The release bars (`signoff run signoff/tdi.toml --release`) had not been
-run on it when this section was written. One target of the specification is missed, so the block is
+sign-off ends SIGNOFF PASS. The release bars (`signoff run signoff/tdi.toml --release`), run from
+this checkout on run F's build, end SIGNOFF PASS as well, with 30 checks passed (the lock and the
+record against `runs/signoff.csv` among them; frozen, rebuilt, levels and faults not applicable,
+since the configuration lists none of them). One target of the specification is missed, so the block is
 not closed against every target: the insertion delay, which the project's own check judges and the
 sign-off command does not. It was attempted at its cause three times (trees built from the
 registers up, tree buffers and leaf groups kept on their side of the bank rows, and tree buffers
