@@ -83,7 +83,7 @@ Items marked planned are checks on layout databases that do not exist yet.
        an error otherwise, and its chain report (``build/flow/place/chains.txt``).
        ``scripts/scan_shift`` shifts through all six chains of the placed and the clock-tree netlists
        without a mismatch. The crossings check of sign-off passes in both modes on the handed-off
-       routed layout (run F, ``runs/r09_bank_rows.rst``).
+       routed layout (run G, ``runs/r09_bank_rows.rst``).
    * - R8
      - At a quarter load the root gate stays open. With 10% of about 4,900 flip-flops behind the root
        gate alone, their clock pins and the always-running tree cost about 35 of 152 pJ a cycle at both
@@ -94,8 +94,8 @@ Items marked planned are checks on layout databases that do not exist yet.
      - ``quarter`` and ``idle`` give the activity. ``scripts/gate_coverage.tcl`` counts 95.2% of
        6,806 flip-flops behind a local gate on the synthesized netlist (commit 413bd20), and
        ``scripts/power_ratio`` gives the idle and quarter-load ratios. On the handed-off routed layout
-       96.6% of 6,925 flip-flops are behind a local gate, and quarter-load power is 36.7% of full load
-       (run F, ``runs/r09_bank_rows.rst``).
+       96.6% of 6,925 flip-flops are behind a local gate, and quarter-load power is 36.6% of full load
+       (run G, ``runs/r09_bank_rows.rst``).
    * - R9
      - With the root gate in the south-west, the farthest sinks in lane (0, 0) are about 2.4 mm away.
        With repeaters every 200 um the insertion delay comes to about 2.7 ns, and about 3.0 ns with the
@@ -106,9 +106,9 @@ Items marked planned are checks on layout databases that do not exist yet.
        TopMetal1 with a non-default rule.
      - the production clock tree (``make cts``), measured at every corner by
        ``scripts/clock_latency.tcl``, which passes with parasitics estimated from placement. On the
-       handed-off routed layout, with extracted parasitics, it fails: 2.920 ns at the slow corner at
-       one register that the first ECO round buffered one stage deeper, against a mean of 2.473 ns
-       (run F, ``runs/r09_bank_rows.rst``).
+       handed-off routed layout, with extracted parasitics, it passes: 2.699 ns at the slow corner at
+       most, within the limit by 1 ps rather than the 2.55 ns aimed at, and a mean of 2.471 ns
+       (run G, ``runs/r09_bank_rows.rst``).
    * - C1
      - A result stall at the end of a drain holds the last read's data in the read-data registers. If
        the next stack were let in at the final clear write alone, its first reads would overwrite that

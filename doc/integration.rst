@@ -210,8 +210,8 @@ below TopMetal2 out of the whole outline all the same.
      - 2.8%
    * - ``VSS``
      - 2.5%
-     - 0.060% (0.72 mV)
-     - 2.4%
+     - 0.062% (0.74 mV)
+     - 2.5%
 
 Because the drop of your grid down to the TopMetal1 pins adds to the block's drop, the chip's IR
 budget must cover both levels. The block's figure comes from the sign-off run (check ``ir``) at the
@@ -264,26 +264,24 @@ handed-off layout with the extracted parasitics of the views.
      - Latest register
      - Limit
    * - slow
-     - 2.473 ns
-     - 2.307 ns
-     - 2.920 ns
+     - 2.471 ns
+     - 2.299 ns
+     - 2.699 ns
      - 2.7 ns
    * - typical
-     - 1.555 ns
-     - 1.443 ns
-     - 1.866 ns
+     - 1.554 ns
+     - 1.441 ns
+     - 1.700 ns
      -
    * - fast
      - 1.029 ns
-     - 0.945 ns
-     - 1.262 ns
+     - 0.944 ns
+     - 1.152 ns
      -
 
-The latest registers exceed the 2.7 ns limit at the slow corner. The latest,
-``u_splat.u_lane_r1c1.weight_addend_q[3]``, reaches 2.920 ns, one buffer deeper than its group,
-because the first ECO round buffered it a stage deeper for its clock-pin slew; before that round the
-latest register read 2.755 ns. The mean, which the port budgets count from, is 2.473 ns. This stands
-in ``signoff/pending`` as ``insertion_delay`` until it is fixed, so your budgets must allow for it.
+Every register meets the 2.7 ns limit at the slow corner, the latest,
+``u_regs.g_slot[3].sin_q[17]``, by 1 ps. The mean, which the port budgets count from, is 2.471 ns.
+Your budgets should allow for the full 2.7 ns.
 
 You measure them on the database and the views with::
 
@@ -470,23 +468,23 @@ the clocks running with no job (``+test=idle``). Figures are in mW.
      - Banks
      - Total
    * - full load
-     - 10.710
-     - 12.576
-     - 5.698
+     - 10.744
+     - 12.575
+     - 5.703
      - 0.012
-     - 28.995
+     - 29.034
      - 45.374
-     - 74.369
+     - 74.407
    * - quarter load
-     - 4.964
+     - 4.961
      - 3.935
-     - 1.729
+     - 1.730
      - 0.012
-     - 10.640
+     - 10.637
      - 12.130
-     - 22.770
+     - 22.767
    * - idle
-     - 0.160
+     - 0.161
      - 0.086
      - 0.000
      - 0.012
@@ -506,7 +504,7 @@ the clocks running with no job (``+test=idle``). Figures are in mW.
      - 0.9%
    * - quarter load / full load
      - at most 40%
-     - 36.7%
+     - 36.6%
 
 The payload's power budget during slews between stares assumes the idle ratio. The figures are
 printed by::
@@ -580,9 +578,8 @@ Estimates and what was not run
 ==============================
 
 The tables of pins, supply pins and obstructions are generated from the LEF view of the handed-off
-layout. The figures are those of the handed-off layout (run F of the run record on clock nets across
-the bank rows), whose whole sign-off passes; the insertion delay, which the project's own check
-judges, stands in ``signoff/pending`` with its figure.
+layout. The figures are those of the handed-off layout (run G of the run record on clock nets across
+the bank rows), whose whole sign-off and the project's own checks pass.
 
 * Power is computed at the typical corner alone, so the power figures and both ratios are estimates.
 * The static IR drop follows from that power and sees each macro only through its LEF abstract, not

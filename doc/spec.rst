@@ -834,12 +834,12 @@ the first placed database checks it.
 
 The tree as built differs from this budget. The tree builder distributes the root gate's output in
 six binary levels of ``sg13g2_buf_8`` behind two trunk repeaters, and the local gates balance their
-groups with delay cells. On the handed-off layout (run F), with extracted parasitics at the slow
-corner, the latest register, ``u_splat.u_lane_r1c1.weight_addend_q[3]``, reads: port buffer 0.16 ns,
-root gate 0.20 ns, trunk 0.35 ns, tree levels 1.06 ns, local gate 0.15 ns, one delay cell 0.13 ns,
-two leaf levels 0.68 ns on nets of up to 167 um, and 0.19 ns in a buffer that the first ECO round
-added for its clock-pin slew, 2.92 ns in all. The mean arrival is 2.473 ns against the 2.4 ns design
-figure, and the latest register is over the limit.
+groups with delay cells. On the handed-off layout (run G), with extracted parasitics at the slow
+corner, the latest register, ``u_regs.g_slot[3].sin_q[17]``, reads: port buffer 0.16 ns, root gate
+0.20 ns, trunk and the slot gate's tap 0.37 ns, slot gate 0.23 ns, the slot tree 0.50 ns, word gate
+0.18 ns, two delay cells 0.51 ns and two leaf levels 0.57 ns on nets of up to 257 um, 2.70 ns in
+all. The mean arrival is 2.471 ns against the 2.4 ns design figure. The first ECO round made 19 tree
+buffers above the latest registers ``sg13g2_buf_16`` where the extracted wires showed a gain.
 
 Every leaf buffer drives at most eight registers. A leaf whose buffer stands over 80 um from its
 registers' centroid, or whose clock-pin slew estimate exceeds 0.12 ns, is split into groups of at
@@ -897,7 +897,7 @@ any logic to the endpoints. A level is the number of cells between the port and 
 loads of the port's own net are at level 0. The root gate is the gate with no gate above it and other
 gates below it. Dummy loads are the clock tree's balancing cells, whose outputs drive nothing.
 
-The figures below are from the hand-off netlist of the handed-off layout (run F of the run record on
+The figures below are from the hand-off netlist of the handed-off layout (run G of the run record on
 clock nets across the bank rows, ``build/flow/views/tdi.v``). Both modes give the same counts, because the walk follows the
 netlist's connections.
 
@@ -921,7 +921,7 @@ netlist's connections.
      - 3
      - 2, behind no gate
    * - Tree buffers
-     - 2,633
+     - 2,631
      - 0 to 15
      - 39
      - 0 to 5
@@ -1062,8 +1062,8 @@ setup slack of the pair without parasitics. No endpoint of any pair is left unti
 
 No pair is unsafe. The one timed hold check between the two clocks is the lockup latch's in shift mode,
 which the related clocks allow. With the slow extracted parasitics of run D3 the classes and counts
-were the same; that run of the review was not repeated on run F. The worst ``clk`` to ``clk`` setup
-slack with extracted parasitics is +0.137 ns on run F, a figure that sign-off judges and this review
+were the same; that run of the review was not repeated on run G. The worst ``clk`` to ``clk`` setup
+slack with extracted parasitics is +0.115 ns on run G, a figure that sign-off judges and this review
 does not.
 
 Crossings by path group

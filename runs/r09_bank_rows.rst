@@ -268,3 +268,56 @@ on its views::
 
 That is within the limit by 1 ps, not at the 2.55 ns aim. X5 is not a clean rebuild and had no
 sign-off run; run G is the clean rebuild of commit 10404cf.
+
+Run G: the rebuild of commit 10404cf, handed off
+------------------------------------------------
+
+``make signoff`` from an empty ``build/`` at commit 10404cf (8 threads). Its stages up to the final
+one equal run F's, and its first ECO round equals X5's: the DEF, the hand-off netlist and the slow
+SPEF of run G are identical to X5's (compared file by file, the SPEF's date line aside).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - Hold WNS, slow and fast (ns)
+   * - final (extracted)
+     - -0.397 (TNS -4.150)
+     - +0.095, +0.032
+   * - ``eco1`` (19 tree buffers strengthened, 765 nets routed again)
+     - +0.115
+     - +0.087, +0.031
+   * - ``eco`` (nothing to repair, passed through)
+     - +0.115
+     - +0.087, +0.031
+   * - sign-off, both modes, every corner
+     - +0.115
+     - +0.035 (least)
+
+Its whole sign-off, recorded in ``runs/signoff.csv``::
+
+    SIGNOFF PASS tdi: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Figures of the run: cell area 867,880 um2, power 72.72 mW on sign-off's workload, static IR
+drop 0.069% (0.83 mV) on VDD and 0.062% (0.74 mV) on VSS,
+clock-pin slew 143.9 ps at most at the typical corner, port-register skew 0.170 ns.
+
+The project's own checks ran on X5's database, which is run G's (above), and all pass: four-state
+reset, scan shift (six chains of 1,151 and 1,152 flip-flops, one lockup latch), gate coverage (99.7%
+gated, 96.6% behind a local gate), clock review, view read-back, the floorplan check, the power
+ratios (quarter load 36.6%, idle 0.9%) and the insertion delay::
+
+    clock_latency: slow     2.471   2.299   2.699   0.401     2.834
+    clock_latency: typ      1.554   1.441   1.700   0.259     1.785
+    clock_latency: fast     1.029   0.944   1.152   0.208     1.210
+    clock_latency: slow-corner maximum 2.699 ns at u_regs.g_slot[3].sin_q[17]$_DFF_PN0_/CLK, limit 2.700 ns
+    clock_latency: PASS
+
+Run G's own ``make signoff`` runs the same checks on its build after its sign-off step; they were still
+running when this record was written.
+
+The insertion delay meets its limit by 1 ps, not at the 2.55 ns that the review aimed at. On the
+latest register the slow-corner arrival builds up as port buffer 0.16 ns, root gate 0.20 ns, trunk
+and the slot gate's tap 0.37 ns, slot gate 0.23 ns, slot tree 0.50 ns, word gate 0.18 ns, two delay
+cells 0.51 ns and two leaf levels 0.57 ns.

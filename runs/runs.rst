@@ -321,3 +321,13 @@ each whole sign-off run are in ``signoff.csv``, which ``signoff run --record`` w
      - 0 router
      - -
      - r09_bank_rows.rst
+   * - run G, rebuilt from an empty build/ by make signoff, handed off
+     - 10404cf
+     - ECO, GDS and sign-off
+     - +0.115
+     - 0
+     - +0.035
+     - 0
+     - 0 (KLayout deck), 0 router
+     - 867,880
+     - r09_bank_rows.rst

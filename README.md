@@ -17,41 +17,41 @@ and south-west; the drain and egress in the south-east. The north-west corner ho
 
 ## Targets
 
-The RTL is frozen at commit 931cd09. The handed-off layout is run F of `runs/r09_bank_rows.rst`:
-`make signoff` rebuilt every stage from an empty `build/` at commit 91d8f02 and ended
+The RTL is frozen at commit 931cd09. The handed-off layout is run G of `runs/r09_bank_rows.rst`:
+`make signoff` rebuilt every stage from an empty `build/` at commit 10404cf and ended
 **SIGNOFF PASS** (28 checks passed), recorded in `runs/signoff.csv`. Only SIGNOFF PASS from
-`signoff run signoff/tdi.toml` signs the block off. One target of the specification that the
-sign-off command does not judge is missed: the project's insertion-delay check reads 2.920 ns at
-the slow corner against 2.7 ns, and stays open in `signoff/pending`.
+`signoff run signoff/tdi.toml` signs the block off. The project's own checks pass on its database,
+the insertion delay included (2.699 ns at the slow corner against 2.7 ns); they ran on build X5,
+whose DEF, netlist and SPEF equal run G's file by file. `signoff/pending` is empty.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Compute clock, slow corner | 7.518 ns | setup +0.137 ns, hold +0.036 ns (extracted, sign-off, both modes) | r09 run F (91d8f02) |
-| Configuration clock | 20 ns | met at every corner | r09 run F (91d8f02) |
-| Stack throughput, 16 frames | at most 17,000 cycles | 16,926 | bench `workload`, r09 run F (91d8f02) |
-| Compute insertion delay, slow | at most 2.7 ns | 2.307 to **2.920 ns**, mean 2.473 ns (extracted); typical mean 1.555 ns, fast 1.029 ns | `scripts/clock_latency.tcl`, r09 run F (91d8f02) |
-| Clock-pin slew, typical | at most 150 ps | 109.9 ps at most | sign-off `clocks`, r09 run F (91d8f02) |
-| Clock fanout | at most 8 | at most 8 cells on every clock net, antenna diodes aside | clock-tree stage audit, r09 run F (91d8f02) |
-| Static IR drop per rail | at most 2.5% | 0.069% (0.83 mV) on VDD, 0.060% on VSS, each TopMetal1 stripe fed along its length | sign-off `ir`, r09 run F (91d8f02) |
-| Flip-flops behind clock gates | at least 90% | 99.7%, 96.6% behind a local gate | `scripts/gate_coverage.tcl`, r09 run F (91d8f02) |
-| Idle standard-cell power | at most 15% of full load | 0.9% (0.258 of 29.00 mW) | `scripts/power_ratio`, r09 run F (91d8f02) |
-| Quarter-load standard-cell power | at most 40% of full load | 36.7% (10.64 of 29.00 mW) | `scripts/power_ratio`, r09 run F (91d8f02) |
-| Starting utilization, outline | 54%, 1.4:1 | 53.92%, die 1939.68 x 1387.26 um (1.398:1), the locked outline | `floorplan` and sign-off, r09 run F (91d8f02) |
-| Scan | six chains within one flip-flop | 1,151 and 1,152 flip-flops, one lockup latch; shift simulation passes | `scripts/scan_shift`, r09 run F (91d8f02) |
-| DRC and LVS | clean | no marker from the kit's deck; LVS matches | sign-off `drc`, `lvs`, r09 run F (91d8f02) |
-| Slew, capacitance, antennas | within limits | met | sign-off `electrical`, `antenna`, r09 run F (91d8f02) |
+| Compute clock, slow corner | 7.518 ns | setup +0.115 ns, hold +0.035 ns (extracted, sign-off, both modes) | r09 run G (10404cf) |
+| Configuration clock | 20 ns | met at every corner | r09 run G (10404cf) |
+| Stack throughput, 16 frames | at most 17,000 cycles | 16,926 | bench `workload`, r09 run G (10404cf) |
+| Compute insertion delay, slow | at most 2.7 ns | 2.299 to 2.699 ns, mean 2.471 ns (extracted); typical mean 1.554 ns, fast 1.029 ns | `scripts/clock_latency.tcl`, r09 run G (10404cf) |
+| Clock-pin slew, typical | at most 150 ps | 143.9 ps at most | sign-off `clocks`, r09 run G (10404cf) |
+| Clock fanout | at most 8 | at most 8 cells on every clock net, antenna diodes aside | clock-tree stage audit, r09 run G (10404cf) |
+| Static IR drop per rail | at most 2.5% | 0.069% (0.83 mV) on VDD, 0.062% on VSS, each TopMetal1 stripe fed along its length | sign-off `ir`, r09 run G (10404cf) |
+| Flip-flops behind clock gates | at least 90% | 99.7%, 96.6% behind a local gate | `scripts/gate_coverage.tcl`, r09 run G (10404cf) |
+| Idle standard-cell power | at most 15% of full load | 0.9% (0.258 of 29.03 mW) | `scripts/power_ratio`, r09 run G (10404cf) |
+| Quarter-load standard-cell power | at most 40% of full load | 36.6% (10.64 of 29.03 mW) | `scripts/power_ratio`, r09 run G (10404cf) |
+| Starting utilization, outline | 54%, 1.4:1 | 53.92%, die 1939.68 x 1387.26 um (1.398:1), the locked outline | `floorplan` and sign-off, r09 run G (10404cf) |
+| Scan | six chains within one flip-flop | 1,151 and 1,152 flip-flops, one lockup latch; shift simulation passes | `scripts/scan_shift`, r09 run G (10404cf) |
+| DRC and LVS | clean | no marker from the kit's deck; LVS matches | sign-off `drc`, `lvs`, r09 run G (10404cf) |
+| Slew, capacitance, antennas | within limits | met | sign-off `electrical`, `antenna`, r09 run G (10404cf) |
 | Logic cells | about 30,000 at `SLOTS` = 24 | 28,549 cells, buffers and ties aside | sign-off `size` (931cd09) |
-| Bench, coverage, mutants | every run; 90% lines and branches; 85% and 70% caught | 15 of 15 items; 99.66% and 99.51%; 30 of 30 and 20 of 20 | sign-off, r09 run F (91d8f02) |
+| Bench, coverage, mutants | every run; 90% lines and branches; 85% and 70% caught | 15 of 15 items; 99.66% and 99.51%; 30 of 30 and 20 of 20 | sign-off, r09 run G (10404cf) |
 
 Power of the three workloads at the typical corner, from a gate-level simulation of the routed
-netlist with typical extracted parasitics (`scripts/power_ratio`, run F; estimates, because the
+netlist with typical extracted parasitics (`scripts/power_ratio` on run G's database; estimates, because the
 cells and banks have typical models here), in mW:
 
 | Workload | Clock network | Registers | Logic | Leakage | Standard cells | Banks | Total |
 |---|---|---|---|---|---|---|---|
-| full load (`workload`) | 10.710 | 12.576 | 5.698 | 0.012 | 28.995 | 45.374 | 74.369 |
-| quarter load (`quarter`) | 4.964 | 3.935 | 1.729 | 0.012 | 10.640 | 12.130 | 22.770 |
-| idle (`idle`) | 0.160 | 0.086 | 0.000 | 0.012 | 0.258 | 0.001 | 0.259 |
+| full load (`workload`) | 10.744 | 12.575 | 5.703 | 0.012 | 29.034 | 45.374 | 74.407 |
+| quarter load (`quarter`) | 4.961 | 3.935 | 1.730 | 0.012 | 10.637 | 12.130 | 22.767 |
+| idle (`idle`) | 0.161 | 0.086 | 0.000 | 0.012 | 0.258 | 0.001 | 0.259 |
 
 ## Status
 
@@ -66,34 +66,27 @@ simulation, equivalence, structure, crossings, clocks, placement, macros, grid, 
 slew and capacitance, setup and hold at every corner in both modes, power, IR drop, corners and
 parasitics.
 
-Open, a row of `signoff/pending` with its figure (`runs/r09_bank_rows.rst`):
+Nothing stands in `signoff/pending`. Also open, and listed in the run records: the insertion
+delay meets its limit by 1 ps, not the 2.55 ns that the review aimed at; 27 clock nets keep a load
+across a bank row; the cause of GRT-0183 in the detailed router's antenna rounds (run C) was not
+found; and the IR-drop figure feeds each TopMetal1 stripe along its whole length, so it leaves out
+the stripes' own resistance.
 
-* The compute clock's insertion delay reaches 2.920 ns at the slow corner against 2.7 ns (mean
-  2.473 ns). The final stage's latest register read 2.755 ns; the first ECO round then buffered
-  three registers with slow clock pins a stage deeper, and they are the latest. The tree is
-  balanced on placement estimates, and its latest branches come 0.2 to 0.4 ns later once routed.
-  A change that strengthens the few tree buffers that gain most above the latest registers is in
-  the flow since commit 10404cf (2.699 ns on run F's final database in the experiment build X5);
-  its clean rebuild is run G of the run record.
+## Release 1.1
 
-Also open, and listed in the run records: 27 clock nets keep a load across a bank row; the cause of
-GRT-0183 in the detailed router's antenna rounds (run C) was not found; and the IR-drop figure
-feeds each TopMetal1 stripe along its whole length, so it leaves out the stripes' own resistance.
+Release 1.1 is tag `v1.1`, on the commit that records run G: its layout and figures are those of
+run G above (`make signoff` from an empty `build/` at 10404cf; the commits after it change only
+documents and records). Its whole sign-off ends SIGNOFF PASS, the project's own checks pass on its
+database, and `signoff/pending` is empty. @RELEASE11@
 
 ## Release 1.0
 
-Release 1.0 is tag `v1.0`, on the commit that records run F: its layout and figures are those of
-run F above (`make signoff` from an empty `build/` at 91d8f02; the commits after it change
-documents, records and the ECO round of commit 10404cf, whose clean rebuild is run G). Its whole
-sign-off ends SIGNOFF PASS. The release bars (`signoff run signoff/tdi.toml --release`), run from
-this checkout on run F's build, end SIGNOFF PASS as well, with 30 checks passed (the lock and the
-record against `runs/signoff.csv` among them; frozen, rebuilt, levels and faults not applicable,
-since the configuration lists none of them). One target of the specification is missed, so the block is
-not closed against every target: the insertion delay, which the project's own check judges and the
-sign-off command does not. It was attempted at its cause three times (trees built from the
-registers up, tree buffers and leaf groups kept on their side of the bank rows, and tree buffers
-made stronger in the ECO round), and its figure stays in `signoff/pending`. The tag first marked
-commit c028f5f, whose layout (run D3, rebuilt as run D4) ended SIGNOFF OPEN on setup.
+Release 1.0 is tag `v1.0`, with the layout of run F (`make signoff` from an empty `build/` at
+91d8f02): SIGNOFF PASS with 28 checks passed, and the release bars (`signoff run
+signoff/tdi.toml --release`, run from the project's checkout on run F's build) SIGNOFF PASS with 30.
+It missed one target of the specification that the project's own check judges: the insertion delay,
+2.920 ns at the slow corner against 2.7 ns, which release 1.1 meets. The tag first marked commit
+c028f5f, whose layout (run D3, rebuilt as run D4) ended SIGNOFF OPEN on setup.
 
 ## Using the repository
 
