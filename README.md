@@ -77,7 +77,7 @@ the stripes' own resistance.
 Release 1.1 is tag `v1.1`, on the commit that records run G: its layout and figures are those of
 run G above (`make signoff` from an empty `build/` at 10404cf; the commits after it change only
 documents and records). Its whole sign-off ends SIGNOFF PASS, the project's own checks pass on its
-database, and `signoff/pending` is empty. @RELEASE11@
+database, and `signoff/pending` is empty. The release bars (`signoff run signoff/tdi.toml --release`) were started on run G's build from the project's checkout and had not finished when this section was written.
 
 ## Release 1.0
 
