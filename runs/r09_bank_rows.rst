@@ -314,8 +314,13 @@ ratios (quarter load 36.6%, idle 0.9%) and the insertion delay::
     clock_latency: slow-corner maximum 2.699 ns at u_regs.g_slot[3].sin_q[17]$_DFF_PN0_/CLK, limit 2.700 ns
     clock_latency: PASS
 
-Run G's own ``make signoff`` runs the same checks on its build after its sign-off step; they were still
-running when this record was written.
+Run G's own ``make signoff`` ran the same checks on its own build after its sign-off step: four-state
+reset, scan shift, gate coverage, clock review, view read-back and the insertion delay passed there
+with the same figures (2.699 ns); the power ratios and the floorplan check were still running when
+this record was written. The release bars, run from the project's own checkout on run G's build::
+
+    PASS  drc          3 of 3 items passed, 795 s
+    SIGNOFF PASS tdi: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The insertion delay meets its limit by 1 ps, not at the 2.55 ns that the review aimed at. On the
 latest register the slow-corner arrival builds up as port buffer 0.16 ns, root gate 0.20 ns, trunk

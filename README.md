@@ -77,7 +77,9 @@ the stripes' own resistance.
 Release 1.1 is tag `v1.1`, on the commit that records run G: its layout and figures are those of
 run G above (`make signoff` from an empty `build/` at 10404cf; the commits after it change only
 documents and records). Its whole sign-off ends SIGNOFF PASS, the project's own checks pass on its
-database, and `signoff/pending` is empty. The release bars (`signoff run signoff/tdi.toml --release`) were started on run G's build from the project's checkout and had not finished when this section was written.
+database, and `signoff/pending` is empty. The release bars (`signoff run signoff/tdi.toml --release`), run from
+this checkout on run G's build, end SIGNOFF PASS as well, with 30 checks passed (the lock and the
+record against `runs/signoff.csv` among them; frozen, rebuilt, levels and faults not applicable).
 
 ## Release 1.0
 
