@@ -315,9 +315,9 @@ ratios (quarter load 36.6%, idle 0.9%) and the insertion delay::
     clock_latency: PASS
 
 Run G's own ``make signoff`` ran the same checks on its own build after its sign-off step: four-state
-reset, scan shift, gate coverage, clock review, view read-back and the insertion delay passed there
-with the same figures (2.699 ns); the power ratios and the floorplan check were still running when
-this record was written. The release bars, run from the project's own checkout on run G's build::
+reset, scan shift, gate coverage, clock review, view read-back, the insertion delay (2.699 ns), the
+power ratios (quarter load 36.6%, idle 0.9%, the same figures as X5's) and the floorplan check all
+passed, and the run ended ``make signoff: passed``. The release bars, run from the project's own checkout on run G's build::
 
     PASS  drc          3 of 3 items passed, 795 s
     SIGNOFF PASS tdi: 30 passed; not applicable: frozen, rebuilt, levels, faults

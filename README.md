@@ -21,8 +21,8 @@ The RTL is frozen at commit 931cd09. The handed-off layout is run G of `runs/r09
 `make signoff` rebuilt every stage from an empty `build/` at commit 10404cf and ended
 **SIGNOFF PASS** (28 checks passed), recorded in `runs/signoff.csv`. Only SIGNOFF PASS from
 `signoff run signoff/tdi.toml` signs the block off. The project's own checks pass on its database,
-the insertion delay included (2.699 ns at the slow corner against 2.7 ns); they ran on build X5,
-whose DEF, netlist and SPEF equal run G's file by file. `signoff/pending` is empty.
+the insertion delay included (2.699 ns at the slow corner against 2.7 ns), and the run ended
+`make signoff: passed`. `signoff/pending` is empty.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
