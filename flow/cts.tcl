@@ -2,6 +2,7 @@
 
 source flow/session.tcl
 source flow/repair.tcl
+source flow/scan_order.tcl
 open_stage place
 set block [ord::get_db_block]
 set root_gate [sta::sta_to_db_inst [get_cells u_root_gate.*]]
@@ -16,34 +17,20 @@ proc timer_pin {iterm} {
     return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
+proc location {inst} {
+    lassign [$inst getLocation] x y
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
 proc centroid {iterms} {
     set x 0.0
     set y 0.0
     foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] pin_x pin_y
-        set x [expr {$x + [ord::dbu_to_microns $pin_x] / [llength $iterms]}]
-        set y [expr {$y + [ord::dbu_to_microns $pin_y] / [llength $iterms]}]
+        lassign [location [$iterm getInst]] pin_x pin_y
+        set x [expr {$x + $pin_x / [llength $iterms]}]
+        set y [expr {$y + $pin_y / [llength $iterms]}]
     }
     return [list $x $y]
-}
-
-# Put delay cells ahead of pins that share a net, for about the given delay in ns. Each step is
-# the cell's slow-corner delay in place, less what it saves the driver before it.
-proc add_delay {iterms delay} {
-    set cells 0
-    foreach {cell step share} {sg13g2_dlygate4sd3_1 0.60 1.0 sg13g2_dlygate4sd1_1 0.24 1.0 sg13g2_buf_2 0.13 0.5} {
-        while {$delay > $share * $step} {
-            insert_buffer -load_pins [lmap iterm $iterms {timer_pin $iterm}] -buffer_cell $cell \
-                -buffer_name clock_delay -location [beside $iterms]
-            set delay [expr {$delay - $step}]
-            incr cells
-        }
-    }
-    return $cells
-}
-
-proc clock_buffer {iterm} {
-    return [regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]
 }
 
 # Location beside a group of pins: the origin of the group's cell nearest its centroid. The
@@ -54,9 +41,7 @@ proc beside {iterms} {
     set best {}
     set nearest 1e9
     foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] pin_x pin_y
-        set pin_x [ord::dbu_to_microns $pin_x]
-        set pin_y [ord::dbu_to_microns $pin_y]
+        lassign [location [$iterm getInst]] pin_x pin_y
         set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
         if {$distance < $nearest} {
             set nearest $distance
@@ -66,29 +51,47 @@ proc beside {iterms} {
     return $best
 }
 
-# Split pins into groups that each span at most the given distance in um and hold at most the
-# given number of pins, halving a larger group across its longer side.
-proc partition {iterms span {most 1000000}} {
+# Half perimeter in um of the box around a group of pins
+proc span {iterms} {
     set xs {}
     set ys {}
     foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] x y
+        lassign [location [$iterm getInst]] x y
         lappend xs $x
         lappend ys $y
     }
-    set width [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
-    set height [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-    if {($width + $height <= $span && [llength $iterms] <= $most) || [llength $iterms] < 2} {
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Split pins into as few groups as the fanout allows, each of at most the given span in um.
+# A larger set is cut across its longer side, the first part taking a whole number of full
+# groups, so that every group but one is full.
+proc partition {iterms span most} {
+    set count [llength $iterms]
+    if {$count < 2 || ($count <= $most && [span $iterms] <= $span)} {
         return [list $iterms]
     }
-    set axis [expr {$width >= $height ? 0 : 1}]
-    set sorted {}
-    foreach pair [lsort -integer -index 1 [lmap iterm $iterms {list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]] {
-        lappend sorted [lindex $pair 0]
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [location [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
     }
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [partition [lrange $sorted 0 [expr {$half - 1}]] $span $most] \
-        [partition [lrange $sorted $half end] $span $most]]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lmap pair [lsort -real -index 1 [lmap iterm $iterms {
+        list $iterm [lindex [location [$iterm getInst]] $axis]}]] {lindex $pair 0}]
+    set groups [expr {($count + $most - 1) / $most}]
+    if {$groups > 1} {
+        set first [expr {$most * (($groups + 1) / 2)}]
+    } else {
+        set first [expr {$count / 2}]
+    }
+    return [concat [partition [lrange $sorted 0 [expr {$first - 1}]] $span $most] \
+        [partition [lrange $sorted $first end] $span $most]]
 }
 
 # The banks block Metal1 to Metal4, and Metal5 over them carries their supply straps, so a wire
@@ -148,11 +151,6 @@ proc bank_distance {x1 y1 x2 y2} {
     return [expr {$horizontal + $high - $low}]
 }
 
-proc location {inst} {
-    lassign [$inst getLocation] x y
-    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-}
-
 # The strip between bank rows that a point lies in, counted from the bottom, or -1 for a point
 # beside every row (left or right of the banks, or in the gap between the bank columns), from
 # where a wire reaches any strip without a detour
@@ -176,19 +174,6 @@ proc bank_strip {x y} {
         }
     }
     return [expr {$free ? -1 : $strip}]
-}
-
-# Split pins as partition does, but never put pins of two strips between bank rows in one group
-proc partition_by_strip {iterms span {most 1000000}} {
-    set by_strip {}
-    foreach iterm $iterms {
-        dict lappend by_strip [bank_strip {*}[location [$iterm getInst]]] $iterm
-    }
-    set groups {}
-    dict for {strip members} $by_strip {
-        lappend groups {*}[partition $members $span $most]
-    }
-    return $groups
 }
 
 # Clock tree buffers, from the root down
@@ -296,132 +281,98 @@ proc straddling_nets {block} {
     return [list $nets $loads]
 }
 
-# A dummy load that the builder hung on a leaf net to balance it, an inverter driving nothing
-proc dummy_load {iterm} {
-    set output [[$iterm getInst] findITerm Y]
-    return [expr {$output ne "NULL" && ([$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] == 1)}]
+# Split pins as partition does, but never put pins of two strips between bank rows in one group
+proc partition_by_strip {iterms span most} {
+    set by_strip {}
+    foreach iterm $iterms {
+        dict lappend by_strip [bank_strip {*}[location [$iterm getInst]]] $iterm
+    }
+    set groups {}
+    dict for {strip members} $by_strip {
+        lappend groups {*}[partition $members $span $most]
+    }
+    return $groups
 }
 
-# Move every dummy load that stands across a bank row from its driver beside the driver. In the
-# first build with buffers kept on their side of the banks, the leaf of u_drain.first_clk above the
-# lane (1, 0) banks kept a dummy load below them, and its wire through the gap between the bank
-# columns made its registers the latest of the tree at 2.92 ns extracted (2.53 ns estimated).
-proc dummies_to_drivers {block} {
-    set moved 0
-    foreach inst [$block getInsts] {
-        set output [$inst findITerm X]
-        if {$output eq "NULL" || [$output getNet] eq "NULL" || ![clock_buffer $output]} continue
-        lassign [location $inst] x y
-        set strip [bank_strip $x $y]
-        foreach iterm [[$output getNet] getITerms] {
-            if {![$iterm isInputSignal] || ![dummy_load $iterm]} continue
-            set dummy [$iterm getInst]
-            if {[bank_strip {*}[location $dummy]] != $strip} {
-                $dummy setLocation {*}[$inst getLocation]
-                incr moved
-            }
+# Put delay cells ahead of pins that share a net, for about the given delay in ns. Each step is
+# the cell's slow-corner delay in place, less what it saves the driver before it.
+proc add_delay {iterms delay} {
+    set cells 0
+    foreach {cell step share} {sg13g2_dlygate4sd3_1 0.60 1.0 sg13g2_dlygate4sd1_1 0.24 1.0 sg13g2_buf_2 0.13 0.5} {
+        while {$delay > $share * $step} {
+            insert_buffer -load_pins [lmap iterm $iterms {timer_pin $iterm}] -buffer_cell $cell \
+                -buffer_name clock_delay -location [beside $iterms]
+            set delay [expr {$delay - $step}]
+            incr cells
         }
     }
-    puts "cts: $moved dummy loads across a bank row from their driver moved beside it"
+    return $cells
 }
 
-# Move the buffer of a slow or distant leaf net beside its registers, with its dummy loads, and
-# give each further group of them a copy of the buffer on the same input net, so that every
-# register keeps its number of stages. The builder left the buffers that split a leaf's fanout at
-# their parent, up to 400 um from their registers. Their clock pins came within 10 ps of the
-# typical slew limit before extraction, and up to 216 ps against 150 ps after it, on leaf nets
-# whose estimated slew was under the limit but whose buffer stood over 200 um from the registers.
-# The groups widen until the copies fit under the input net's fanout limit, because a buffer
-# behind the leaf made its registers the latest of the tree.
-proc spread_leaves {block span limit offset} {
-    set slow_leaves {}
-    foreach inst [$block getInsts] {
-        set output [$inst findITerm X]
-        if {$output eq "NULL" || [$output getNet] eq "NULL" || ![clock_buffer $output]
-            || ![sta::is_clock [timer_pin [$inst findITerm A]]]} continue
-        set loads {}
-        foreach iterm [[$output getNet] getITerms] {
-            if {[$iterm isInputSignal] && ![clock_buffer $iterm] && [[$iterm getInst] findITerm GCLK] eq "NULL"
-                && ![dummy_load $iterm]} {
-                lappend loads $iterm
-            }
-        }
-        if {![llength $loads]} continue
-        set slew [tcl::mathfunc::max {*}[lmap iterm $loads {get_property [timer_pin $iterm] slew_max}]]
-        lassign [centroid $loads] x y
-        lassign [centroid [list $output]] buffer_x buffer_y
-        set strip [bank_strip $buffer_x $buffer_y]
-        set across 0
-        foreach iterm $loads {
-            set other [bank_strip {*}[location [$iterm getInst]]]
-            if {$other != $strip && $other >= 0} {
-                set across 1
-            }
-        }
-        if {$slew > $limit || abs($x - $buffer_x) + abs($y - $buffer_y) > $offset || $across} {
-            lappend slow_leaves $inst
-        }
-    }
-
-    set copies 0
-    set widened 0
-    foreach inst $slow_leaves {
-        set loads {}
-        set dummies {}
-        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-            if {![$iterm isInputSignal]} continue
-            if {[dummy_load $iterm]} {
-                lappend dummies [$iterm getInst]
-            } else {
-                lappend loads $iterm
-            }
-        }
-        set input [[$inst findITerm A] getNet]
-        set room $::env(CTS_CLUSTER_SIZE)
-        foreach iterm [$input getITerms] {
-            if {[$iterm isInputSignal]} {
-                incr room -1
-            }
-        }
-        set width $span
-        set groups [partition_by_strip $loads $width $::env(CTS_CLUSTER_SIZE)]
-        while {[llength $groups] > $room + 1} {
-            set width [expr {$width * 1.5}]
-            if {$width > 4000} {
-                # The strips alone need more copies than the input net has room for.
-                set groups [partition $loads $width $::env(CTS_CLUSTER_SIZE)]
-            } else {
-                set groups [partition_by_strip $loads $width $::env(CTS_CLUSTER_SIZE)]
-            }
-            incr widened
-        }
-        foreach group [lrange $groups 1 end] {
-            set name clock_spread_$copies
-            set copy [odb::dbInst_create $block [$inst getMaster] $name]
-            lassign [beside $group] x y
-            $copy setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-            $copy setPlacementStatus PLACED
-            set copy_net [odb::dbNet_create $block ${name}_net]
-            $copy_net setSigType CLOCK
-            [$copy findITerm A] connect $input
-            [$copy findITerm X] connect $copy_net
-            foreach iterm $group {
-                $iterm disconnect
-                $iterm connect $copy_net
-            }
-            incr copies
-        }
-        lassign [beside [lindex $groups 0]] x y
-        foreach moved [concat [list $inst] $dummies] {
-            $moved setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-        }
-    }
-    puts "cts: [llength $slow_leaves] leaf nets over $limit ns, $offset um from their registers or across a bank row moved beside them, with $copies copies of their buffers, $widened groups widened to fit the fanout limit"
+proc clock_buffer {iterm} {
+    return [regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]
 }
 
-# Take the free-running sinks off both clock nets while the tree is built. The builder would
-# balance them against the whole gated tree with a chain of 28 sg13g2_buf_16, which runs in
-# every cycle, idle or not.
+# One level of the tree: a buffer for each group of the given pins, which share one net, beside
+# the group or at the given point. The cell is the first of the list for a group that spans at
+# most small_span um, and the last otherwise. Returns the new buffers' inputs.
+proc add_level {iterms name cells span strips {small_span 0} {point {}}} {
+    if {![llength $iterms]} {
+        return {}
+    }
+    if {$strips} {
+        set groups [partition_by_strip $iterms $span $::env(CTS_CLUSTER_SIZE)]
+    } else {
+        set groups [partition $iterms $span $::env(CTS_CLUSTER_SIZE)]
+    }
+    set inputs {}
+    foreach group $groups {
+        set cell [expr {[span $group] <= $small_span ? [lindex $cells 0] : [lindex $cells end]}]
+        set location [expr {[llength $point] ? $point : [beside $group]}]
+        insert_buffer -load_pins [lmap iterm $group {timer_pin $iterm}] -buffer_cell $cell \
+            -buffer_name $name -location $location
+        set buffer [[[[lindex $group 0] getNet] getFirstOutput] getInst]
+        [[$buffer findITerm X] getNet] setSigType CLOCK
+        incr ::tree_cells($name)
+        lappend inputs [$buffer findITerm A]
+    }
+    return $inputs
+}
+
+# Loads of a clock net, by whether they are clock gates
+proc net_loads {net {gates 0}} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ([[$iterm getInst] findITerm GCLK] ne "NULL") == $gates} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Leaf, leaf driver and gate buffer levels below a set of sinks on one net, from the leaves up.
+# The gate buffers stand together beside their drivers' centroid, where the gate above them is
+# moved, because sg13g2_slgcp_1 is a drive-one cell whose delay grows quickly with wire.
+# Returns the gate buffers' inputs.
+proc add_branch {sinks} {
+    lassign $::env(CTS_BUFFERS) small large
+    set leaves [add_level $sinks clock_leaf_ [list $::env(CTS_LEAF_BUFFER) $small] \
+        $::env(CTS_LEAF_SPAN) 1 $::env(CTS_LEAF_SMALL_SPAN)]
+    set drivers [add_level $leaves clock_driver_ [list $small $large] $::env(CTS_DRIVER_SPAN) 1 $::env(CTS_DRIVER_SMALL_SPAN)]
+    return [add_level $drivers clock_gate_buffer_ [list $small $large] 1e9 0 $::env(CTS_DRIVER_SPAN) [beside $drivers]]
+}
+
+proc move_beside {inst iterms} {
+    lassign [beside $iterms] x y
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+}
+
+set ::bank_rows [bank_rows $block]
+set tree_buffer [lindex $::env(CTS_BUFFERS) 0]
+set trunk_buffer [lindex $::env(CTS_BUFFERS) end]
+
+# Take the free-running sinks off both clock nets while the tree is built. Their branch is hung
+# beside each clock pin at the end.
 set free_pins {}
 foreach clock {clk cfg_clk} {
     set sinks {}
@@ -437,53 +388,70 @@ foreach clock {clk cfg_clk} {
     puts "cts: [llength $sinks] free-running sinks taken off $clock"
 }
 
-# Build the tree of the smaller buffer, without balancing the gates' own delay. The builder's
-# balancing padded late branches with up to eight sg13g2_buf_16 each, ahead of the local gates,
-# where they run whenever the root gate is open. The smaller buffer took a fifth off the clock
-# power for 0.05 ns more insertion delay.
-set tree_buffer [lindex $::env(CTS_BUFFERS) 0]
-set trunk_buffer [lindex $::env(CTS_BUFFERS) end]
-clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer \
-    -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -no_insertion_delay -repair_clock_nets
-
-# Split the loads of every clock buffer over the fanout limit among new buffers beside them. The
-# builder gave the roots of eleven gated trees 16 loads, and closer buffers took the insertion
-# delay over 2.8 ns.
-sta::worst_slack_cmd max
-set split 0
+# Find the gates: the root gate, the gates that clock other gates, and the local gates.
+set parent_gates {}
+set local_gates {}
 foreach inst [$block getInsts] {
-    set output [$inst findITerm X]
-    if {$output eq "NULL" || [$output getNet] eq "NULL" || ![clock_buffer $output]
-        || ![sta::is_clock [timer_pin [$inst findITerm A]]]} continue
-    set loads {}
-    foreach iterm [[$output getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
+    if {[$inst findITerm GCLK] eq "NULL" || $inst eq $root_gate} continue
+    if {[llength [net_loads [[$inst findITerm GCLK] getNet] 1]]} {
+        lappend parent_gates $inst
+    } else {
+        lappend local_gates $inst
     }
-    if {[llength $loads] <= $::env(CTS_CLUSTER_SIZE)} continue
-    set loads [lsort -command {apply {{a b} {expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}}}} $loads]
-    for {set first 0} {$first < [llength $loads]} {incr first $::env(CTS_CLUSTER_SIZE)} {
-        set part [lrange $loads $first [expr {$first + $::env(CTS_CLUSTER_SIZE) - 1}]]
-        insert_buffer -load_pins [lmap iterm $part {timer_pin $iterm}] -buffer_cell $tree_buffer \
-            -buffer_name clock_split -location [beside $part]
-    }
-    incr split
 }
-puts "cts: loads of $split clock buffers split"
+puts "cts: [llength $local_gates] local gates, [llength $parent_gates] gates of gates ([join [lmap gate $parent_gates {$gate getName}] {, }])"
+
+# Build the branch of every local gate and move the gate beside its gate buffers.
+foreach gate $local_gates {
+    set buffers [add_branch [net_loads [[$gate findITerm GCLK] getNet]]]
+    if {[llength $buffers]} {
+        move_beside $gate $buffers
+    }
+}
+
+# Give the sinks behind the root gate alone a stand-in for the local gate, cluster by cluster.
+set root_net [[$root_gate findITerm GCLK] getNet]
+set stand_ins 0
+foreach cluster [partition [net_loads $root_net] $::env(CTS_DISTRIBUTION_SPAN) 1000000] {
+    set buffers [add_branch $cluster]
+    add_level $buffers clock_stand_in_ $tree_buffer 1e9 0
+    incr stand_ins
+}
+puts "cts: [llength [net_loads $root_net]] sinks behind the root gate alone, in $stand_ins clusters with a stand-in each"
+
+# Distribute each gate of gates to its gates in two levels, and move it beside them.
+foreach gate $parent_gates {
+    set gate_net [[$gate findITerm GCLK] getNet]
+    set second [add_level [net_loads $gate_net 1] clock_gate_middle_ $trunk_buffer $::env(CTS_DISTRIBUTION_SPAN) 0]
+    set first [add_level $second clock_gate_upper_ $trunk_buffer 1e9 0 0 [beside $second]]
+    move_beside $gate $first
+}
+
+# Distribute the root gate's net to the local gates and stand-ins in three levels. The gates of
+# gates stay on the last level's input net, in the place of a first-level buffer.
+set loads {}
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ni $parent_gates} {
+        lappend loads $iterm
+    }
+}
+set third [add_level $loads clock_lower_ $tree_buffer $::env(CTS_DISTRIBUTION_SPAN) 0]
+set second [add_level $third clock_middle_ $trunk_buffer [expr {2 * $::env(CTS_DISTRIBUTION_SPAN)}] 0]
+set first [add_level $second clock_upper_ $trunk_buffer 1e9 0 0 [beside $second]]
+foreach name [lsort [array names ::tree_cells]] {
+    puts "cts: $::tree_cells($name) $name buffers"
+}
 
 # Keep the tree buffers on the side of the bank rows that they drive.
-set ::bank_rows [bank_rows $block]
 puts "cts: [lindex [straddling_nets $block] 0] clock nets with [lindex [straddling_nets $block] 1] loads across a bank row from their driver"
+sta::worst_slack_cmd max
 buffers_to_bank_sides $block [tree_buffers $block]
 buffers_to_bank_sides $block [tree_buffers $block]
 detailed_placement
 puts "cts: [lindex [straddling_nets $block] 0] clock nets with [lindex [straddling_nets $block] 1] loads across a bank row from their driver, after the moves"
 
-# Drive the trunk to the tree's root from repeaters, the first beside the root gate. The builder
-# leaves this wire unbuffered, and the root gate took 0.7 ns to drive it, with a 0.87 ns slew.
+# Drive the trunk from the root gate to the first distribution level from repeaters, the first
+# beside the root gate.
 set trunk [[$root_gate findITerm GCLK] getNet]
 set roots {}
 foreach iterm [$trunk getITerms] {
@@ -503,6 +471,19 @@ for {set index 0} {$index < $repeaters} {incr index} {
 }
 puts [format "cts: trunk of %d repeaters over %.0f um" $repeaters $trunk_length]
 
+# Feed the gates of gates from the first repeater. Below them the gate and the wide spread of
+# their registers take about one buffer stage more than the other branches, so they start one
+# stage earlier.
+foreach iterm [[[$root_gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        set first_net [[[$iterm getInst] findITerm X] getNet]
+    }
+}
+foreach gate $parent_gates {
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $first_net
+}
+
 # port buffer for the root gate and the free-running branch
 set clock_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 insert_buffer -net clk -buffer_cell $trunk_buffer -buffer_name clock_port_buffer \
@@ -513,164 +494,123 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
-# split slow leaf nets
-spread_leaves $block $::env(CTS_LEAF_SPAN) $::env(CTS_LEAF_SLEW) $::env(CTS_LEAF_OFFSET)
-dummies_to_drivers $block
-detailed_placement
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-
-# Gates on the clock path of a pin, nearest first, up to the clock port
-proc gates_above {iterm} {
-    set gates {}
+# The local gate or stand-in above a register's clock pin, or NULL
+proc group_head {iterm} {
     set net [$iterm getNet]
     while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
         set inst [[$net getFirstOutput] getInst]
-        if {[$inst findITerm GCLK] ne "NULL"} {
-            lappend gates $inst
-            set net [[$inst findITerm CLK] getNet]
-        } else {
-            set net [[$inst findITerm A] getNet]
+        if {[$inst findITerm GCLK] ne "NULL" || [string match clock_stand_in_* [$inst getName]]} {
+            return $inst
         }
+        set net [[$inst findITerm A] getNet]
     }
-    return $gates
+    return NULL
 }
 
-# Latest slow-corner latency of the compute registers below a gate, or below no nested gate for NULL
-proc latest_below {gate nested} {
-    set latest 0.0
+# Latest slow-corner latency of the compute sinks of each group
+proc group_latency {} {
+    set latest_of {}
     foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-        set gates [gates_above [sta::sta_to_db_pin $pin]]
-        if {$gate eq "NULL"} {
-            set inside 1
-            foreach inst $gates {
-                if {$inst in $nested} {
-                    set inside 0
-                }
-            }
-        } else {
-            set inside [expr {$gate in $gates}]
-        }
-        if {$inside} {
-            set latest [expr {max($latest, [latency $pin])}]
+        set head [group_head [sta::sta_to_db_pin $pin]]
+        if {$head eq "NULL" || $head eq $::root_gate} continue
+        set time [latency $pin]
+        if {![dict exists $latest_of $head] || [dict get $latest_of $head] < $time} {
+            dict set latest_of $head $time
         }
     }
-    return $latest
+    return $latest_of
 }
 
-# Tap every gate that clocks other gates from higher up the tree, through a copy of the tree
-# buffer that it taps, placed beside that buffer. Its registers sit one gate and one buffer level
-# deeper than the rest, and would set the latest sink of the whole tree, toward which every other
-# group is then delayed. The tap climbs one level at a time until those registers come no later
-# than the rest, and stops below the root gate.
-set nested {}
-foreach inst [$block getInsts] {
-    if {[$inst findITerm GCLK] eq "NULL" || $inst eq $root_gate} continue
-    set parent [lindex [gates_above [$inst findITerm CLK]] 0]
-    if {$parent ne "" && $parent ne $root_gate && $parent ni $nested && $root_gate in [gates_above [$parent findITerm CLK]]} {
-        lappend nested $parent
-    }
+proc tree_report {label} {
+    set times [lmap pin [all_registers -clock [get_clocks clk] -clock_pins] {latency $pin}]
+    set mean [expr {[tcl::mathfunc::sum {*}$times] / [llength $times]}]
+    puts [format "cts: %s, clk latency mean %.3f ns, %.3f to %.3f ns over %d sinks" \
+        $label $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
 }
-set others [latest_below NULL $nested]
-set taps 0
-foreach gate $nested {
-    set clock_pin [$gate findITerm CLK]
-    set driver [[$clock_pin getNet] getFirstOutput]
-    set before [latest_below $gate $nested]
-    set latest $before
-    set tap NULL
-    set levels 0
-    while {$latest > $others + 0.02} {
-        set source [[[$driver getInst] findITerm A] getNet]
-        if {$source eq "NULL" || [$source getFirstOutput] eq "NULL"
-            || [[[$source getFirstOutput] getInst] findITerm GCLK] ne "NULL"} break
-        if {$tap eq "NULL"} {
-            set tap [odb::dbInst_create $block [[$driver getInst] getMaster] clock_tap_$taps]
-            set tap_net [odb::dbNet_create $block clock_tap_${taps}_net]
-            incr taps
-            $tap_net setSigType CLOCK
-            [$tap findITerm X] connect $tap_net
-            $clock_pin disconnect
-            $clock_pin connect $tap_net
-        } else {
-            [$tap findITerm A] disconnect
+proc tcl::mathfunc::sum {args} {
+    return [::tcl::mathop::+ {*}$args]
+}
+
+# Latest slow-corner latency of the compute registers below each cell of the tree from the groups
+# up, and the cell that drives each
+proc branch_latency {} {
+    set latest {}
+    set driver_of {}
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+        set inst [group_head [sta::sta_to_db_pin $pin]]
+        if {$inst eq "NULL" || $inst eq $::root_gate} continue
+        set time [latency $pin]
+        while {$inst ne $::root_gate} {
+            if {![dict exists $latest $inst] || [dict get $latest $inst] < $time} {
+                dict set latest $inst $time
+            }
+            set driver [[[[clock_input $inst] getNet] getFirstOutput] getInst]
+            dict set driver_of $inst $driver
+            set inst $driver
         }
-        [$tap findITerm A] connect $source
-        $tap setLocation {*}[[$driver getInst] getLocation]
-        $tap setPlacementStatus PLACED
-        set driver [$source getFirstOutput]
-        estimate_parasitics -placement
-        sta::worst_slack_cmd max
-        set latest [latest_below $gate $nested]
-        incr levels
     }
-    puts [format "cts: %s tapped %d levels up, its registers from %.3f to %.3f ns against %.3f ns for the rest" \
-        [$gate getName] $levels $before $latest $others]
+    return [list $latest $driver_of]
 }
+
+proc clock_input {inst} {
+    return [expr {[$inst findITerm CLK] ne "NULL" ? [$inst findITerm CLK] : [$inst findITerm A]}]
+}
+
+# Delay the branches that come more than CTS_SPREAD ahead of the latest group, from the root
+# down, so that one delay cell ahead of a distribution buffer serves every group below it. The
+# groups left short then get their own delay cells.
+tree_report "tree as built"
+lassign [branch_latency] latest_of driver_of
+set target [expr {[tcl::mathfunc::max {*}[dict values $latest_of]] - $::env(CTS_SPREAD)}]
+set depth_of {}
+dict for {inst driver} $driver_of {
+    set depth 0
+    for {set up $driver} {[dict exists $driver_of $up]} {set up [dict get $driver_of $up]} {
+        incr depth
+    }
+    lappend depth_of [list $inst $depth]
+}
+set added_of {}
+set cells 0
+set padded 0
+foreach pair [lsort -integer -index 1 $depth_of] {
+    set inst [lindex $pair 0]
+    set driver [dict get $driver_of $inst]
+    set above [expr {[dict exists $added_of $driver] ? [dict get $added_of $driver] : 0.0}]
+    set early [expr {$target - [dict get $latest_of $inst] - $above}]
+    if {$early > 0.03} {
+        set added [add_delay [list [clock_input $inst]] $early]
+        if {$added} {
+            incr cells $added
+            incr padded
+            set above [expr {$above + $early}]
+        }
+    }
+    dict set added_of $inst $above
+}
+puts [format "cts: branches, latest group %.3f ns, %d cells delayed toward %.3f ns with %d delay cells" \
+    [tcl::mathfunc::max {*}[dict values $latest_of]] $padded $target $cells]
 detailed_placement
 estimate_parasitics -placement
 sta::worst_slack_cmd max
-
-# Bring every group of compute sinks to within the allowed spread of the latest sink. A group is
-# a local gate's registers, delayed behind the gate when it drives buffers and ahead of it when
-# it drives registers, or the registers and macros behind the root gate alone on one leaf buffer.
-# Those get a leaf buffer of their own in the first pass, because the builder mixes them with
-# local gates, and their delay in the next. Later passes add to the groups left short.
-foreach pass {1 2 3} {
-    set latest_of {}
-    set sinks_of {}
-    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-        set iterm [sta::sta_to_db_pin $pin]
-        set leaf [[[$iterm getNet] getFirstOutput] getInst]
-        set group $leaf
-        while {[$group findITerm GCLK] eq "NULL"} {
-            set group [[[[$group findITerm A] getNet] getFirstOutput] getInst]
-        }
-        if {$group eq $root_gate} {
-            set group $leaf
-            dict lappend sinks_of $group $iterm
-        }
-        set time [latency $pin]
-        if {![dict exists $latest_of $group] || [dict get $latest_of $group] < $time} {
-            dict set latest_of $group $time
-        }
-    }
-    if {$pass == 1} {
-        set target [expr {[tcl::mathfunc::max {*}[dict values $latest_of]] - $::env(CTS_SPREAD)}]
-    }
+foreach pass {1 2} {
+    set latest_of [group_latency]
     set padded 0
     set cells 0
-    dict for {group time} $latest_of {
-        if {$time >= $target - 0.05} continue
-        if {[dict exists $sinks_of $group]} {
-            set sinks [dict get $sinks_of $group]
-            if {[llength [[[$group findITerm X] getNet] getITerms]] > [llength $sinks] + 1} {
-                insert_buffer -load_pins [lmap iterm $sinks {timer_pin $iterm}] -buffer_cell $tree_buffer \
-                    -buffer_name clock_leaf -location [beside $sinks]
-                continue
-            }
-            set loads [list [$group findITerm A]]
-        } else {
-            set loads {}
-            foreach iterm [[[$group findITerm GCLK] getNet] getITerms] {
-                if {[$iterm isInputSignal]} {
-                    lappend loads $iterm
-                }
-            }
-            if {[lsearch [lmap iterm $loads {clock_buffer $iterm}] 0] >= 0} {
-                set loads [list [$group findITerm CLK]]
-            }
-        }
-        set added [add_delay $loads [expr {$target - $time}]]
+    dict for {head time} $latest_of {
+        if {$time >= $target - 0.03} continue
+        set added [add_delay [list [clock_input $head]] [expr {$target - $time}]]
         incr cells $added
         incr padded [expr {$added > 0}]
     }
-    puts [format "cts: pass %d, latest sink %.3f ns, %d of %d groups delayed toward %.3f ns with %d cells" \
+    puts [format "cts: pass %d, latest group %.3f ns, %d of %d groups delayed toward %.3f ns with %d cells" \
         $pass [tcl::mathfunc::max {*}[dict values $latest_of]] $padded [dict size $latest_of] $target $cells]
+    if {!$cells} break
     detailed_placement
     estimate_parasitics -placement
     sta::worst_slack_cmd max
 }
+tree_report "tree balanced"
 
 # Hang each clock's free-running sinks on a branch beside its pin, on leaf buffers of eight
 # sinks at most, with delay cells ahead of each leaf up to the mean latency of the clock's
@@ -712,6 +652,9 @@ foreach clock {clk cfg_clk} {
         $clock [llength $sinks] [llength $leaves] $cells [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $target]
 }
 detailed_placement
+
+# Order the scan chains by the tree, so that consecutive flip-flops share a leaf where they can.
+order_chains_by_tree $block
 
 # Read the constraints again as they stand once the tree is built, and leave the test controls
 # free, so that shift paths get hold repair too.

@@ -83,23 +83,32 @@ export LAYER_CAPACITANCE := Metal2 1.46e-4 Metal3 1.72e-4 Metal4 1.58e-4 Metal5 
 PLACE_SETTINGS := DONT_USE_CELLS PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYER_CAPACITANCE
 
 # clock tree
-# The first buffer builds the tree, and the last drives the port and the trunk. Sinks more than
-# CTS_SPREAD below the latest one get delay cells. A leaf net with a clock-pin slew over
-# CTS_LEAF_SLEW ns at the slow corner, or with its buffer over CTS_LEAF_OFFSET um from its
-# registers' centroid, is split into groups of at most CTS_LEAF_SPAN um and CTS_CLUSTER_SIZE
-# registers, with a buffer beside each.
+# The first buffer builds the gate buffers, leaf drivers and the last distribution level, and
+# the last drives the port, the trunk and the upper distribution levels. A leaf takes
+# CTS_LEAF_BUFFER when its registers span at most CTS_LEAF_SMALL_SPAN um. Groups of at most
+# CTS_CLUSTER_SIZE loads span at most CTS_LEAF_SPAN um at the leaves, CTS_DRIVER_SPAN at the
+# leaf drivers, CTS_GATE_SPAN below a gate and CTS_DISTRIBUTION_SPAN at the last distribution
+# level. Groups more than CTS_SPREAD ns ahead of the latest one get delay cells.
 export CTS_BUFFERS := sg13g2_buf_8 sg13g2_buf_16
+export CTS_LEAF_BUFFER := sg13g2_buf_4
 export CTS_CLUSTER_SIZE := 8
-export CTS_CLUSTER_DIAMETER := 100
-export CTS_BUFFER_DISTANCE := 250
+export CTS_LEAF_SMALL_SPAN := 60
+export CTS_LEAF_SPAN := 400
+export CTS_DRIVER_SMALL_SPAN := 300
+export CTS_DRIVER_SPAN := 800
+export CTS_GATE_SPAN := 1200
+export CTS_DISTRIBUTION_SPAN := 400
 export CTS_TRUNK_SPACING := 340
-export CTS_SPREAD := 0.15
-export CTS_LEAF_SPAN := 200
-export CTS_LEAF_SLEW := 0.12
+export CTS_SPREAD := 0.10
 export CTS_LEAF_OFFSET := 80
 export CTS_HOLD_MARGIN := 0.05
+TREE_SETTINGS := CTS_BUFFERS CTS_LEAF_BUFFER CTS_CLUSTER_SIZE CTS_LEAF_SMALL_SPAN CTS_LEAF_SPAN CTS_DRIVER_SMALL_SPAN CTS_DRIVER_SPAN \
+    CTS_GATE_SPAN CTS_DISTRIBUTION_SPAN CTS_TRUNK_SPACING CTS_SPREAD CTS_LEAF_OFFSET CTS_HOLD_MARGIN LAYER_CAPACITANCE
+
+# The trial tree of the first placement runs the tree builder with these settings.
+export CTS_CLUSTER_DIAMETER := 100
+export CTS_BUFFER_DISTANCE := 250
 CTS_SETTINGS := CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE
-TREE_SETTINGS := $(CTS_SETTINGS) CTS_TRUNK_SPACING CTS_SPREAD CTS_LEAF_SPAN CTS_LEAF_SLEW CTS_LEAF_OFFSET CTS_HOLD_MARGIN LAYER_CAPACITANCE
 
 # Each stage keeps the checksums of its inputs and settings, and rewrites them only when
 # some content changed. A stage restarts when its checksum file is newer than its database,
@@ -203,7 +212,7 @@ $(FLOW_DIR)/cts-trial/tdi.odb: $(FLOW_DIR)/cts-trial/inputs.md5
 cts-trial: $(FLOW_DIR)/cts-trial/tdi.odb
 
 # production clock tree, with setup and hold repair
-$(eval $(call checksums,cts,$(SESSION) flow/repair.tcl flow/cts.tcl $(SDC_FILES) $(FLOW_DIR)/place/tdi.odb,$(TREE_SETTINGS)))
+$(eval $(call checksums,cts,$(SESSION) flow/repair.tcl flow/scan_order.tcl flow/cts.tcl $(SDC_FILES) $(FLOW_DIR)/place/tdi.odb,$(TREE_SETTINGS)))
 $(FLOW_DIR)/cts/tdi.odb: $(FLOW_DIR)/cts/inputs.md5
 	$(call openroad_stage,cts,cts)
 cts: $(FLOW_DIR)/cts/tdi.odb
