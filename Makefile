@@ -40,8 +40,13 @@ own-checks:
 	NETLIST=$(FINAL_NETLIST) sta -no_splash -exit scripts/gate_coverage.tcl || failed="$$failed gate_coverage"; \
 	NETLIST=$(FINAL_NETLIST) sta -no_splash -exit scripts/clock_review.tcl || failed="$$failed clock_review"; \
 	scripts/view_check $(dir $(FINAL_NETLIST)) || failed="$$failed view_check"; \
-	LIMIT_NS=2.7 SPEF_DIR=$(dir $(FINAL_SPEF)) openroad -no_init -threads 2 -db $(FINAL_DB) -exit scripts/clock_latency.tcl || failed="$$failed clock_latency"; \
+	mkdir -p build/checks; \
+	set -o pipefail; LIMIT_NS=2.7 SPEF_DIR=$(dir $(FINAL_SPEF)) openroad -no_init -threads 2 -db $(FINAL_DB) -exit scripts/clock_latency.tcl \
+	    | tee build/checks/clock_latency.log || failed="$$failed clock_latency"; \
 	scripts/power_ratio $(FINAL_DB) $(FINAL_SPEF) || failed="$$failed power_ratio"; \
+	scripts/ir_straps $(FINAL_DB) build/signoff/tdi/power/instances.tsv || failed="$$failed ir_straps"; \
+	LATENCY_LOG=build/checks/clock_latency.log POWER_LOG=build/checks/power_ratio/power.log FINAL_REPORT=build/flow/final/report.txt \
+	    openroad -no_init -threads 2 -db $(FINAL_DB) -exit scripts/release_targets.tcl || failed="$$failed release_targets"; \
 	CHECK_DB=$(FINAL_DB) $(MAKE) --no-print-directory check-floorplan || failed="$$failed check_floorplan"; \
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
 	echo "own-checks: passed"

@@ -215,10 +215,77 @@ below TopMetal2 out of the whole outline all the same.
 
 Because the drop of your grid down to the TopMetal1 pins adds to the block's drop, the chip's IR
 budget must cover both levels. The block's figure comes from the sign-off run (check ``ir``) at the
-power of the full-load workload (72.7 mW), with each TopMetal1 stripe held at the supply along its
-whole length. It therefore covers the Metal1 rails, the Metal5 straps and the via stacks, and leaves
-out the stripes' own resistance (about 7 ohm each over the core height). You account for that part
-with the pitch of your TopMetal2 straps across the stripes.
+power of the full-load workload (72.7 mW) and 1.2 V, with each TopMetal1 stripe held at the supply
+along its whole length. It therefore covers the Metal1 rails, the Metal5 straps and the via stacks,
+and leaves out the stripes' own resistance (about 7 ohm each over the core height), which depends on
+where your straps cross them.
+
+Drop with your TopMetal2 straps
+-------------------------------
+
+You feed the TopMetal1 stripes from horizontal TopMetal2 straps at most 200 um apart, so each stripe
+carries its current along its length to the nearest strap. The table gives the worst drop of each
+rail with the stripes held at the supply only where the straps cross them, over the stripe's width
+of 4.00 um. It was computed on the handed-off layout (run G) with the instance power of sign-off's
+full-load workload (72.72 mW) at 1.2 V, and with the kit's sheet and via resistances that sign-off
+uses. Your straps can sit anywhere against the block, so each pitch was solved with the straps at
+four offsets, a quarter pitch apart from the stripes' lower end, and the worst offset is given.
+
+.. list-table:: Static IR drop with the stripes fed at the strap crossings
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Strap pitch
+     - ``VDD`` drop
+     - ``VDD``, % of 1.2 V
+     - ``VSS`` drop
+     - ``VSS``, % of 1.2 V
+   * - 50 um
+     - 0.838 mV
+     - 0.070%
+     - 0.751 mV
+     - 0.063%
+   * - 100 um
+     - 0.854 mV
+     - 0.071%
+     - 0.771 mV
+     - 0.064%
+   * - 200 um
+     - 0.923 mV
+     - 0.077%
+     - 0.851 mV
+     - 0.071%
+   * - one strap per stripe, at its lower end
+     - 13.404 mV
+     - 1.117%
+     - 13.531 mV
+     - 1.128%
+
+At 200 um the stripes add at most 0.11 mV to the sign-off figures, so nearly all of the 2.5% is
+left to your grid. Fed every 4 um, the same analysis gives sign-off's 0.828 mV and 0.741 mV.
+
+Each rail stays within the specification's 2.5% at every pitch up to the span that all of its
+stripes share, which is 1349.90 um for ``VDD`` (y = 18.68 to 1368.58 um) and 1350.31 um for ``VSS``
+(y = 18.27 to 1368.58 um). At such a pitch every stripe crosses at least one strap, and each further
+strap only lowers the drop, so one strap per stripe at its worst height bounds the drop. Of the five
+heights solved along the stripes, the lower end is the worst, with the worst node near
+y = 1194 um. At a wider pitch a stripe can fall between two straps, and you must not leave a stripe
+unconnected.
+
+The figures leave out the resistance of your TopMetal2 straps and of the TopVia2 cuts onto the
+stripes, the drop of your grid above the straps, and dynamic drop. Like the sign-off figure, they
+see each macro only through its LEF abstract.
+
+You compute them with::
+
+    scripts/ir_straps build/flow/eco/tdi.odb build/signoff/tdi/power/instances.tsv
+
+The second file is the instance power table that the sign-off run writes for its ``ir`` check.
+``IR_PITCHES`` sets the pitches in um (default ``50 100 200``), ``IR_PROMISED_UM`` the pitch that is
+judged (200), ``IR_LIMIT_PERCENT`` the limit (2.5) and ``IR_SUPPLY_V`` the supply (1.2). The script
+prints the drop at every offset and height, then the table, and ends in ``ir_straps: PASS``. It ends
+in ``ir_straps: FAIL`` when a rail's drop at 200 um exceeds 2.5%, when a pitch is wider than the
+stripes' span, or when it cannot run. A run takes about six minutes.
 
 Clocks
 ======
@@ -590,5 +657,5 @@ the bank rows), whose whole sign-off and the project's own checks pass.
   and is not in the views.
 * The SRAM macros are timed on the kit's slow, typical and fast Liberty views, so no timing figure
   rests on a typical-only model.
-* Timing against your clock tree, your grid's drop above the TopMetal1 pins and the wiring beyond the
-  10 fF port load were not run, because they depend on the chip.
+* Timing against your clock tree, your grid's drop above the TopMetal2 straps and the wiring beyond
+  the 10 fF port load were not run, because they depend on the chip.

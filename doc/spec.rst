@@ -791,74 +791,121 @@ those pins is outside this budget.
 Clock tree
 ==========
 
-The insertion delay of ``clk`` is at most 2.7 ns, which the neighbors' budgets assume, and the tree is
-designed for 2.4 ns. The farthest sinks are at the east end of lane (0, 0). From the root at the middle
-of the south edge they are 879 um east and 1,065 um north, about 1.95 mm Manhattan. Repeaters can't sit
-over the macros, and the trunk detours around supply stripes and macro pins, so the budget assumes
-about 2.4 mm of routing. The figures below are slow-corner delays from the standard-cell Liberty, with
-the flow's clock-wire RC.
+The insertion delay of ``clk`` is at most 2.7 ns, which the neighbors' budgets assume. The tree is
+planned for a mean of 2.40 ns at the slow corner and a latest register at 2.55 ns, so that 0.15 ns
+of the limit is left for extraction and for the repair stages after the tree.
+
+Structure
+---------
+
+The tree is built by the tree stage (``flow/cts.tcl``) from the placed design, level by level from
+the registers up, with every object found by query. Every compute register sits exactly eleven cells
+below the ``clk`` pin, so the tree is balanced by its construction, and delay cells only trim what
+the wire lengths leave.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 46 24
+   :widths: 16 22 40 10 12
 
-   * - Stage
-     - Cell and load
+   * - Level
+     - Cell
+     - Placement
+     - Fanout
      - Delay (ns)
    * - Port buffer
-     - ``sg13g2_buf_16`` beside the ``clk`` pin, driving the root gate and the free-running branch
+     - ``sg13g2_buf_16``
+     - beside the ``clk`` pin on the south edge
+     - 2 + free
      - 0.15
    * - Root gate
-     - ``sg13g2_slgcp_1`` into the first repeater beside it (about 20 fF)
+     - ``sg13g2_slgcp_1``
+     - beside the port buffer, as placed
+     - 1
      - 0.25
    * - Trunk
-     - 7 ``sg13g2_buf_16`` repeaters about 340 um apart over 2.4 mm, 0.165 each
-     - 1.16
+     - ``sg13g2_buf_16``, one every 340 um
+     - on the line from the root gate to the centroid of the distribution buffers
+     - 1, the last up to 8
+     - 0.35
+   * - Distribution, three levels
+     - ``sg13g2_buf_16``, ``sg13g2_buf_16``, ``sg13g2_buf_8``
+     - beside the centroid of their loads, on the side of a bank row where their wire is shortest
+     - 8
+     - 0.55
    * - Local gate
-     - ``sg13g2_slgcp_1`` into one leaf buffer
+     - ``sg13g2_slgcp_1``
+     - moved beside its gate buffer
+     - 1 or 2
      - 0.22
-   * - Leaf stages
-     - two levels of ``sg13g2_buf_8``, up to about 24 sinks on the last level
-     - 0.42
+   * - Gate buffer, leaf driver, leaf
+     - ``sg13g2_buf_8``, ``sg13g2_buf_8``, ``sg13g2_buf_4`` or ``sg13g2_buf_8``
+     - beside the centroid of their loads, never across a bank row
+     - 8
+     - 0.50
    * - Allowance
-     - slew degradation and wire spread along the lane
+     -
+     - slew degradation, wire spread and trim delay cells
+     -
      - 0.20
    * - Total
      -
-     - 2.40
+     -
+     -
+     - 2.22
 
-This leaves 0.30 ns against the limit. On this wire the repeater's own delay dominates, so the trunk
-is flat at about 1.1 to 1.2 ns for 6 to 8 repeaters. With repeaters every 200 um, 12 of them would
-take 1.50 ns and the total to about 2.7 ns, so the spacing is part of the budget. A trial clock tree on
-the first placed database checks it.
+The leaf buffer is ``sg13g2_buf_4`` where its group of at most eight registers spans at most 60 um
+(half perimeter), and ``sg13g2_buf_8`` otherwise. The smaller buffer has less than half the input
+capacitance, and the leaves are most of the tree's buffers. A group of registers never spans two
+logic strips between bank rows, and spans at most 120 um. Leaf drivers group at most eight leaves
+within 300 um. A local gate drives one gate buffer, or two when its register group is wider than
+one gate buffer can reach, because ``sg13g2_slgcp_1`` is a drive-one cell and its delay grows
+quickly with load.
 
-The tree as built differs from this budget. The tree builder distributes the root gate's output in
-six binary levels of ``sg13g2_buf_8`` behind two trunk repeaters, and the local gates balance their
-groups with delay cells. On the handed-off layout (run G), with extracted parasitics at the slow
-corner, the latest register, ``u_regs.g_slot[3].sin_q[17]``, reads: port buffer 0.16 ns, root gate
-0.20 ns, trunk and the slot gate's tap 0.37 ns, slot gate 0.23 ns, the slot tree 0.50 ns, word gate
-0.18 ns, two delay cells 0.51 ns and two leaf levels 0.57 ns on nets of up to 257 um, 2.70 ns in
-all. The mean arrival is 2.471 ns against the 2.4 ns design figure. The first ECO round made 19 tree
-buffers above the latest registers ``sg13g2_buf_16`` where the extracted wires showed a gain.
+Sinks without a local gate of their own, the 80 registers and 16 bank clock pins behind the root gate
+alone, are grouped by location into clusters of at most 300 um. Each cluster takes a stand-in
+``sg13g2_buf_8`` in the local gate's place, so that these sinks also sit eleven cells down.
 
-Every leaf buffer drives at most eight registers. A leaf whose buffer stands over 80 um from its
-registers' centroid, or whose clock-pin slew estimate exceeds 0.12 ns, is split into groups of at
-most 200 um, and each group's buffer is placed at the register nearest the group's centroid, which
-is always a placeable spot beside the group. The centroid itself can fall in the free channel
-between the bank columns, from which legalization moved one buffer 70 um.
+The slot word gates (96) sit behind the slot gate. The slot gate takes the place of a first-level
+distribution buffer on the trunk's last net, and two levels of ``sg13g2_buf_16`` below it take the
+place of the other two distribution levels. The word gates' registers are then eleven cells down too.
 
-The banks block Metal1 to Metal4 and carry their supply straps on Metal5, so a clock wire between
-the logic strips above and below a bank row runs left of the banks, through the 30 um gap between
-the bank columns, or right of them. The tree stage measures wire with that detour: it moves each
-tree buffer to the side of a bank row where its wires are shortest, never groups registers of two
-strips on one leaf, splits any leaf with a register across a row, and moves the builder's dummy loads
-beside their driver when they stand across a row. Placement estimates do not see the detour, and
-the tree is balanced on them, so a branch left across a row comes out late once routed.
+The free-running sinks of each clock (the root gate's enable logic, the synchronizers and the
+configuration domain's free registers) hang on leaf buffers beside the port buffer, with delay
+cells ahead of each leaf up to the mean latency of the clock's registers. The configuration clock's
+three local gates get the same gate buffer, leaf driver and leaf as the compute gates.
 
-The slot word gates sit behind the slot gate, one gate and one buffer level deeper than any other
-register group, and their registers would set the latest sink of the tree. The slot gate is therefore
-driven from a copy of a tree buffer some levels up, chosen so that its registers come no later than the
-rest.
+At the library's fanout limit of eight, the 6,778 compute registers and 16 bank pins need about 860
+leaves. With their leaf drivers, the gate buffers and stand-ins, the distribution buffers and the
+trunk, the tree holds about 1,300 buffers.
+
+Channels and bank rows
+----------------------
+
+The banks block Metal1 to Metal4 and carry their supply straps on Metal5, so a clock wire between the
+logic strips above and below a bank row runs left of the banks, through the 30 um gap between the
+bank columns, or right of them. The tree stage measures wire with that detour. Leaves and leaf
+drivers never group loads of two strips. Every buffer is moved to the side of a bank row where its
+wires, detours included, are shortest. The lane channels below the bank rows hold the distribution
+buffers that feed them, and their input wires enter the channels from the western band or through
+the gap between the bank columns. Placement estimates do not see the detour, so a branch left
+across a row comes out late once routed.
+
+Balance
+-------
+
+Once the levels stand, the tree stage times the tree with placement estimates and delays each gate
+group (a local gate's registers, or a stand-in's) that comes more than ``CTS_SPREAD`` (0.10 ns) ahead
+of the latest group, by delay cells ahead of its gate. A run in which more than a few percent of the
+groups need a delay cell points at a fault in the structure, not at a need for more delay cells.
+
+Scan order
+----------
+
+Once the tree stands, the flip-flops of each scan chain are put in the order of their leaves, so
+that consecutive flip-flops of a chain share a leaf wherever they can and their clock edges come
+from the same buffer. Every chain keeps its flip-flops, its length within one flip-flop of the others,
+the configuration domain's flip-flops and the lockup latch at the head of chain 0, each synchronizer's
+two stages together, and a flip-flop with a reset at its end.
 
 Clock network review
 ====================

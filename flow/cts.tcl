@@ -22,11 +22,23 @@ proc location {inst} {
     return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
+# Location of a pin: its cell's origin, or for a bank its pin's centre, because a bank's origin
+# lies up to 350 um from its clock pins
+proc pin_location {iterm} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+        return [location $inst]
+    }
+    set box [$iterm getBBox]
+    return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
 proc centroid {iterms} {
     set x 0.0
     set y 0.0
     foreach iterm $iterms {
-        lassign [location [$iterm getInst]] pin_x pin_y
+        lassign [pin_location $iterm] pin_x pin_y
         set x [expr {$x + $pin_x / [llength $iterms]}]
         set y [expr {$y + $pin_y / [llength $iterms]}]
     }
@@ -41,7 +53,7 @@ proc beside {iterms} {
     set best {}
     set nearest 1e9
     foreach iterm $iterms {
-        lassign [location [$iterm getInst]] pin_x pin_y
+        lassign [pin_location $iterm] pin_x pin_y
         set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
         if {$distance < $nearest} {
             set nearest $distance
@@ -56,7 +68,7 @@ proc span {iterms} {
     set xs {}
     set ys {}
     foreach iterm $iterms {
-        lassign [location [$iterm getInst]] x y
+        lassign [pin_location $iterm] x y
         lappend xs $x
         lappend ys $y
     }
@@ -75,7 +87,7 @@ proc partition {iterms span most} {
     set xs {}
     set ys {}
     foreach iterm $iterms {
-        lassign [location [$iterm getInst]] x y
+        lassign [pin_location $iterm] x y
         lappend xs $x
         lappend ys $y
     }
@@ -83,7 +95,7 @@ proc partition {iterms span most} {
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set axis [expr {$width >= $height ? 0 : 1}]
     set sorted [lmap pair [lsort -real -index 1 [lmap iterm $iterms {
-        list $iterm [lindex [location [$iterm getInst]] $axis]}]] {lindex $pair 0}]
+        list $iterm [lindex [pin_location $iterm] $axis]}]] {lindex $pair 0}]
     set groups [expr {($count + $most - 1) / $most}]
     if {$groups > 1} {
         set first [expr {$most * (($groups + 1) / 2)}]
@@ -204,7 +216,7 @@ proc buffer_wire {inst x y} {
     }
     foreach iterm [[[$inst findITerm X] getNet] getITerms] {
         if {[$iterm isInputSignal]} {
-            set wire [expr {$wire + [bank_distance $x $y {*}[location [$iterm getInst]]]}]
+            set wire [expr {$wire + [bank_distance $x $y {*}[pin_location $iterm]]}]
         }
     }
     return $wire
@@ -270,7 +282,7 @@ proc straddling_nets {block} {
         set across 0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
-            set other [bank_strip {*}[location [$iterm getInst]]]
+            set other [bank_strip {*}[pin_location $iterm]]
             if {$other != $strip && $other >= 0 && $strip >= 0} {
                 incr across
             }
@@ -285,7 +297,7 @@ proc straddling_nets {block} {
 proc partition_by_strip {iterms span most} {
     set by_strip {}
     foreach iterm $iterms {
-        dict lappend by_strip [bank_strip {*}[location [$iterm getInst]]] $iterm
+        dict lappend by_strip [bank_strip {*}[pin_location $iterm]] $iterm
     }
     set groups {}
     dict for {strip members} $by_strip {
@@ -313,17 +325,20 @@ proc clock_buffer {iterm} {
     return [regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]
 }
 
-# One level of the tree: a buffer for each group of the given pins, which share one net, beside
-# the group or at the given point. The cell is the first of the list for a group that spans at
-# most small_span um, and the last otherwise. Returns the new buffers' inputs.
-proc add_level {iterms name cells span strips {small_span 0} {point {}}} {
+# One level of the tree: a buffer for each group of at most the given number of pins, which share
+# one net, beside the group or at the given point. The cell is the first of the list for a group
+# that spans at most small_span um, and the last otherwise. Returns the new buffers' inputs.
+proc add_level {iterms name cells span strips {small_span 0} {point {}} {most 0}} {
     if {![llength $iterms]} {
         return {}
     }
+    if {!$most} {
+        set most $::env(CTS_CLUSTER_SIZE)
+    }
     if {$strips} {
-        set groups [partition_by_strip $iterms $span $::env(CTS_CLUSTER_SIZE)]
+        set groups [partition_by_strip $iterms $span $most]
     } else {
-        set groups [partition $iterms $span $::env(CTS_CLUSTER_SIZE)]
+        set groups [partition $iterms $span $most]
     }
     set inputs {}
     foreach group $groups {
@@ -359,7 +374,7 @@ proc add_branch {sinks} {
     set leaves [add_level $sinks clock_leaf_ [list $::env(CTS_LEAF_BUFFER) $small] \
         $::env(CTS_LEAF_SPAN) 1 $::env(CTS_LEAF_SMALL_SPAN)]
     set drivers [add_level $leaves clock_driver_ [list $small $large] $::env(CTS_DRIVER_SPAN) 1 $::env(CTS_DRIVER_SMALL_SPAN)]
-    return [add_level $drivers clock_gate_buffer_ [list $small $large] 1e9 0 $::env(CTS_DRIVER_SPAN) [beside $drivers]]
+    return [add_level $drivers clock_gate_buffer_ [list $small $large] 1e9 0 $::env(CTS_DRIVER_SMALL_SPAN) [beside $drivers]]
 }
 
 proc move_beside {inst iterms} {
@@ -412,7 +427,7 @@ foreach gate $local_gates {
 # Give the sinks behind the root gate alone a stand-in for the local gate, cluster by cluster.
 set root_net [[$root_gate findITerm GCLK] getNet]
 set stand_ins 0
-foreach cluster [partition [net_loads $root_net] $::env(CTS_DISTRIBUTION_SPAN) 1000000] {
+foreach cluster [partition_by_strip [net_loads $root_net] $::env(CTS_DISTRIBUTION_SPAN) 1000000] {
     set buffers [add_branch $cluster]
     add_level $buffers clock_stand_in_ $tree_buffer 1e9 0
     incr stand_ins
@@ -437,7 +452,21 @@ foreach iterm [$root_net getITerms] {
 }
 set third [add_level $loads clock_lower_ $tree_buffer $::env(CTS_DISTRIBUTION_SPAN) 0]
 set second [add_level $third clock_middle_ $trunk_buffer [expr {2 * $::env(CTS_DISTRIBUTION_SPAN)}] 0]
-set first [add_level $second clock_upper_ $trunk_buffer 1e9 0 0 [beside $second]]
+set first [add_level $second clock_upper_ $trunk_buffer 1e9 0 0 [beside $second] $::env(CTS_UPPER_FANOUT)]
+# Repeat the long wires into the middle level, whose resistance slowed the far middle buffers by
+# up to 0.4 ns.
+set repeated 0
+foreach input $second {
+    lassign [location [[[$input getNet] getFirstOutput] getInst]] driver_x driver_y
+    lassign [location [$input getInst]] x y
+    if {[bank_distance $driver_x $driver_y $x $y] > $::env(CTS_REPEATER_REACH)} {
+        insert_buffer -load_pins [timer_pin $input] -buffer_cell $trunk_buffer -buffer_name clock_repeater_ \
+            -location [list [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]]
+        [$input getNet] setSigType CLOCK
+        incr repeated
+    }
+}
+puts "cts: $repeated repeaters on wires into the middle level"
 foreach name [lsort [array names ::tree_cells]] {
     puts "cts: $::tree_cells($name) $name buffers"
 }

@@ -80,6 +80,9 @@ export SCAN_CHAINS := 6
 # Wire capacitance in pF/um, fitted to OpenRCX on the routed layout with the platform's rules.
 # Every stage that estimates wires takes it, placement included.
 export LAYER_CAPACITANCE := Metal2 1.46e-4 Metal3 1.72e-4 Metal4 1.58e-4 Metal5 1.74e-4
+# Clock wire resistance in kohm/um and capacitance in pF/um by corner, fitted to the extracted
+# arrivals of run H's routed tree (spread of 0.08 ns at the slow corner and 0.04 ns at the fast).
+export CLOCK_WIRE_RC := slow {0.50e-3 2.2e-4} typical {0.45e-3 1.9e-4} fast {0.40e-3 1.6e-4}
 PLACE_SETTINGS := DONT_USE_CELLS PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYER_CAPACITANCE
 
 # clock tree
@@ -87,8 +90,8 @@ PLACE_SETTINGS := DONT_USE_CELLS PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAY
 # the last drives the port, the trunk and the upper distribution levels. A leaf takes
 # CTS_LEAF_BUFFER when its registers span at most CTS_LEAF_SMALL_SPAN um. Groups of at most
 # CTS_CLUSTER_SIZE loads span at most CTS_LEAF_SPAN um at the leaves, CTS_DRIVER_SPAN at the
-# leaf drivers, CTS_GATE_SPAN below a gate and CTS_DISTRIBUTION_SPAN at the last distribution
-# level. Groups more than CTS_SPREAD ns ahead of the latest one get delay cells.
+# leaf drivers and CTS_DISTRIBUTION_SPAN at the last distribution level and the stand-in clusters.
+# Groups more than CTS_SPREAD ns ahead of the latest one get delay cells.
 export CTS_BUFFERS := sg13g2_buf_8 sg13g2_buf_16
 export CTS_LEAF_BUFFER := sg13g2_buf_4
 export CTS_CLUSTER_SIZE := 8
@@ -96,14 +99,16 @@ export CTS_LEAF_SMALL_SPAN := 60
 export CTS_LEAF_SPAN := 400
 export CTS_DRIVER_SMALL_SPAN := 300
 export CTS_DRIVER_SPAN := 800
-export CTS_GATE_SPAN := 1200
 export CTS_DISTRIBUTION_SPAN := 400
+export CTS_REPEATER_REACH := 350
+export CTS_UPPER_FANOUT := 4
 export CTS_TRUNK_SPACING := 340
 export CTS_SPREAD := 0.10
 export CTS_LEAF_OFFSET := 80
 export CTS_HOLD_MARGIN := 0.05
 TREE_SETTINGS := CTS_BUFFERS CTS_LEAF_BUFFER CTS_CLUSTER_SIZE CTS_LEAF_SMALL_SPAN CTS_LEAF_SPAN CTS_DRIVER_SMALL_SPAN CTS_DRIVER_SPAN \
-    CTS_GATE_SPAN CTS_DISTRIBUTION_SPAN CTS_TRUNK_SPACING CTS_SPREAD CTS_LEAF_OFFSET CTS_HOLD_MARGIN LAYER_CAPACITANCE
+    CTS_DISTRIBUTION_SPAN CTS_REPEATER_REACH CTS_UPPER_FANOUT CTS_TRUNK_SPACING CTS_SPREAD CTS_LEAF_OFFSET CTS_HOLD_MARGIN \
+    LAYER_CAPACITANCE CLOCK_WIRE_RC
 
 # The trial tree of the first placement runs the tree builder with these settings.
 export CTS_CLUSTER_DIAMETER := 100

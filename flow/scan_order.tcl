@@ -127,17 +127,21 @@ proc scan_location {inst} {
     return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
-# Count a chain's wire between consecutive elements, and its consecutive flip-flops that share a
-# leaf, share only a local gate, or neither. Pairs around a lockup latch count as neither.
+# Count a chain's wire between consecutive elements, its longest link, and its consecutive
+# flip-flops that share a leaf, share only a local gate, or neither. Pairs around a lockup latch
+# count as neither.
 proc chain_figures {elements places} {
     set wire 0.0
+    set longest 0.0
     set counts {leaf 0 gate 0 neither 0}
     set previous ""
     foreach element $elements {
         if {$previous ne ""} {
             lassign [scan_location $previous] x0 y0
             lassign [scan_location $element] x1 y1
-            set wire [expr {$wire + abs($x1 - $x0) + abs($y1 - $y0)}]
+            set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+            set wire [expr {$wire + $length}]
+            set longest [expr {max($longest, $length)}]
             lassign [dict get $places $previous] leaf0 gate0
             lassign [dict get $places $element] leaf1 gate1
             if {[$previous findITerm CLK] eq "NULL" || [$element findITerm CLK] eq "NULL"} {
@@ -152,177 +156,205 @@ proc chain_figures {elements places} {
         }
         set previous $element
     }
-    return [list $wire {*}[dict values $counts]]
+    return [list $wire $longest {*}[dict values $counts]]
 }
 
-# Order items {key x y} by a nearest-neighbour walk from a point, with the given keys first and
-# last. Returns the keys.
-proc nearest_walk {items x y {first ""} {last ""}} {
-    set order {}
-    set pending {}
-    set final ""
-    foreach item $items {
-        set key [lindex $item 0]
-        if {$key eq $first} {
-            lappend order $key
-            lassign $item - x y
-        } elseif {$key eq $last && $last ne $first} {
-            set final $key
-        } else {
-            lappend pending $item
+# Cost of the link from one unit of a part to the next: its length in um, plus the penalty when
+# the two share no local gate, or an eighth of it when they share a gate but not a leaf. Pairs on
+# two leaves of one gate came short of the shift hold margin about once in twenty, and pairs on
+# two gates about once in two.
+proc link_cost {name from to} {
+    upvar 1 $name part
+    return [expr {abs($part(exit_x,$from) - $part(x,$to)) + abs($part(exit_y,$from) - $part(y,$to))
+        + ($part(leaf,$from) == $part(leaf,$to) ? 0.0
+            : ($part(group,$from) == $part(group,$to) ? $part(penalty) / 8.0 : $part(penalty)))}]
+}
+
+# Tell whether a link may be made: no longer than the limit, or a link of the stitched order
+proc link_allowed {name from to} {
+    upvar 1 $name part
+    return [expr {$to == $from + 1 || ($to == $from - 1 && $part(single,$from) && $part(single,$to))
+        || abs($part(exit_x,$from) - $part(x,$to)) + abs($part(exit_y,$from) - $part(y,$to)) <= $part(limit)}]
+}
+
+proc run_units {name first last} {
+    upvar 1 $name part
+    set units [list $first]
+    for {set unit $first} {$unit != $last} {lappend units $unit} {
+        set unit $part(next,$unit)
+    }
+    return $units
+}
+
+proc link_units {name before units after} {
+    upvar 1 $name part
+    foreach unit [concat $units [list $after]] {
+        set part(next,$before) $unit
+        set part(prev,$unit) $before
+        set before $unit
+    }
+}
+
+# Move the run of one to three units from a start beside a unit of its own gate or leaf,
+# reversed if that is cheaper, when that lowers the cost. Returns the units whose links changed.
+proc move_run {name start} {
+    upvar 1 $name part
+    set end $start
+    set reversible $part(single,$start)
+    for {set size 1} {$size <= 3} {incr size} {
+        if {$size > 1} {
+            set end $part(next,$end)
+            if {$end == $part(last)} break
+            set reversible [expr {$reversible && $part(single,$end)}]
         }
-    }
-    while {[llength $pending]} {
-        set best 0
-        set nearest 1e30
-        set index 0
-        foreach item $pending {
-            set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
-            if {$distance < $nearest} {
-                set nearest $distance
-                set best $index
-            }
-            incr index
-        }
-        lassign [lindex $pending $best] key x y
-        lappend order $key
-        set pending [lreplace $pending $best $best]
-    }
-    if {$final ne ""} {
-        lappend order $final
-    }
-    return $order
-}
-
-proc centroid_item {key units} {
-    set x 0.0
-    set y 0.0
-    foreach unit $units {
-        set x [expr {$x + [lindex $unit 1] / [llength $units]}]
-        set y [expr {$y + [lindex $unit 2] / [llength $units]}]
-    }
-    return [list $key $x $y]
-}
-
-# First and last unit of a block of units nested to the given depth, as points
-proc block_ends {block depth} {
-    set first [lindex $block {*}[lrepeat $depth 0]]
-    set last [lindex $block {*}[lrepeat $depth end]]
-    return [list [lrange $first 1 2] [lrange $last 1 2]]
-}
-
-proc flip_block {block depth} {
-    if {$depth == 0} {
-        return $block
-    }
-    return [lmap part [lreverse $block] {flip_block $part [expr {$depth - 1}]}]
-}
-
-proc point_distance {first second} {
-    return [expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}]
-}
-
-# Shorten a walk over blocks between two fixed points by reversing runs of blocks, each block
-# walked backwards too, while that saves wire (2-opt). A block's own order is kept otherwise.
-proc untangle {blocks depth before after} {
-    set count [llength $blocks]
-    set starts [list $before]
-    set ends [list $before]
-    foreach block $blocks {
-        lassign [block_ends $block $depth] start end
-        lappend starts $start
-        lappend ends $end
-    }
-    lappend starts $after
-    lappend ends $after
-    for {set pass 0} {$pass < 20} {incr pass} {
-        set improved 0
-        for {set first 1} {$first < $count} {incr first} {
-            for {set last [expr {$first + 1}]} {$last <= $count} {incr last} {
-                set saving [expr {[point_distance [lindex $ends $first-1] [lindex $starts $first]]
-                    + [point_distance [lindex $ends $last] [lindex $starts $last+1]]
-                    - [point_distance [lindex $ends $first-1] [lindex $ends $last]]
-                    - [point_distance [lindex $starts $first] [lindex $starts $last+1]]}]
-                if {$saving <= 0.01} continue
-                set run [lmap block [lreverse [lrange $blocks $first-1 $last-1]] {flip_block $block $depth}]
-                set blocks [lreplace $blocks $first-1 $last-1 {*}$run]
-                set run_starts [lreverse [lrange $ends $first $last]]
-                set run_ends [lreverse [lrange $starts $first $last]]
-                set starts [lreplace $starts $first $last {*}$run_starts]
-                set ends [lreplace $ends $first $last {*}$run_ends]
-                set improved 1
+        set before $part(prev,$start)
+        set after $part(next,$end)
+        if {![link_allowed part $before $after]} continue
+        set saving [expr {[link_cost part $before $start] + [link_cost part $end $after]
+            - [link_cost part $before $after]}]
+        if {$saving <= 0.01} continue
+        set run [run_units part $start $end]
+        set best 0.01
+        set choice {}
+        foreach host [concat $part(nearby,$start) $part(nearby,$end)] {
+            if {$host in $run} continue
+            foreach {left right} [list $part(prev,$host) $host $host $part(next,$host)] {
+                if {$left in $run || $right in $run} continue
+                set base [link_cost part $left $right]
+                foreach {head tail} [list $start $end $end $start] {
+                    if {$head != $start && ($size == 1 || !$reversible)} continue
+                    set gain [expr {$saving + $base - [link_cost part $left $head] - [link_cost part $tail $right]}]
+                    if {$gain > $best && [link_allowed part $left $head] && [link_allowed part $tail $right]} {
+                        set best $gain
+                        set choice [list $left $right $head]
+                    }
+                }
             }
         }
-        if {!$improved} break
+        if {![llength $choice]} continue
+        lassign $choice left right head
+        link_units part $before {} $after
+        if {$head != $start} {
+            set run [lreverse $run]
+        }
+        link_units part $left $run $right
+        return [concat $run [list $before $after $left $right]]
     }
-    return $blocks
+    return {}
 }
 
-# Order the scan units {elements x y leaf gate} of one part of a chain by its clock tree, keeping
-# the part's first and last units in place. The local gates are walked one at a time, each
-# gate's leaves together, and each leaf's units together, first by a nearest-neighbour walk
-# from the first unit and then shortened by 2-opt at each level.
-proc order_by_tree {units} {
-    if {[llength $units] < 3} {
+# Reverse the run of two to 30 units from a start when that lowers the cost. Returns the units
+# whose links changed.
+proc reverse_run {name start} {
+    upvar 1 $name part
+    if {!$part(single,$start)} {
+        return {}
+    }
+    set before $part(prev,$start)
+    set end $start
+    for {set size 2} {$size <= 30} {incr size} {
+        set end $part(next,$end)
+        if {$end == $part(last) || !$part(single,$end)} break
+        set after $part(next,$end)
+        set gain [expr {[link_cost part $before $start] + [link_cost part $end $after]
+            - [link_cost part $before $end] - [link_cost part $start $after]}]
+        if {$gain > 0.01 && [link_allowed part $before $end] && [link_allowed part $start $after]} {
+            link_units part $before [lreverse [run_units part $start $end]] $after
+            return [list $before $start $end $after]
+        }
+    }
+    return {}
+}
+
+# Shorten the stitched order of one part of a chain by its clock tree, keeping the part's first
+# and last unit in place. Runs of units move beside one of the eight nearest units of their own
+# gate or leaf, or are reversed, while that lowers the cost of the part's links. A synchronizer
+# unit keeps its stages in order, so a run that holds one is never reversed. A unit without a
+# local gate is grouped by its leaf. A unit that gained nothing is passed over until a link
+# beside it changes.
+proc order_part {units penalty limit} {
+    set count [llength $units]
+    if {$count < 4} {
         return $units
     }
-    set head [lindex $units 0]
-    set tail [lindex $units end]
-    set groups {}
-    foreach unit [lrange $units 1 end-1] {
-        lassign $unit elements x y leaf gate
-        dict set groups [expr {$gate eq "" ? $leaf : $gate}] $leaf [lindex $elements 0] $unit
-    }
-    set group_items {}
-    dict for {group leaves} $groups {
-        set members {}
-        dict for {leaf leaf_units} $leaves {
-            lappend members {*}[dict values $leaf_units]
-        }
-        lappend group_items [centroid_item $group $members]
-    }
-    set head_group [expr {[lindex $head 4] eq "" ? [lindex $head 3] : [lindex $head 4]}]
-    set tail_group [expr {[lindex $tail 4] eq "" ? [lindex $tail 3] : [lindex $tail 4]}]
+    set last [expr {$count - 1}]
+    array set part [list penalty $penalty limit $limit last $last]
 
-    # walk gates, leaves, units
-    lassign [lrange $head 1 2] x y
-    set walk {}
-    foreach group [nearest_walk $group_items $x $y $head_group $tail_group] {
-        set leaves [dict get $groups $group]
-        set leaf_items {}
-        dict for {leaf members} $leaves {
-            lappend leaf_items [centroid_item $leaf [dict values $members]]
-        }
-        set gate_block {}
-        foreach leaf [nearest_walk $leaf_items $x $y [lindex $head 3] [lindex $tail 3]] {
-            set members [dict get $leaves $leaf]
-            set unit_items [lmap {key unit} $members {list $key {*}[lrange $unit 1 2]}]
-            set leaf_block {}
-            foreach key [nearest_walk $unit_items $x $y] {
-                lappend leaf_block [dict get $members $key]
-                lassign [lrange [dict get $members $key] 1 2] x y
+    # number leaves and groups
+    set names {}
+    for {set index 0} {$index < $count} {incr index} {
+        lassign [lindex $units $index] elements part(x,$index) part(y,$index) leaf gate
+        lassign [scan_location [lindex $elements end]] part(exit_x,$index) part(exit_y,$index)
+        set part(single,$index) [expr {[llength $elements] == 1}]
+        foreach key {leaf group} name [list $leaf [expr {$gate eq "" ? $leaf : $gate}]] {
+            if {$name eq ""} {
+                set part($key,$index) [expr {-1 - $index}]
+                continue
             }
-            lappend gate_block $leaf_block
+            if {![dict exists $names $name]} {
+                dict set names $name [dict size $names]
+            }
+            set part($key,$index) [dict get $names $name]
         }
-        lappend walk $gate_block
+        set part(next,$index) [expr {$index + 1}]
+        set part(prev,$index) [expr {$index - 1}]
+        set part(nearby,$index) {}
     }
 
-    # shorten each level
-    set before [lrange $head 1 2]
-    set after [lrange $tail 1 2]
-    set walk [untangle $walk 2 $before $after]
-    for {set index 0} {$index < [llength $walk]} {incr index} {
-        set previous [expr {$index ? [lindex [block_ends [lindex $walk $index-1] 2] 1] : $before}]
-        set next [expr {$index < [llength $walk] - 1 ? [lindex [block_ends [lindex $walk $index+1] 2] 0] : $after}]
-        set leaves [untangle [lindex $walk $index] 1 $previous $next]
-        for {set position 0} {$position < [llength $leaves]} {incr position} {
-            set start [expr {$position ? [lindex [block_ends [lindex $leaves $position-1] 1] 1] : $previous}]
-            set end [expr {$position < [llength $leaves] - 1 ? [lindex [block_ends [lindex $leaves $position+1] 1] 0] : $next}]
-            lset leaves $position [untangle [lindex $leaves $position] 0 $start $end]
-        }
-        lset walk $index $leaves
+    # find nearest units of each group
+    set groups {}
+    for {set index 1} {$index < $last} {incr index} {
+        dict lappend groups $part(group,$index) [list $index $part(x,$index)]
     }
-    return [concat [list $head] [concat {*}[concat {*}$walk]] [list $tail]]
+    dict for {group members} $groups {
+        set members [lmap item [lsort -real -index 1 $members] {lindex $item 0}]
+        set size [llength $members]
+        for {set i 0} {$i < $size} {incr i} {
+            set first [lindex $members $i]
+            for {set j [expr {$i + 1}]} {$j < $size} {incr j} {
+                set second [lindex $members $j]
+                set dx [expr {$part(x,$second) - $part(x,$first)}]
+                if {$dx > $limit} break
+                set distance [expr {$dx + abs($part(y,$second) - $part(y,$first))}]
+                if {$distance <= $limit} {
+                    lappend nearby($first) [list $second $distance]
+                    lappend nearby($second) [list $first $distance]
+                }
+            }
+        }
+    }
+    foreach index [array names nearby] {
+        set part(nearby,$index) [lmap item [lrange [lsort -real -index 1 $nearby($index)] 0 7] {lindex $item 0}]
+    }
+
+    # improve until no unit gains
+    set changed 1
+    while {$changed} {
+        set changed 0
+        for {set unit $part(next,0)} {$unit != $last} {set unit $following} {
+            set following $part(next,$unit)
+            if {[info exists idle($unit)]} continue
+            set woken [move_run part $unit]
+            if {![llength $woken]} {
+                set woken [reverse_run part $unit]
+            }
+            if {![llength $woken]} {
+                set idle($unit) 1
+                continue
+            }
+            foreach other $woken {
+                unset -nocomplain idle($other)
+            }
+            set changed 1
+        }
+    }
+
+    set order {}
+    for {set unit 0} {$unit != $last} {set unit $part(next,$unit)} {
+        lappend order [lindex $units $unit]
+    }
+    lappend order [lindex $units $last]
+    return $order
 }
 
 # Split a chain's elements into its parts, with each lockup latch a part of its own
@@ -341,12 +373,19 @@ proc chain_parts {elements} {
     return $parts
 }
 
+
 # Re-order the flip-flops of every scan chain by the clock tree, so that consecutive flip-flops
-# share a leaf buffer where they can and the shift paths need less hold repair. Each part of a
-# chain between lockup latches keeps its flip-flops and its first and last element, and each
-# synchronizer keeps its two stages together. The scan wire gets longer, because the registers
-# of one leaf lie up to the clustering diameter apart.
-proc order_chains_by_tree {block} {
+# share a leaf buffer or at least a local gate where they can and the shift paths need less hold
+# repair, while the scan wire stays near the stitched order. Each part of a chain between lockup
+# latches keeps its flip-flops and its first and last element, and each synchronizer keeps its
+# two stages together. The penalty is the wire in um that one pair of flip-flops on two local
+# gates may cost, and no new link is longer than the limit.
+#
+# On the tree with 400 um leaves, a penalty of 100 um made the scan wire 1.26 times the stitched
+# length and left 941 scan data pins under the route stage's 0.15 ns shift-hold margin, against
+# 2,067 in the stitched order. Walking that tree leaf by leaf had made the wire 2.5 times longer,
+# with 608 links over 150 um, and one flip-flop's Q net missed setup by 0.6 ns on its scan wire.
+proc order_chains_by_tree {block {penalty 100} {limit 150}} {
     set start [clock milliseconds]
 
     # find parent gates
@@ -381,7 +420,7 @@ proc order_chains_by_tree {block} {
             set element [lindex $elements $index]
             if {[$element findITerm CLK] eq "NULL"} {
                 if {[llength $units]} {
-                    lappend order {*}[concat {*}[lmap unit [order_by_tree $units] {lindex $unit 0}]]
+                    lappend order {*}[concat {*}[lmap unit [order_part $units $penalty $limit] {lindex $unit 0}]]
                 }
                 lappend order $element
                 set units {}
@@ -398,7 +437,7 @@ proc order_chains_by_tree {block} {
             lappend units [list $members {*}[scan_location $element] {*}[dict get $places $element]]
         }
         if {[llength $units]} {
-            lappend order {*}[concat {*}[lmap unit [order_by_tree $units] {lindex $unit 0}]]
+            lappend order {*}[concat {*}[lmap unit [order_part $units $penalty $limit] {lindex $unit 0}]]
         }
         lappend orders $order
     }
@@ -450,15 +489,15 @@ proc order_chains_by_tree {block} {
     # report chains
     set after [trace_scan_chains $block]
     foreach chain $chains new $after order $orders {
-        lassign [chain_figures [dict get $chain elements] $places] wire leaf gate neither
-        lassign [chain_figures [dict get $new elements] $places] new_wire new_leaf new_gate new_neither
+        lassign [chain_figures [dict get $chain elements] $places] wire longest leaf gate neither
+        lassign [chain_figures [dict get $new elements] $places] new_wire new_longest new_leaf new_gate new_neither
         set flops 0
         foreach element $order {
             incr flops [expr {[$element findITerm CLK] ne "NULL"}]
         }
-        puts [format "scan_order: chain %d, %d flip-flops, wire %.0f -> %.0f um, pairs on one leaf %d -> %d,\
-            under one gate %d -> %d, neither %d -> %d" [dict get $chain index] $flops \
-            $wire $new_wire $leaf $new_leaf $gate $new_gate $neither $new_neither]
+        puts [format "scan_order: chain %d, %d flip-flops, wire %.0f -> %.0f um, longest link %.0f -> %.0f um,\
+            pairs on one leaf %d -> %d, under one gate %d -> %d, neither %d -> %d" [dict get $chain index] $flops \
+            $wire $new_wire $longest $new_longest $leaf $new_leaf $gate $new_gate $neither $new_neither]
     }
 
     # check chains
@@ -480,6 +519,19 @@ proc order_chains_by_tree {block} {
             if {[lsort $part] ne [lsort $new_part] || [lindex $part 0] ne [lindex $new_part 0]
                     || [lindex $part end] ne [lindex $new_part end]} {
                 error "chain $index has other elements or ends around its lockup latches after the re-order"
+            }
+        }
+        set stitched {}
+        foreach element [dict get $chain elements] next [lrange [dict get $chain elements] 1 end] {
+            dict set stitched [list $element $next] 1
+            dict set stitched [list $next $element] 1
+        }
+        foreach element $traced next [lrange $traced 1 end] {
+            if {$next eq "" || [dict exists $stitched [list $element $next]]} continue
+            lassign [scan_location $element] x0 y0
+            lassign [scan_location $next] x1 y1
+            if {abs($x1 - $x0) + abs($y1 - $y0) > $limit} {
+                error "chain $index links [$element getName] to [$next getName] over more than $limit um after the re-order"
             }
         }
         foreach element $traced next [lrange $traced 1 end] {

@@ -41,7 +41,9 @@ proc read_constraints {sdc} {
 # extraction is at the slow and fast corners. The platform's Metal5 figure is half the extracted one.
 # Each layer keeps the platform's resistance, because set_layer_rc for one corner sets an omitted
 # resistance to zero. Placement estimates of signal wires take the mean of the layers. Clock wires
-# keep the platform's figures, whose insertion delay came within 0.03 ns of the extracted one.
+# take CLOCK_WIRE_RC, fitted to the extracted clock arrivals of a routed tree with long distribution
+# wires. The platform's clock figures put them 0.21 ns late at the fast corner, with a spread of
+# 0.17 ns against extraction.
 proc set_fitted_parasitics {} {
     set tech [ord::get_db_tech]
     set layer_count [expr {[llength $::env(LAYER_CAPACITANCE)] / 2}]
@@ -56,6 +58,8 @@ proc set_fitted_parasitics {} {
             set mean [expr {$mean + $capacitance * $scale / $layer_count}]
         }
         set_wire_rc -signal -corner $corner -resistance $signal_resistance -capacitance $mean
+        set_wire_rc -clock -corner $corner -resistance [lindex [dict get $::env(CLOCK_WIRE_RC) $corner] 0] \
+            -capacitance [lindex [dict get $::env(CLOCK_WIRE_RC) $corner] 1]
     }
 }
 

@@ -1,0 +1,28 @@
+========
+Releases
+========
+
+A release is named by the commit whose `make signoff` from a clean checkout, with an empty
+``build/``, gave its layout and figures, and by the commit that records them. A release never
+changes once it is named. A later fix is a new release. The repository carries its main branch
+only, so a release is rebuilt by checking out its build commit and running ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 16 60
+
+   * - Release
+     - Built at
+     - Recorded at
+     - Result
+   * - 1.0
+     - 91d8f02
+     - 4f49449, release bars 2015629
+     - Run F. SIGNOFF PASS with 28 checks passed, and the release bars SIGNOFF PASS with 30. The
+       project's own insertion-delay check failed (2.920 ns at the slow corner against 2.7 ns).
+   * - 1.1
+     - 10404cf
+     - 5de8b0a, release bars 05467f8
+     - Run G (``r09_bank_rows.rst``). SIGNOFF PASS with 28 checks passed, the release bars SIGNOFF
+       PASS with 30, and every own check passed (insertion delay 2.699 ns against 2.7 ns).
+       ``make signoff`` of c61443a from a fresh checkout reproduced it to the figure.
