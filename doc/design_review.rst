@@ -5,7 +5,9 @@ Deveron-TDI design review
 Before design work the plan was reviewed against the requirements by working concrete cases through
 it. Every finding below has a failing case that can be shown, and its fix is now part of the
 specification. R1 to R9 come from the first review, and C1 to C3 from a second reading of the plan.
-Later changes to the architecture get the same review and add rows here.
+Later changes to the architecture get the same review and add rows here. T1 to T8 come from the
+review of the planned clock tree (the specification's Clock tree section), which had only the
+requirements and that plan to work from.
 
 The covering runs are testbench runs (``+test=NAME``), flow stages and the project's own scripts.
 Items marked planned are checks on layout databases that do not exist yet.
@@ -134,3 +136,64 @@ Items marked planned are checks on layout databases that do not exist yet.
        before its reset.
      - ``compute_reset`` (reset at every offset of a read and a write, with an access in the first
        cycle after)
+   * - T1
+     - The slot gate drives at least two ``sg13g2_buf_16`` (31.8 fF with no wire), about 0.30 ns
+       against 0.19 to 0.22 ns for a first-level distribution buffer, and more if the gate sits at
+       the centroid of two buffers 260 um apart. The slot registers then set the latest sink, and
+       balancing delays every other group toward them.
+     - high
+     - The slot gate's upper buffers stand together beside the gate, and the slot gate is fed from
+       the trunk's first repeater, one stage ahead of the main distribution. The word gates' long
+       middle wires are not repeated.
+     - tree stage report (``cts.log``, group latencies), run I (``r10_planned_tree.rst``)
+   * - T2
+     - ``sg13g2_slgcp_1`` reaches 150 ps at 21 fF. A local gate with two gate buffers 332 um apart
+       sees 64 fF, and a single ``sg13g2_buf_8`` gate buffer for the 364-register group sees
+       200 fF, above its reach.
+     - high
+     - Each local gate drives one gate buffer, or two standing together, beside the centroid of its
+       leaf drivers, and the gate is moved beside them. The gate buffer is ``sg13g2_buf_16`` when
+       its leaf drivers span more than 300 um. The first trunk repeater stands beside the root gate.
+       Cloning a gate for a very wide group was not done.
+     - tree stage report and sign-off ``electrical``, run I
+   * - T3
+     - A pipeline stage of the splat engine has registers in several lane channels, so its gate
+       buffer drives across bank rows.
+     - medium
+     - Open. Leaves and leaf drivers never group two strips, but a gate buffer does, and its wire
+       goes round the banks. Cloning the gate once per channel is the fix, and was not made.
+     - ``straddling`` count in the tree stage report, run I
+   * - T4
+     - Free-running leaves placed beside the port buffer would drive registers up to 970 um away.
+     - medium
+     - No change needed. The free-running leaves are placed beside their own registers, in groups
+       within one strip, with the delay cells ahead of them.
+     - tree stage report, sign-off ``clocks`` (clock-pin slew), run I
+   * - T5
+     - A stand-in ``sg13g2_buf_8`` is 0.05 to 0.09 ns faster than the local gate it replaces, which
+       the balance below ``CTS_SPREAD`` never trims. Early bank clocks cut write setup at the banks.
+     - low
+     - The balance delays every group more than 0.03 ns under the target, stand-ins included, so
+       the residue is at most 0.03 ns. An always-enabled clock gate as stand-in was not used, because
+       it would count its registers as gated.
+     - tree stage report (group latencies), sign-off ``timing``, run I
+   * - T6
+     - ``sg13g2_buf_4`` and ``sg13g2_buf_8`` leaves in one group differ by 35 to 44 ps at the slow
+       corner, a skew inside a group that group balancing cannot remove.
+     - low
+     - Accepted as part of the spread within a group. The scan order and hold repair see it.
+     - sign-off ``timing`` (hold), run I
+   * - T7
+     - The budget table added up to 2.22 ns while the text planned a 2.40 ns mean and a 2.55 ns
+       latest register.
+     - low
+     - The specification gives the mean as the table's total with its allowance, and the latest
+       register as the mean plus ``CTS_SPREAD`` and the spread within a group.
+     - own check ``release_targets``, run I
+   * - T8
+     - No core lies east of the weight banks, so a wire between the east ends of two channels goes
+       through the 30 um gap between the bank columns, not round the east end.
+     - low
+     - The tree stage computes the passages from the banks' own positions, so the missing east
+       passage is never used. The specification no longer names it.
+     - ``bank_rows`` in ``flow/cts.tcl``, run I

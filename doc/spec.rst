@@ -701,12 +701,12 @@ the die by whole sites and rows, and the die has the outline's aspect ratio.
 Macro block
 -----------
 
-Each lane is one row holding its sum macro and its weight macro side by side, unrotated, with about
-22 um between them for a supply stripe. That row is 702.83 + 22 + 419.95 = about 1,145 um wide. The
+Each lane is one row holding its sum macro and its weight macro side by side, unrotated, with a
+30 um gap between them for a supply stripe. That row is 702.83 + 30 + 419.95 = 1,152.78 um wide. The
 macros' pins sit on their bottom edge, with the data bits spread along it and the address, controls
 and clock near the middle. Below each row a channel of 24 cell rows (90.72 um) holds the lane's
 products, read-data registers, forward selects, adders and hold buffers. One lane is 136.97 + 90.72 =
-227.69 um high and the four lanes form a block of about 1,145 x 911 um against the north and east core
+227.69 um high and the four lanes form a block of about 1,153 x 911 um against the north and east core
 edges. This leaves a western band 746 um wide and a southern band 431 um high. The area outside the
 macros is 1,947,962 um^2, so the cells fill 39% of it.
 
@@ -792,16 +792,18 @@ Clock tree
 ==========
 
 The insertion delay of ``clk`` is at most 2.7 ns, which the neighbors' budgets assume. The tree is
-planned for a mean of 2.40 ns at the slow corner and a latest register at 2.55 ns, so that 0.15 ns
-of the limit is left for extraction and for the repair stages after the tree.
+planned for a mean of 2.40 ns at the slow corner, the table's total below, and a latest register at
+2.55 ns, the mean plus ``CTS_SPREAD`` (0.10 ns) and about 0.05 ns of spread within a group, so that
+0.15 ns of the limit is left for extraction and the repair stages.
 
 Structure
 ---------
 
 The tree is built by the tree stage (``flow/cts.tcl``) from the placed design, level by level from
-the registers up, with every object found by query. Every compute register sits exactly eleven cells
-below the ``clk`` pin, so the tree is balanced by its construction, and delay cells only trim what
-the wire lengths leave.
+the registers up, with every object found by query. The stage does not run the tree builder. Every
+compute register behind a local gate sits eleven cells below the ``clk`` pin, twelve where a long
+wire into the middle level gets a repeater, so the tree is balanced by its construction, and delay
+cells only trim what the wire lengths leave.
 
 .. list-table::
    :header-rows: 1
@@ -821,91 +823,104 @@ the wire lengths leave.
      - ``sg13g2_slgcp_1``
      - beside the port buffer, as placed
      - 1
-     - 0.25
+     - 0.20
    * - Trunk
-     - ``sg13g2_buf_16``, one every 340 um
-     - on the line from the root gate to the centroid of the distribution buffers
-     - 1, the last up to 8
+     - ``sg13g2_buf_16``, one every 340 um (two)
+     - the first beside the root gate, then on the line to the upper level
+     - 1 to 4
      - 0.35
-   * - Distribution, three levels
+   * - Upper, middle and lower distribution
      - ``sg13g2_buf_16``, ``sg13g2_buf_16``, ``sg13g2_buf_8``
-     - beside the centroid of their loads, on the side of a bank row where their wire is shortest
-     - 8
+     - the upper buffers together at the middle level's centroid, the others beside the centroid of
+       their loads, each moved to the side of a bank row where its wire is shortest
+     - 4, 8, 8
      - 0.55
+   * - Repeater
+     - ``sg13g2_buf_16``
+     - halfway along a wire into the middle level longer than 350 um, detours included
+     - 1
+     - 0.17
    * - Local gate
      - ``sg13g2_slgcp_1``
      - moved beside its gate buffer
      - 1 or 2
-     - 0.22
+     - 0.20
    * - Gate buffer, leaf driver, leaf
-     - ``sg13g2_buf_8``, ``sg13g2_buf_8``, ``sg13g2_buf_4`` or ``sg13g2_buf_8``
-     - beside the centroid of their loads, never across a bank row
+     - ``sg13g2_buf_8`` or ``sg13g2_buf_16``, the same, ``sg13g2_buf_4`` or ``sg13g2_buf_8``
+     - gate buffers together beside their drivers' centroid, drivers and leaves beside their loads,
+       never across a bank row
      - 8
-     - 0.50
+     - 0.55
    * - Allowance
      -
-     - slew degradation, wire spread and trim delay cells
+     - slew degradation, wire and trim delay cells
      -
-     - 0.20
-   * - Total
+     - 0.23
+   * - Total, mean
      -
      -
      -
-     - 2.22
+     - 2.40
 
-The leaf buffer is ``sg13g2_buf_4`` where its group of at most eight registers spans at most 60 um
-(half perimeter), and ``sg13g2_buf_8`` otherwise. The smaller buffer has less than half the input
-capacitance, and the leaves are most of the tree's buffers. A group of registers never spans two
-logic strips between bank rows, and spans at most 120 um. Leaf drivers group at most eight leaves
-within 300 um. A local gate drives one gate buffer, or two when its register group is wider than
-one gate buffer can reach, because ``sg13g2_slgcp_1`` is a drive-one cell and its delay grows
-quickly with load.
+A leaf is ``sg13g2_buf_4`` where its group of at most eight registers spans at most 60 um (half
+perimeter), and ``sg13g2_buf_8`` otherwise. The smaller buffer has less than half the input
+capacitance, and the leaves are most of the tree's buffers. A leaf's registers and a leaf driver's
+leaves never span two logic strips between bank rows, and span at most 400 um and 800 um. Leaf
+drivers and gate buffers are ``sg13g2_buf_16`` where their loads span more than 300 um. The
+registers of one slot word are spread over about 900 x 300 um, bit by bit beside the read-out
+multiplexers, so their leaves are the widest of the tree.
 
-Sinks without a local gate of their own, the 80 registers and 16 bank clock pins behind the root gate
-alone, are grouped by location into clusters of at most 300 um. Each cluster takes a stand-in
-``sg13g2_buf_8`` in the local gate's place, so that these sinks also sit eleven cells down.
+Sinks without a local gate of their own, the registers and the 16 bank clock pins behind the root
+gate alone, are grouped by strip into clusters of at most 400 um. Each cluster takes a stand-in
+``sg13g2_buf_8`` in the local gate's place. A bank clock pin is placed at its pin, not at the
+bank's origin, which lies up to 350 um away.
 
-The slot word gates (96) sit behind the slot gate. The slot gate takes the place of a first-level
-distribution buffer on the trunk's last net, and two levels of ``sg13g2_buf_16`` below it take the
-place of the other two distribution levels. The word gates' registers are then eleven cells down too.
+The slot word gates (96) sit behind the slot gate. The slot gate drives two ``sg13g2_buf_16``
+standing beside it, and these drive the ``sg13g2_buf_16`` middle buffers of the word gates. The slot
+gate is fed from the trunk's first repeater, one stage ahead of the main upper level, because the
+gate itself and the wide word groups below it take about one buffer stage more.
 
 The free-running sinks of each clock (the root gate's enable logic, the synchronizers and the
-configuration domain's free registers) hang on leaf buffers beside the port buffer, with delay
+configuration domain's free registers) hang on leaf buffers beside their registers, with delay
 cells ahead of each leaf up to the mean latency of the clock's registers. The configuration clock's
 three local gates get the same gate buffer, leaf driver and leaf as the compute gates.
 
-At the library's fanout limit of eight, the 6,778 compute registers and 16 bank pins need about 860
-leaves. With their leaf drivers, the gate buffers and stand-ins, the distribution buffers and the
-trunk, the tree holds about 1,300 buffers.
+The tree stage estimates clock wires with ``CLOCK_WIRE_RC``, 0.50 ohm/um and 0.22 fF/um at the
+slow corner, fitted to the extracted arrivals of a routed tree. The platform's clock wire figure
+(2.49 ohm/um) made long distribution wires look up to 0.3 ns slower than they are once routed, and
+the tree balanced on it came out with its long branches early.
 
 Channels and bank rows
 ----------------------
 
 The banks block Metal1 to Metal4 and carry their supply straps on Metal5, so a clock wire between the
-logic strips above and below a bank row runs left of the banks, through the 30 um gap between the
-bank columns, or right of them. The tree stage measures wire with that detour. Leaves and leaf
-drivers never group loads of two strips. Every buffer is moved to the side of a bank row where its
-wires, detours included, are shortest. The lane channels below the bank rows hold the distribution
-buffers that feed them, and their input wires enter the channels from the western band or through
-the gap between the bank columns. Placement estimates do not see the detour, so a branch left
-across a row comes out late once routed.
+logic strips above and below a bank row runs left of the banks, in the western band, or through the
+30 um gap between the bank columns. The banks reach the east edge of the core, so there is no
+passage east of them. The tree stage measures wire with these detours. Leaves and leaf drivers never
+group loads of two strips, and every tree buffer is moved to the side of a bank row where its
+wires, detours included, are shortest. Placement estimates do not see the detour, so a branch left
+across a row comes out late once routed. A local gate whose registers lie in several lane channels
+still drives across the rows from its gate buffer.
 
 Balance
 -------
 
-Once the levels stand, the tree stage times the tree with placement estimates and delays each gate
-group (a local gate's registers, or a stand-in's) that comes more than ``CTS_SPREAD`` (0.10 ns) ahead
-of the latest group, by delay cells ahead of its gate. A run in which more than a few percent of the
-groups need a delay cell points at a fault in the structure, not at a need for more delay cells.
+Once the levels stand, the tree stage times the tree and delays every branch that comes more than
+``CTS_SPREAD`` ahead of the latest local gate group, from the root down, so that one delay cell
+ahead of a distribution buffer serves every group below it. The groups still more than 0.03 ns
+short of the target then get delay cells ahead of their own gate or stand-in.
 
 Scan order
 ----------
 
-Once the tree stands, the flip-flops of each scan chain are put in the order of their leaves, so
-that consecutive flip-flops of a chain share a leaf wherever they can and their clock edges come
-from the same buffer. Every chain keeps its flip-flops, its length within one flip-flop of the others,
-the configuration domain's flip-flops and the lockup latch at the head of chain 0, each synchronizer's
-two stages together, and a flip-flop with a reset at its end.
+Once the tree stands, the flip-flops of each scan chain are re-ordered so that consecutive
+flip-flops share a leaf, or at least a local gate, where the wire allows. Starting from the stitched
+order, a run of up to three flip-flops moves beside a neighbour under the same gate when that lowers
+the cost of its links, which is their length plus 100 um for each link between two local gates. No
+new link is longer than 150 um, so that no flip-flop's output carries a long scan wire. Every chain
+keeps its flip-flops, its length within one flip-flop of the others, the configuration domain's
+flip-flops and the lockup latch at the head of chain 0, each synchronizer's two stages together,
+and a flip-flop with a reset at its end.
 
 Clock network review
 ====================

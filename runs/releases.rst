@@ -2,7 +2,7 @@
 Releases
 ========
 
-A release is named by the commit whose `make signoff` from a clean checkout, with an empty
+A release is named by the commit whose ``make signoff`` from a clean checkout, with an empty
 ``build/``, gave its layout and figures, and by the commit that records them. A release never
 changes once it is named. A later fix is a new release. The repository carries its main branch
 only, so a release is rebuilt by checking out its build commit and running ``make signoff``.
@@ -26,3 +26,6 @@ only, so a release is rebuilt by checking out its build commit and running ``mak
      - Run G (``r09_bank_rows.rst``). SIGNOFF PASS with 28 checks passed, the release bars SIGNOFF
        PASS with 30, and every own check passed (insertion delay 2.699 ns against 2.7 ns).
        ``make signoff`` of c61443a from a fresh checkout reproduced it to the figure.
+
+Release 1.2 is not named yet. Run I (``make signoff`` of 8711640 from an empty ``build/``) ended
+SIGNOFF PASS, but missed targets of the release (``r10_planned_tree.rst``).

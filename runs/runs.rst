@@ -331,3 +331,23 @@ each whole sign-off run are in ``signoff.csv``, which ``signoff run --record`` w
      - 0 (KLayout deck), 0 router
      - 867,880
      - r09_bank_rows.rst
+   * - run H, planned tree on run G's placement, leaf-by-leaf scan order
+     - 446af63
+     - final stage (ECO rounds stopped)
+     - -0.655
+     - -8.809
+     - -0.063
+     - 0
+     - 0 router
+     - -
+     - r10_planned_tree.rst
+   * - run I, planned tree with fitted clock-wire parasitics, from an empty build/ by make signoff
+     - 8711640
+     - ECO, GDS and sign-off
+     - +0.170
+     - 0
+     - +0.058
+     - 0
+     - 0 (KLayout deck), 0 router
+     - 843,371
+     - r10_planned_tree.rst

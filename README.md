@@ -17,12 +17,13 @@ and south-west; the drain and egress in the south-east. The north-west corner ho
 
 ## Targets
 
-The RTL is frozen at commit 931cd09. The handed-off layout is run G of `runs/r09_bank_rows.rst`:
-`make signoff` rebuilt every stage from an empty `build/` at commit 10404cf and ended
-**SIGNOFF PASS** (28 checks passed), recorded in `runs/signoff.csv`. Only SIGNOFF PASS from
-`signoff run signoff/tdi.toml` signs the block off. The project's own checks pass on its database,
-the insertion delay included (2.699 ns at the slow corner against 2.7 ns), and the run ended
-`make signoff: passed`. `signoff/pending` is empty.
+The RTL is frozen at commit 931cd09. The handed-off layout is release 1.1, run G of
+`runs/r09_bank_rows.rst`: `make signoff` rebuilt every stage from an empty `build/` at commit
+10404cf and ended **SIGNOFF PASS** (28 checks passed), recorded in `runs/signoff.csv`. Only SIGNOFF
+PASS from `signoff run signoff/tdi.toml` signs the block off. The project's own checks passed on its
+database, the insertion delay included (2.699 ns at the slow corner against 2.7 ns), and the run
+ended `make signoff: passed`. The table gives run G's figures. The main branch's flow now builds
+the new clock tree of release 1.2, whose targets stand in `signoff/pending` until they are met.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
@@ -66,29 +67,49 @@ simulation, equivalence, structure, crossings, clocks, placement, macros, grid, 
 slew and capacitance, setup and hold at every corner in both modes, power, IR drop, corners and
 parasitics.
 
-Nothing stands in `signoff/pending`. Also open, and listed in the run records: the insertion
-delay meets its limit by 1 ps, not the 2.55 ns that the review aimed at; 27 clock nets keep a load
-across a bank row; the cause of GRT-0183 in the detailed router's antenna rounds (run C) was not
-found; and the IR-drop figure feeds each TopMetal1 stripe along its whole length, so it leaves out
-the stripes' own resistance.
+Release 1.1 stays the signed-off design. The flow on the main branch has moved on toward release
+1.2 (below), whose targets are not all met yet. They stand in `signoff/pending`. Also open, and
+listed in the run records: the hold cells have not been counted again by cause since the new tree;
+a local gate whose registers lie in several lane channels still drives across the bank rows; the
+cause of GRT-0183 (run C) was not found, and the detailed router did not stop with it in runs H
+and I.
 
-## Release 1.1
+## Release 1.2, in progress
 
-Release 1.1 is tag `v1.1`, on the commit that records run G: its layout and figures are those of
-run G above (`make signoff` from an empty `build/` at 10404cf; the commits after it change only
-documents and records). Its whole sign-off ends SIGNOFF PASS, the project's own checks pass on its
-database, and `signoff/pending` is empty. The release bars (`signoff run signoff/tdi.toml --release`), run from
-this checkout on run G's build, end SIGNOFF PASS as well, with 30 checks passed (the lock and the
-record against `runs/signoff.csv` among them; frozen, rebuilt, levels and faults not applicable).
+The tree stage now builds the clock tree that the specification plans, level by level from the
+registers up, and orders the scan chains by it (`runs/r10_planned_tree.rst`). Run I, `make
+signoff` from an empty `build/` at commit 8711640, ended **SIGNOFF PASS** (28 checks passed), and
+the project's own checks passed except `release_targets`, which holds the targets of this release.
+Its layout is not handed off. The figures of release 1.1 come from run G (10404cf) and those of
+the new flow from run I (8711640):
 
-## Release 1.0
+| Figure | Release 1.1 (run G) | Run I | Target of 1.2 |
+|---|---|---|---|
+| Compute insertion delay, latest register, slow, extracted | 2.699 ns | 2.585 ns | at most 2.55 ns, missed |
+| The same, mean over the registers | 2.471 ns | 2.174 ns | at most 2.40 ns, met |
+| Clock tree: buffers, delay cells, dummy loads | 2,631, 114, 315 | 2,011, 136, 0 | |
+| Clock network power, full load, typical (sign-off) | 10.47 mW | 10.06 mW | at most 8.6 mW, missed |
+| Standard-cell power, full load, typical (sign-off) | 28.42 mW | 27.91 mW | at most 26.5 mW, missed |
+| Hold and shift-hold delay cells, handed-off layout | 1,718 and 1,701 | 1,532 and 748 | at most 1,000, missed |
+| Cell area (sign-off) | 867,880 um2 | 843,371 um2 | below 1.1, met |
+| Setup at the final stage, before the ECO rounds | -0.397 ns | -0.707 ns | within -0.10 ns, missed |
+| Sign-off setup and hold | +0.115 ns, +0.035 ns | +0.170 ns, +0.058 ns | met |
+| Clock-pin slew, typical | 143.9 ps | 95.5 ps | at most 150 ps |
+| Static IR drop, VDD, stripes fed along their length | 0.069% | 0.072% | at most 2.5% |
 
-Release 1.0 is tag `v1.0`, with the layout of run F (`make signoff` from an empty `build/` at
-91d8f02): SIGNOFF PASS with 28 checks passed, and the release bars (`signoff run
-signoff/tdi.toml --release`, run from the project's checkout on run F's build) SIGNOFF PASS with 30.
-It missed one target of the specification that the project's own check judges: the insertion delay,
-2.920 ns at the slow corner against 2.7 ns, which release 1.1 meets. The tag first marked commit
-c028f5f, whose layout (run D3, rebuilt as run D4) ended SIGNOFF OPEN on setup.
+With the TopMetal1 stripes fed only where TopMetal2 straps cross them, run G's layout drops 0.077%
+on `VDD` at a 200 um strap pitch, and every pitch up to the stripes' length stays within 2.5%
+(`scripts/ir_straps`, `runs/r13_ir_straps.rst`, figures in `doc/integration.rst`).
+
+## Releases
+
+A release is named by the commit whose `make signoff` from a clean checkout gave its figures, and
+the commit that records them (`runs/releases.rst`). The repository carries its main branch only.
+
+| Release | Built at | Recorded at | Result |
+|---|---|---|---|
+| 1.1 | 10404cf | 5de8b0a, release bars 05467f8 | run G: SIGNOFF PASS (28), release bars SIGNOFF PASS (30), every own check passed; the signed-off design |
+| 1.0 | 91d8f02 | 4f49449, release bars 2015629 | run F: SIGNOFF PASS (28), release bars SIGNOFF PASS (30); the own insertion-delay check failed (2.920 ns against 2.7 ns) |
 
 ## Using the repository
 
@@ -106,7 +127,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`. Nothing else is fetched.
 | `make cts groute droute final eco` | the clock tree, routing, finishing and the two ECO rounds on the routed database (`eco1` on the final stage, `eco` on `eco1`) |
 | `make gds views picture` | GDS, hand-off views (LEF, Liberty, netlist, SPEF, SDC) and the layout picture, from the second ECO round's database |
 | `make signoff` | the whole rebuild, the whole sign-off run (recorded in `runs/signoff.csv`) and the project's own checks on the handed-off design |
-| `make own-checks` | the project's own checks alone: four-state reset, scan shift, gate coverage, clock review, view read-back, insertion delay, power ratios and the floorplan check |
+| `make own-checks` | the project's own checks alone: four-state reset, scan shift, gate coverage, clock review, view read-back, insertion delay, power ratios, IR drop under the chip's straps, the targets of release 1.2 and the floorplan check |
 
 Each flow stage saves `build/flow/STAGE/tdi.odb` and reruns only when the content of its inputs
 changes. Thread counts are pinned to 8. The documents are in `doc/`: the specification
