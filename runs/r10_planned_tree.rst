@@ -182,6 +182,18 @@ Run I
      - 0.069%
      - 0.072%
      - at most 2.5%
+   * - The same, stripes fed by TopMetal2 straps 200 um apart (``scripts/ir_straps``)
+     - 0.077%
+     - 0.081%
+     - at most 2.5%
+   * - Own power check, full load, typical: clock network, standard cells (mW)
+     - 10.744, 29.034
+     - 10.282, 28.482
+     - at most 8.6, 26.5
+   * - Quarter load and idle, share of full-load standard-cell power
+     - 36.6%, 0.9%
+     - 38.1%, 0.8%
+     - at most 40% and 15%
 
 Causes of what was missed:
 
@@ -196,9 +208,16 @@ Causes of what was missed:
   enable and counter, -0.71 ns) run from the lanes to the drain through cells of drive 1 on
   0.14 to 0.29 pF of routed wire. The local gate's clock pin comes 0.5 ns ahead of its registers,
   which the enable path also pays. The first ECO round rerouted 247 nets and closed setup.
-* Hold cells. 1,523 of the functional hold cells are ``sg13g2_dlygate4sd3_1``. They were not yet
-  counted again by cause, so the share that the skew between gated groups still causes is not known.
+* Hold cells. Each ``hold*`` cell of run I's handed-off database was followed, through chains of
+  them, to the pins that it finally drives, as in ``r08_closure.rst``: 1,356 drive functional logic
+  only, 166 bank inputs and 10 scan data pins; 1,523 of all 1,532 are ``sg13g2_dlygate4sd3_1``. The
+  748 ``shift_hold`` cells sit ahead of scan data pins alone. Of the functional cells' register
+  loads, the drain holds the most (260, against 65 in the ingress and 53 in the weight unit). The
+  skew between the launching and capturing gate groups of each path was not measured, so how much of
+  the functional repair the tree still causes, and how much the global-route margin of 0.15 ns, is
+  not known.
 
-Not run in this record: the cause count of the remaining hold cells, a check of the detailed
-router for GRT-0183 (it did not stop in runs H and I), and the project's power check on run I,
-whose figures are in the README once it finished.
+Run I's ``make signoff`` ended ``make signoff: failed: own-checks``: every own check passed except
+``release_targets``, which holds the five targets missed above. Not run in this record: the skew
+behind each remaining functional hold cell. GRT-0183 did not stop the detailed router in runs H and
+I, so its cause was not looked for again.

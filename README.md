@@ -79,7 +79,8 @@ and I.
 The tree stage now builds the clock tree that the specification plans, level by level from the
 registers up, and orders the scan chains by it (`runs/r10_planned_tree.rst`). Run I, `make
 signoff` from an empty `build/` at commit 8711640, ended **SIGNOFF PASS** (28 checks passed), and
-the project's own checks passed except `release_targets`, which holds the targets of this release.
+the project's own checks passed except `release_targets`, which holds the targets of this release
+(`make signoff: failed: own-checks`).
 Its layout is not handed off. The figures of release 1.1 come from run G (10404cf) and those of
 the new flow from run I (8711640):
 
@@ -96,6 +97,9 @@ the new flow from run I (8711640):
 | Sign-off setup and hold | +0.115 ns, +0.035 ns | +0.170 ns, +0.058 ns | met |
 | Clock-pin slew, typical | 143.9 ps | 95.5 ps | at most 150 ps |
 | Static IR drop, VDD, stripes fed along their length | 0.069% | 0.072% | at most 2.5% |
+| The same, stripes fed by TopMetal2 straps 200 um apart | 0.077% | 0.081% | at most 2.5% |
+| Own power check, full load: clock network, standard cells | 10.744 mW, 29.034 mW | 10.282 mW, 28.482 mW | at most 8.6 mW, 26.5 mW, missed |
+| Quarter load and idle, share of full-load standard-cell power | 36.6%, 0.9% | 38.1%, 0.8% | at most 40% and 15% |
 
 With the TopMetal1 stripes fed only where TopMetal2 straps cross them, run G's layout drops 0.077%
 on `VDD` at a 200 um strap pitch, and every pitch up to the stripes' length stays within 2.5%
