@@ -153,7 +153,7 @@ Items marked planned are checks on layout databases that do not exist yet.
      - high
      - Each local gate drives one gate buffer, or two standing together, beside the centroid of its
        leaf drivers, and the gate is moved beside them. The gate buffer is ``sg13g2_buf_16`` when
-       its leaf drivers span more than 300 um. The first trunk repeater stands beside the root gate.
+       its leaf drivers span more than 500 um. The first trunk repeater stands beside the root gate.
        Cloning a gate for a very wide group was not done.
      - tree stage report and sign-off ``electrical``, run I
    * - T3

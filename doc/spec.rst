@@ -862,11 +862,11 @@ cells only trim what the wire lengths leave.
      -
      - 2.40
 
-A leaf is ``sg13g2_buf_4`` where its group of at most eight registers spans at most 60 um (half
-perimeter), and ``sg13g2_buf_8`` otherwise. The smaller buffer has less than half the input
-capacitance, and the leaves are most of the tree's buffers. A leaf's registers and a leaf driver's
+A leaf is ``sg13g2_buf_4`` where its group of at most eight registers spans at most 140 um (half
+perimeter), about 70 fF of pins and wire, and ``sg13g2_buf_8`` otherwise. The smaller buffer has
+less than half the input capacitance, and the leaves are most of the tree's buffers. A leaf's registers and a leaf driver's
 leaves never span two logic strips between bank rows, and span at most 400 um and 800 um. Leaf
-drivers and gate buffers are ``sg13g2_buf_16`` where their loads span more than 300 um. The
+drivers and gate buffers are ``sg13g2_buf_16`` where their loads span more than 500 um. The
 registers of one slot word are spread over about 900 x 300 um, bit by bit beside the read-out
 multiplexers, so their leaves are the widest of the tree.
 

@@ -217,6 +217,70 @@ Causes of what was missed:
   the functional repair the tree still causes, and how much the global-route margin of 0.15 ns, is
   not known.
 
+Run J: smaller leaves and drivers
+---------------------------------
+
+Run I's clock network took 10.06 mW, because most leaves and many drivers came out as the larger
+cell. A ``sg13g2_buf_4`` leaf reaches about 70 fF within the clock-pin slew limit, which is eight
+registers and about 140 um of wire, so run J raised the leaf's small span from 60 to 140 um and the
+drivers' and gate buffers' from 300 to 500 um (``CTS_LEAF_SMALL_SPAN``, ``CTS_DRIVER_SMALL_SPAN``).
+It started from run I's placement at 8da5ee3 with these two settings on make's command line, built
+the tree, routing, both ECO rounds and the hand-off views, and ran sign-off's power, clocks, slack,
+placement and size checks and the project's insertion-delay check (a partial run, not a release):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run I
+     - Run J
+     - Target of release 1.2
+   * - Leaves ``sg13g2_buf_4`` / ``sg13g2_buf_8``
+     - 178 / 1,123
+     - 590 / 711
+     -
+   * - Leaf drivers and gate buffers ``sg13g2_buf_16``
+     - 373
+     - 209
+     -
+   * - Clock network power, sign-off (mW)
+     - 10.06
+     - 9.01
+     - at most 8.6, missed
+   * - Standard-cell power, sign-off (mW)
+     - 27.91
+     - 26.84
+     - at most 26.5, missed
+   * - Latest register, slow, extracted (ns)
+     - 2.585
+     - 2.488
+     - at most 2.55, met
+   * - Mean over the registers (ns)
+     - 2.174
+     - 2.208
+     - at most 2.40, met
+   * - Setup at the final stage (ns)
+     - -0.707
+     - -0.096
+     - within -0.10, met
+   * - Hold and shift-hold delay cells
+     - 1,532 and 748
+     - 1,540 and 801
+     - at most 1,000, missed
+   * - Cell area, sign-off (um2)
+     - 843,371
+     - 837,184
+     - below 867,880, met
+   * - Sign-off setup, hold (ns); clock-pin slew (ps)
+     - +0.170, +0.058; 95.5
+     - +0.163, +0.039; 99.9
+     -
+
+The two settings are now the flow's own, so a ``make signoff`` from a clean checkout of the
+commit that records this run builds run J's tree from run I's placement. The final-stage setup of
+runs I and J differs by 0.6 ns on the same placement and nearly the same tree, so that figure is
+sensitive to the routing of a few lane-to-drain nets and one run meeting it shows little.
+
 Run I's ``make signoff`` ended ``make signoff: failed: own-checks``: every own check passed except
 ``release_targets``, which holds the five targets missed above. Not run in this record: the skew
 behind each remaining functional hold cell. GRT-0183 did not stop the detailed router in runs H and

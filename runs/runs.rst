@@ -351,3 +351,13 @@ each whole sign-off run are in ``signoff.csv``, which ``signoff run --record`` w
      - 0 (KLayout deck), 0 router
      - 843,371
      - r10_planned_tree.rst
+   * - run J, run I's placement with smaller leaves and drivers (partial sign-off)
+     - 8da5ee3 and two settings
+     - ECO, views, sign-off power, clocks, slack
+     - +0.163
+     - 0
+     - +0.039
+     - 0
+     - 0 router
+     - 837,184
+     - r10_planned_tree.rst

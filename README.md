@@ -101,6 +101,13 @@ the new flow from run I (8711640):
 | Own power check, full load: clock network, standard cells | 10.744 mW, 29.034 mW | 10.282 mW, 28.482 mW | at most 8.6 mW, 26.5 mW, missed |
 | Quarter load and idle, share of full-load standard-cell power | 36.6%, 0.9% | 38.1%, 0.8% | at most 40% and 15% |
 
+Run J rebuilt run I's placement with smaller leaves and leaf drivers, the settings that the flow now
+uses, through the hand-off views, with a partial sign-off (power, clocks, slack, placement, size;
+`runs/r10_planned_tree.rst`). It met the latest-register target (2.488 ns), the final-stage setup
+(-0.096 ns) and the area (837,184 um2), and came closer on power: 9.01 mW of clock network and
+26.84 mW of standard cells at sign-off. Its 2,341 hold and shift-hold cells still miss the target of
+1,000. Run J is not a clean `make signoff`, so it is no release.
+
 With the TopMetal1 stripes fed only where TopMetal2 straps cross them, run G's layout drops 0.077%
 on `VDD` at a 200 um strap pitch, and every pitch up to the stripes' length stays within 2.5%
 (`scripts/ir_straps`, `runs/r13_ir_straps.rst`, figures in `doc/integration.rst`).
