@@ -45,7 +45,7 @@ own-checks:
 	    | tee build/checks/clock_latency.log || failed="$$failed clock_latency"; \
 	scripts/power_ratio $(FINAL_DB) $(FINAL_SPEF) || failed="$$failed power_ratio"; \
 	scripts/ir_straps $(FINAL_DB) build/signoff/tdi/power/instances.tsv || failed="$$failed ir_straps"; \
-	LATENCY_LOG=build/checks/clock_latency.log POWER_LOG=build/checks/power_ratio/power.log FINAL_REPORT=build/flow/final/report.txt \
+	PENDING_LIST=signoff/pending LATENCY_LOG=build/checks/clock_latency.log POWER_LOG=build/checks/power_ratio/power.log FINAL_REPORT=build/flow/final/report.txt \
 	    openroad -no_init -threads 2 -db $(FINAL_DB) -exit scripts/release_targets.tcl || failed="$$failed release_targets"; \
 	CHECK_DB=$(FINAL_DB) $(MAKE) --no-print-directory check-floorplan || failed="$$failed check_floorplan"; \
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \

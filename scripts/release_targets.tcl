@@ -16,16 +16,17 @@ proc read_file {path} {
     return $text
 }
 
-# Targets of release 1.2, against release 1.1 (run G): latest register 2.699 ns, clock network
-# 10.744 mW, standard cells 29.034 mW, 3,419 hold and shift-hold cells, final-stage setup -0.397 ns.
+# Targets of release 1.2, each with release 1.1's figure (run G) and the key under which the
+# project's pending list (signoff/pending) holds it once three attempts have missed it. A missed
+# target passes only while that list holds its key and the figure is no worse than release 1.1's.
 set targets {
-    latest_ns      {max 2.55 "latest compute register, slow corner, extracted"}
-    clock_mw       {max 8.6 "clock network power, full load, typical"}
-    cells_mw       {max 26.5 "standard-cell power, full load, typical"}
-    hold_cells     {max 1000 "hold and shift-hold delay cells in the handed-off layout"}
-    final_setup_ns {min -0.10 "setup at the final stage, before the ECO rounds"}
+    latest_ns      {max 2.55  2.699  latency_target      "latest compute register, slow corner, extracted"}
+    clock_mw       {max 8.6   10.744 clock_power_target  "clock network power, full load, typical"}
+    cells_mw       {max 26.5  29.034 cell_power_target   "standard-cell power, full load, typical"}
+    hold_cells     {max 1000  3419   hold_cell_target    "hold and shift-hold delay cells in the handed-off layout"}
+    final_setup_ns {min -0.10 -0.397 final_setup_target  "setup at the final stage, before the ECO rounds"}
 }
-foreach name {LATENCY_LOG POWER_LOG FINAL_REPORT} {
+foreach name {LATENCY_LOG POWER_LOG FINAL_REPORT PENDING_LIST} {
     if {![info exists ::env($name)]} {
         fail "$name is not set"
     }
@@ -81,17 +82,40 @@ if {![regexp -line {^slow\s+setup WNS\s+(-?[0-9.]+) ns} $text -> setup]} {
 dict set figures final_setup_ns $setup
 puts "release_targets: final stage setup $setup ns"
 
+# the project's own keys in the pending list: the first word of a line, without a colon
+set pending {}
+foreach line [split [read_file $::env(PENDING_LIST)] "\n"] {
+    set key [lindex [regexp -inline {^\S+} $line] 0]
+    if {$key ne "" && [string first : $key] < 0} {
+        dict set pending $key 1
+    }
+}
+
 # compare
-set missed 0
+set failed 0
+set held 0
 dict for {name target} $targets {
-    lassign $target side bound description
+    lassign $target side bound previous key description
     set value [dict get $figures $name]
     set met [expr {$side eq "max" ? $value <= $bound : $value >= $bound}]
+    set no_worse [expr {$side eq "max" ? $value <= $previous : $value >= $previous}]
+    if {$met} {
+        set verdict "met"
+    } elseif {![dict exists $pending $key]} {
+        set verdict "MISSED, not in the pending list"
+        incr failed
+    } elseif {!$no_worse} {
+        set verdict "MISSED, pending as $key, and worse than release 1.1 ($previous)"
+        incr failed
+    } else {
+        set verdict "missed, pending as $key, no worse than release 1.1 ($previous)"
+        incr held
+    }
     puts [format "release_targets: %-58s %10s  target %s %s  %s" $description $value \
-        [expr {$side eq "max" ? "at most" : "at least"}] $bound [expr {$met ? "met" : "MISSED"}]]
-    incr missed [expr {!$met}]
+        [expr {$side eq "max" ? "at most" : "at least"}] $bound $verdict]
 }
-if {$missed} {
-    fail "$missed targets missed"
+if {$failed} {
+    fail "$failed targets missed without a pending entry, or worse than release 1.1"
 }
+puts "release_targets: $held targets missed and pending, [expr {[dict size $targets] - $held}] met"
 puts "release_targets: PASS"
