@@ -206,16 +206,16 @@ below TopMetal2 out of the whole outline all the same.
      - Share of the limit used
    * - ``VDD``
      - 2.5%
-     - 0.069% (0.83 mV)
-     - 2.8%
+     - 0.060% (0.72 mV)
+     - 2.4%
    * - ``VSS``
      - 2.5%
-     - 0.062% (0.74 mV)
-     - 2.5%
+     - 0.065% (0.78 mV)
+     - 2.6%
 
 Because the drop of your grid down to the TopMetal1 pins adds to the block's drop, the chip's IR
 budget must cover both levels. The block's figure comes from the sign-off run (check ``ir``) at the
-power of the full-load workload (72.7 mW) and 1.2 V, with each TopMetal1 stripe held at the supply
+power of the full-load workload (71.1 mW) and 1.2 V, with each TopMetal1 stripe held at the supply
 along its whole length. It therefore covers the Metal1 rails, the Metal5 straps and the via stacks,
 and leaves out the stripes' own resistance (about 7 ohm each over the core height), which depends on
 where your straps cross them.
@@ -226,8 +226,8 @@ Drop with your TopMetal2 straps
 You feed the TopMetal1 stripes from horizontal TopMetal2 straps at most 200 um apart, so each stripe
 carries its current along its length to the nearest strap. The table gives the worst drop of each
 rail with the stripes held at the supply only where the straps cross them, over the stripe's width
-of 4.00 um. It was computed on the handed-off layout (run G) with the instance power of sign-off's
-full-load workload (72.72 mW) at 1.2 V, and with the kit's sheet and via resistances that sign-off
+of 4.00 um. It was computed on the handed-off layout (run M) with the instance power of sign-off's
+full-load workload (71.13 mW) at 1.2 V, and with the kit's sheet and via resistances that sign-off
 uses. Your straps can sit anywhere against the block, so each pitch was solved with the straps at
 four offsets, a quarter pitch apart from the stripes' lower end, and the worst offset is given.
 
@@ -241,36 +241,37 @@ four offsets, a quarter pitch apart from the stripes' lower end, and the worst o
      - ``VSS`` drop
      - ``VSS``, % of 1.2 V
    * - 50 um
-     - 0.838 mV
-     - 0.070%
-     - 0.751 mV
-     - 0.063%
+     - 0.735 mV
+     - 0.061%
+     - 0.792 mV
+     - 0.066%
    * - 100 um
-     - 0.854 mV
-     - 0.071%
-     - 0.771 mV
-     - 0.064%
+     - 0.754 mV
+     - 0.063%
+     - 0.815 mV
+     - 0.068%
    * - 200 um
-     - 0.923 mV
-     - 0.077%
-     - 0.851 mV
-     - 0.071%
+     - 0.840 mV
+     - 0.070%
+     - 0.893 mV
+     - 0.074%
    * - one strap per stripe, at its lower end
-     - 13.404 mV
-     - 1.117%
-     - 13.531 mV
-     - 1.128%
+     - 13.201 mV
+     - 1.100%
+     - 13.382 mV
+     - 1.115%
 
-At 200 um the stripes add at most 0.11 mV to the sign-off figures, so nearly all of the 2.5% is
-left to your grid. Fed every 4 um, the same analysis gives sign-off's 0.828 mV and 0.741 mV.
+At 200 um the stripes add at most 0.12 mV to the sign-off figures, so nearly all of the 2.5% is
+left to your grid. On run G's layout (release 1.1), the same analysis with the stripes fed every
+4 um gave that layout's sign-off figures, 0.828 mV and 0.741 mV. It was not repeated on run M.
 
 Each rail stays within the specification's 2.5% at every pitch up to the span that all of its
 stripes share, which is 1349.90 um for ``VDD`` (y = 18.68 to 1368.58 um) and 1350.31 um for ``VSS``
 (y = 18.27 to 1368.58 um). At such a pitch every stripe crosses at least one strap, and each further
 strap only lowers the drop, so one strap per stripe at its worst height bounds the drop. Of the five
-heights solved along the stripes, the lower end is the worst, with the worst node near
-y = 1194 um. At a wider pitch a stripe can fall between two straps, and you must not leave a stripe
-unconnected.
+heights solved along the stripes, the lower end is the worst. Its worst node lies near y = 1195 um
+on ``VDD`` and in the weight bank of lane (0, 0), near y = 1297 um, on ``VSS``. At a wider pitch a
+stripe can fall between two straps, and you must not leave a stripe unconnected.
 
 The figures leave out the resistance of your TopMetal2 straps and of the TopVia2 cuts onto the
 stripes, the drop of your grid above the straps, and dynamic drop. Like the sign-off figure, they
@@ -285,7 +286,7 @@ The second file is the instance power table that the sign-off run writes for its
 judged (200), ``IR_LIMIT_PERCENT`` the limit (2.5) and ``IR_SUPPLY_V`` the supply (1.2). The script
 prints the drop at every offset and height, then the table, and ends in ``ir_straps: PASS``. It ends
 in ``ir_straps: FAIL`` when a rail's drop at 200 um exceeds 2.5%, when a pitch is wider than the
-stripes' span, or when it cannot run. A run takes about six minutes.
+stripes' span, or when it cannot run. A run takes about five and a half minutes.
 
 Clocks
 ======
@@ -331,24 +332,25 @@ handed-off layout with the extracted parasitics of the views.
      - Latest register
      - Limit
    * - slow
-     - 2.471 ns
-     - 2.299 ns
-     - 2.699 ns
+     - 2.208 ns
+     - 1.986 ns
+     - 2.488 ns
      - 2.7 ns
    * - typical
-     - 1.554 ns
-     - 1.441 ns
-     - 1.700 ns
+     - 1.405 ns
+     - 1.268 ns
+     - 1.583 ns
      -
    * - fast
-     - 1.029 ns
-     - 0.944 ns
-     - 1.152 ns
+     - 0.941 ns
+     - 0.842 ns
+     - 1.070 ns
      -
 
-Every register meets the 2.7 ns limit at the slow corner, the latest,
-``u_regs.g_slot[3].sin_q[17]``, by 1 ps. The mean, which the port budgets count from, is 2.471 ns.
-Your budgets should allow for the full 2.7 ns.
+Every register meets the 2.7 ns limit at the slow corner. The latest,
+``u_splat.u_lane_r1c1.write2_addr_q[4]``, is reached at 2.488 ns, 0.212 ns inside the limit. The
+mean, which the port budgets count from, is 2.208 ns. Your budgets should still allow for the full
+2.7 ns.
 
 You measure them on the database and the views with::
 
@@ -535,29 +537,29 @@ the clocks running with no job (``+test=idle``). Figures are in mW.
      - Banks
      - Total
    * - full load
-     - 10.744
-     - 12.575
-     - 5.703
-     - 0.012
-     - 29.034
+     - 9.204
+     - 12.573
+     - 5.631
+     - 0.011
+     - 27.419
      - 45.374
-     - 74.407
+     - 72.793
    * - quarter load
-     - 4.961
-     - 3.935
-     - 1.730
-     - 0.012
-     - 10.637
+     - 4.894
+     - 3.934
+     - 1.710
+     - 0.011
+     - 10.550
      - 12.130
-     - 22.767
+     - 22.680
    * - idle
-     - 0.161
+     - 0.133
      - 0.086
      - 0.000
-     - 0.012
-     - 0.258
+     - 0.011
+     - 0.230
      - 0.001
-     - 0.259
+     - 0.231
 
 .. list-table:: Standard-cell power against full load
    :header-rows: 1
@@ -568,10 +570,10 @@ the clocks running with no job (``+test=idle``). Figures are in mW.
      - Figure
    * - idle / full load
      - at most 15%
-     - 0.9%
+     - 0.8%
    * - quarter load / full load
      - at most 40%
-     - 36.6%
+     - 38.5%
 
 The payload's power budget during slews between stares assumes the idle ratio. The figures are
 printed by::
@@ -645,8 +647,9 @@ Estimates and what was not run
 ==============================
 
 The tables of pins, supply pins and obstructions are generated from the LEF view of the handed-off
-layout. The figures are those of the handed-off layout (run G of the run record on clock nets across
-the bank rows), whose whole sign-off and the project's own checks pass.
+layout. The figures are those of the handed-off layout, run M of release 1.2 (run record on hold
+cells by cause and the attempts on them and on clock power). Its sign-off result is given in the
+release record.
 
 * Power is computed at the typical corner alone, so the power figures and both ratios are estimates.
 * The static IR drop follows from that power and sees each macro only through its LEF abstract, not

@@ -648,7 +648,7 @@ Scan
 ====
 
 The design has full scan in six chains, balanced within one flip-flop and stitched by location after
-global placement. With the 6,806 flip-flops of the synthesized design a chain holds 1,134 or 1,135.
+global placement. With the 6,909 flip-flops of the synthesized design a chain holds 1,151 or 1,152.
 The chains run in shift mode (``test_mode`` = 1, ``scan_en`` = 1) with both clocks at 25 MHz. The
 clock gates' test enable is ``scan_en``. The scan ports stand in the RTL with ``scan_out`` tied low
 until stitching.
@@ -959,8 +959,8 @@ any logic to the endpoints. A level is the number of cells between the port and 
 loads of the port's own net are at level 0. The root gate is the gate with no gate above it and other
 gates below it. Dummy loads are the clock tree's balancing cells, whose outputs drive nothing.
 
-The figures below are from the hand-off netlist of the handed-off layout (run G of the run record on
-clock nets across the bank rows, ``build/flow/views/tdi.v``). Both modes give the same counts, because the walk follows the
+The figures below are from the hand-off netlist of the handed-off layout (run M, release 1.2,
+``build/flow/views/tdi.v``). Both modes give the same counts, because the walk follows the
 netlist's connections.
 
 .. list-table::
@@ -979,39 +979,39 @@ netlist's connections.
      -
    * - Local gates
      - 180
-     - 4 to 14, behind 1 or 2 gates
+     - 3 to 11, behind 1 or 2 gates
      - 3
-     - 2, behind no gate
+     - 0, behind no gate
    * - Tree buffers
-     - 2,631
-     - 0 to 15
-     - 39
-     - 0 to 5
+     - 2,092
+     - 0 to 14
+     - 27
+     - 1 to 3
    * - Delay cells
-     - 114
-     - 1 to 12
-     - 3
-     - 1 to 2
+     - 24
+     - 1 to 9
+     - 4
+     - 0 to 1
    * - Dummy loads
-     - 315
-     - 9 to 16
-     - 7
-     - 2 to 6
+     - 0
+     -
+     - 0
+     -
    * - Flip-flops
      - 6,778
-     - 8 to 16
+     - 7 to 15
      - 131
-     - 5 to 6
+     - 3 to 4
    * - Bank clock pins (``A_CLK``, ``B_CLK``)
      - 16
-     - 11 to 14
+     - 13 to 15
      - 0
      -
    * - Lockup latch (``scan_lockup``)
      - 0
      -
      - 1
-     - 6
+     - 3
    * - Flagged loads
      - 0
      -
@@ -1027,11 +1027,11 @@ The two ends of the ``clk`` tree, as read::
 
     sg13g2_slgcp_1 \u_root_gate.u_cell  (.GATE(gate_enable),
         .SCE(net21010),
-        .CLK(net21061),
-        .GCLK(net21059));
+        .CLK(net23045),
+        .GCLK(net23043));
 
-    sg13g2_dllrq_1 scan_lockup (.D(net22859),
-        .GATE_N(net21433),
+    sg13g2_dllrq_1 scan_lockup (.D(net25459),
+        .GATE_N(net23179),
         .RESET_B(scan_lockup_reset),
         .Q(scan_lockup_q));
 
@@ -1063,7 +1063,7 @@ setup slack of the pair without parasitics. No endpoint of any pair is left unti
      - 16,742
      - 0
      - 16,742
-     - 1.188
+     - 1.092
      -
    * - func
      - ``clk`` to ``cfg_clk``
@@ -1071,7 +1071,7 @@ setup slack of the pair without parasitics. No endpoint of any pair is left unti
      - 0
      - 33
      - 0
-     - 6.794
+     - 6.799
      - ``acknowledge_level``, ``read_hold``
    * - func
      - ``cfg_clk`` to ``clk``
@@ -1079,7 +1079,7 @@ setup slack of the pair without parasitics. No endpoint of any pair is left unti
      - 0
      - 47
      - 0
-     - 6.789
+     - 6.786
      - ``request_fields``, ``request_level``, ``lockup_latches``
    * - func
      - ``cfg_clk`` to ``cfg_clk``
@@ -1087,7 +1087,7 @@ setup slack of the pair without parasitics. No endpoint of any pair is left unti
      - 271
      - 0
      - 271
-     - 8.517
+     - 8.443
      -
    * - shift
      - ``clk`` to ``clk``
@@ -1095,7 +1095,7 @@ setup slack of the pair without parasitics. No endpoint of any pair is left unti
      - 14,066
      - 0
      - 14,066
-     - 28.045
+     - 28.118
      -
    * - shift
      - ``clk`` to ``cfg_clk``
@@ -1103,7 +1103,7 @@ setup slack of the pair without parasitics. No endpoint of any pair is left unti
      - 0
      - 33
      - 0
-     - 6.794
+     - 6.799
      - ``acknowledge_level``, ``read_hold``
    * - shift
      - ``cfg_clk`` to ``clk``
@@ -1111,7 +1111,7 @@ setup slack of the pair without parasitics. No endpoint of any pair is left unti
      - 0
      - 47
      - 1
-     - 6.789
+     - 6.786
      - ``request_fields``, ``request_level``, ``lockup_latches``
    * - shift
      - ``cfg_clk`` to ``cfg_clk``
@@ -1119,13 +1119,13 @@ setup slack of the pair without parasitics. No endpoint of any pair is left unti
      - 264
      - 0
      - 264
-     - 18.517
+     - 18.443
      -
 
 No pair is unsafe. The one timed hold check between the two clocks is the lockup latch's in shift mode,
 which the related clocks allow. With the slow extracted parasitics of run D3 the classes and counts
-were the same; that run of the review was not repeated on run G. The worst ``clk`` to ``clk`` setup
-slack with extracted parasitics is +0.115 ns on run G, a figure that sign-off judges and this review
+were the same. That run of the review was not repeated on run M. The worst ``clk`` to ``clk`` setup
+slack with extracted parasitics is +0.163 ns on run M, a figure that sign-off judges and this review
 does not.
 
 Crossings by path group
@@ -1199,16 +1199,17 @@ variable that holds its start points. Each group in both modes carries ``set_max
      - the tester pulses both clocks in phase and the latch opens while ``cfg_clk`` is low
 
 The reset group also ends on pins without a capture clock (two in functional mode, at the test-mode
-bypass multiplexers that ``test_mode`` holds off, and four antenna diodes in shift mode). The
+bypass multiplexers that ``test_mode`` holds off, and one antenna diode in shift mode). The
 script lists them under the capture clock ``none``. An excerpt of the run::
 
-    clock_review: func request_fields     cfg_clk  clk         45  max delay 7.518, no latency      6.823  false path
-    clock_review: func acknowledge_level  clk      cfg_clk      1  max delay 7.518, no latency      6.794  false path
-    clock_review: func cfg_clk  clk      excepted        0      47       0      0    6.797  request_fields, request_level, lockup_latches
+    clock_review: func request_fields     cfg_clk  clk         45  max delay 7.518, no latency      6.821  false path
+    clock_review: func acknowledge_level  clk      cfg_clk      1  max delay 7.518, no latency      6.799  false path
+    clock_review: func cfg_clk  clk      excepted        0      47       0      0    6.786  request_fields, request_level, lockup_latches
     clock_review: shift clk and cfg_clk are related, because the tester pulses both clocks in phase at the shift frequency
     clock_review: PASS
 
-The run takes 34 to 41 s without parasitics and 64 s with the slow SPEF.
+The review took 34 s without parasitics on run M. With the slow SPEF it took 64 s on an earlier
+layout, and it was not run with parasitics on run M.
 
 Bad inputs
 ----------

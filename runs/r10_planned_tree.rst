@@ -277,7 +277,10 @@ placement and size checks and the project's insertion-delay check (a partial run
      -
 
 The two settings are now the flow's own, so a ``make signoff`` from a clean checkout of the
-commit that records this run builds run J's tree from run I's placement. The final-stage setup of
+commit that records this run builds run J's tree from run I's placement. Run K, ``make signoff`` of
+0819875 from an empty ``build/`` (88 minutes at 8 threads), gave run J's figures exactly: 1,539
+hold and 801 shift-hold cells at global route, final-stage setup -0.096 ns, 9.01 mW and 26.84 mW
+(``r12_hold.rst``). The final-stage setup of
 runs I and J differs by 0.6 ns on the same placement and nearly the same tree, so that figure is
 sensitive to the routing of a few lane-to-drain nets and one run meeting it shows little.
 

@@ -183,6 +183,22 @@ with setup repair on the bank inputs before global route, order the scan hops be
 the later leaf to the earlier one, and correct the delay cells' steps so that the latest group does
 not move.
 
+Release 1.2
+-----------
+
+Run M, ``make signoff`` of 4d57d3e from an empty ``build/`` (8 threads, about 100 minutes with the
+own checks), built run K's flow with the three missed targets in the pending list. Its routed DEF
+equals run K's:
+
+::
+
+    groute  cells 44269, of which 1539 hold buffers and 801 delay cells at scan data pins, 36834 um2
+    SIGNOFF PASS tdi: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    clock_latency: slow     2.208   1.986   2.488   0.503     2.613
+    release_targets: 3 targets missed and pending, 2 met
+    make signoff: passed
+    SIGNOFF PASS tdi: 30 passed; not applicable: frozen, rebuilt, levels, faults    (--release)
+
 Result
 ------
 

@@ -361,3 +361,63 @@ each whole sign-off run are in ``signoff.csv``, which ``signoff run --record`` w
      - 0 router
      - 837,184
      - r10_planned_tree.rst
+   * - run K, the flow of run J from an empty build/ by make signoff
+     - 0819875
+     - ECO, GDS and sign-off (goals open)
+     - +0.163
+     - 0
+     - +0.039
+     - 0
+     - 0 (KLayout deck), 0 router
+     - 837,184
+     - r12_hold.rst
+   * - trial L1, banks on leaves of their own 0.5 ns ahead, small cells above one or two loads
+     - 0819875 and r12_bank_clock.patch (first form)
+     - global route
+     - -0.260
+     - -1.472
+     - +0.063
+     - 0
+     - -
+     - -
+     - r12_hold.rst
+   * - trial L2, L1 with bank leaves on the middle level and corrected delay steps
+     - 0819875 and r12_bank_clock.patch
+     - global route
+     - -0.196
+     - -0.609
+     - +0.017
+     - 0
+     - -
+     - -
+     - r12_hold.rst
+   * - trial T3, groups balanced to within 0.05 ns
+     - 4d57d3e, CTS_SPREAD=0.05
+     - global route
+     - -0.209
+     - -0.932
+     - +0.135
+     - 0
+     - -
+     - -
+     - r12_hold.rst
+   * - trial T4, L2 with banks 1.0 ns ahead and groups within 0.05 ns
+     - 0819875 and r12_bank_clock.patch, CTS_SPREAD=0.05 CTS_BANK_ADVANCE=1.0
+     - global route
+     - -0.931
+     - -3.331
+     - +0.072
+     - 0
+     - -
+     - -
+     - r12_hold.rst
+   * - run M, release 1.2, from an empty build/ by make signoff, handed off
+     - 4d57d3e
+     - ECO, GDS and sign-off
+     - +0.163
+     - 0
+     - +0.039
+     - 0
+     - 0 (KLayout deck), 0 router
+     - 837,184
+     - r12_hold.rst
