@@ -2,7 +2,7 @@
 
 SIGNOFF_CONFIG := signoff/tdi.toml
 
-.PHONY: all ci ci-function ci-checks model-test bench signoff own-checks
+.PHONY: all ci ci-function ci-checks model-test bench signoff own-checks spare-coverage-case
 all: place
 
 # Everything that CI runs on a landing
@@ -45,11 +45,22 @@ own-checks:
 	    | tee build/checks/clock_latency.log || failed="$$failed clock_latency"; \
 	scripts/power_ratio $(FINAL_DB) $(FINAL_SPEF) || failed="$$failed power_ratio"; \
 	scripts/ir_straps $(FINAL_DB) build/signoff/tdi/power/instances.tsv || failed="$$failed ir_straps"; \
-	PENDING_LIST=signoff/pending LATENCY_LOG=build/checks/clock_latency.log POWER_LOG=build/checks/power_ratio/power.log FINAL_REPORT=build/flow/final/report.txt \
+	PENDING_LIST=signoff/pending TYPICAL_LIB=$(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib LATENCY_LOG=build/checks/clock_latency.log POWER_LOG=build/checks/power_ratio/power.log FINAL_REPORT=build/flow/final/report.txt \
 	    openroad -no_init -threads 2 -db $(FINAL_DB) -exit scripts/release_targets.tcl || failed="$$failed release_targets"; \
 	CHECK_DB=$(FINAL_DB) $(MAKE) --no-print-directory check-floorplan || failed="$$failed check_floorplan"; \
+	SPARE_DB=$(FINAL_DB) openroad -no_init -exit scripts/spare_coverage.tcl | grep "^spare_coverage:" \
+	    | tee build/checks/spare_coverage.log || failed="$$failed spare_coverage"; \
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
 	echo "own-checks: passed"
+
+# The coverage check must fail on the final database with one spare group removed.
+spare-coverage-case:
+	@mkdir -p build/checks
+	@set -o pipefail; SPARE_DB=$(FINAL_DB) SPARE_GROUP=c1_r1 SPARE_BAD_DB=build/checks/spare_removed.odb \
+	    openroad -no_init -exit tests/cases/spare_coverage/remove_group.tcl | grep "^remove_group:"
+	@set -o pipefail; if SPARE_DB=build/checks/spare_removed.odb openroad -no_init -exit scripts/spare_coverage.tcl \
+	    | grep "^spare_coverage:"; then echo "spare-coverage-case: the check passed a layout without group c1_r1"; exit 1; \
+	    else echo "spare-coverage-case: the check failed, as it must"; fi
 
 # the testbench alone, while working
 bench:

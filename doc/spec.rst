@@ -1333,6 +1333,160 @@ first header beats of successive 16-frame stacks with the result port always rea
 The divider tail and the result stream overlap the next stack, so they do not count. A clear pass is
 not part of a regular stack.
 
+Spare cells and engineering changes
+===================================
+
+The base layers hold groups of spare cells and a decap fill, so that a fault found after the base
+masks are made can be fixed by a change to the metal and via layers alone. Such a change starts from
+the routed database of a release, which ``make signoff`` rebuilds exactly from its commit (see
+Rebuilding a release below).
+
+Spare groups
+------------
+
+Every group holds the same eleven gates and flip-flops, chosen for the changes that a block like this
+one usually needs after tape-out: a new register bit or pipeline stage, a status or control condition,
+a fix to a stream's framing, and a rounding or saturation case at the drain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 8 52
+
+   * - Kind
+     - Cell
+     - Count
+     - Typical use
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a register bit, a pipeline stage or a counter bit, with reset, as every register of the block
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 2
+     - a polarity fix, the inverted form of a condition
+   * - ``nand2``, ``nor2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - gating a condition, and wider AND and OR terms built from pairs
+   * - ``aoi21``, ``oai21``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - adding a term to an existing select, as in a register read path
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+     - a bypass or a hold path
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 1
+     - a counter bit, a compare or an inverted polarity under control
+   * - ``buf4``
+     - ``sg13g2_buf_4``
+     - 1
+     - a repeater on a new long wire, or a stronger driver
+   * - ``tielo``
+     - ``sg13g2_tielo``
+     - 4
+     - hold the group's inputs
+   * - ``tiehi``
+     - ``sg13g2_tiehi``
+     - 1
+     - a constant 1 for a change, output left open
+
+Every input of a group, the flip-flops' clock, reset, scan enable and scan data included, is tied
+low by the group's ``sg13g2_tielo`` cells, at most eight inputs each, the library's fanout limit. The
+flip-flops are therefore held in reset with their clocks stopped, and no spare cell switches. Every
+output is left open. A spare flip-flop has no clock, so the scan stitcher, which takes flip-flops by
+their clock, leaves it off the chains, and the clock tree never reaches it. A change that uses a
+spare cell disconnects the inputs that it needs from the tie net and connects them to the logic.
+
+The cells are named ``spare_c<column>_r<row>_<kind><index>``, for example ``spare_c6_r1_mux2`` or
+``spare_c6_r1_flop0``, and their tie nets ``spare_c<column>_r<row>_low<index>``. They enter the
+layout as ``FIRM`` instances in the global placement stage (``flow/spares.tcl``), after the ports are
+buffered and before the placer runs, so that the logic is placed around them and their places do not
+depend on it. Every spare cell but the flip-flops is ``dont_touch``, which keeps the resizer away.
+The flip-flops are left free, because the clock tree builder stops on a ``dont_touch`` flip-flop.
+The project's own checks of gating, clocks and scan count a flip-flop as spare only when it has a
+spare name and its clock pin is held by a tie cell, and report the count apart.
+
+Each group lies in one cell row, 67.2 um long. The groups stand at the middles of the cells of a
+grid of 9 columns and 7 rows over the core, at a pitch of 211.0 x 192.8 um. A grid point that falls in
+a lane's keep-out moves out of it by the shorter of two moves: to the middle of the nearest lane
+channel, or west past the keep-out's edge. The five groups of the top bank row land on the same
+places as those of the row below in the channel between the two top lanes, and are dropped. This
+leaves 58 groups, 638 spare gates and flip-flops (2.2% of the 28,549 logic cells of release 1.2)
+and 290 tie cells, 14,735 um^2 in all.
+
+Every point of the cell rows lies within 147.9 um of the middle of a group, measured between centers,
+which is within the planned distance of 150 um. A change wires at most about 1.4 times that in
+Manhattan distance, about 210 um, to its nearest group. The own check ``spare_coverage`` measures,
+for each kind, the largest distance from a logic cell to the nearest group that holds the kind, and
+counts the kinds.
+
+Walking a change through the plan
+---------------------------------
+
+As an example, an option bit 2 in the control register (0x100) sets ``m_axis_tlast`` also on the
+last beat of each output row (beat 16 j + 15).
+
+* Register side. The option needs one flip-flop near ``u_regs``, clocked by the control register's
+  gated clock (``u_regs.u_control_gate``), with its data from ``u_regs.wdata_q[2]`` and its reset from
+  the compute reset net. Reading it back adds one term to the read data's bit 2: an ``aoi21`` with an
+  ``inv``, fed by the decode of the control address. The group nearest the register block holds all
+  of these.
+* Egress side. The egress has no row count, since the drain carries only the tile's last-beat flag
+  to it. The change therefore adds a 4-bit count of the beats taken into the output register, clocked
+  by the output register's gated clock: four flip-flops, three ``xor2`` and a ``nand2`` for the count,
+  a ``nand2`` pair and a ``nor2`` for the compare with 15, and an ``oai21`` with an ``inv`` to OR the
+  gated compare into ``m_axis_tlast``. The groups in columns 6 to 8 of grid rows 0 to 2 lie around
+  the drain and egress, and the nearest three of them hold every one of those cells.
+* Between them. The option bit crosses about 1.1 mm from the register block to the egress, with a
+  ``buf4`` from a group on the way as a repeater. The bit changes only by a register write, while
+  the egress is idle, but the wire is still timed as an ordinary path of ``clk``.
+
+The count is why each group holds two flip-flops. With one, the change would take flip-flops from
+five groups up to 400 um apart.
+
+Decap fill
+----------
+
+Free row space takes ``sg13g2_decap_8`` and ``sg13g2_decap_4`` cells up to 200 pF, about the
+capacitance that the block switches in one cycle at full load (36 mW at 1.2 V and 133 MHz is
+188 pF). The detailed routing stage places them before the first route, with ``insert_decap``,
+which fills the row gaps in the order of their static drop from ``analyze_power_grid``, so that the
+gaps beside the clock tree's buffers and the busiest logic are filled first. A decap cell placed
+beside routed pins breaks rule M1.b, which is why the fill comes before routing and the plain filler
+cells after it. The decap cells are fixed, so that the ECO rounds place their cells around them,
+and the ECO rounds remove only the filler cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Capacitance per cell, typical corner, 1.2 V
+     - ``sg13g2_decap_8`` 35.5 fF, ``sg13g2_decap_4`` 17.9 fF, from ``scripts/decap_capacitance``
+       (an AC simulation of the kit's transistor netlist with its typical models, an estimate that
+       leaves out the wiring)
+   * - Leakage per cell, typical corner
+     - ``sg13g2_decap_8`` 0.79 nW, ``sg13g2_decap_4`` 0.40 nW, from the typical Liberty
+   * - Planned total
+     - 200 pF, about 5,700 ``sg13g2_decap_8`` or 72,000 um^2, 3.7% of the 1,947,962 um^2 outside the
+       macros, with about 5 uW of leakage at the typical corner
+   * - Measured
+     - the figures of the release in doc/integration.rst
+
+Rebuilding a release
+--------------------
+
+Every stage runs at a pinned thread count (``NUM_CORES``, 7), and the flow has no other source of
+variation, so a build of one commit from an empty ``build/`` gives the same layout. Each release
+records the MD5 checksums of its routed DEF (``build/flow/eco/tdi.def``) and of its GDS
+(``build/flow/eco/tdi.gds``), and a second build from an empty ``build/`` must give the same
+checksums before the release is named. A metal-only change then starts from the rebuilt
+``build/flow/eco/tdi.odb``.
+
 Verification
 ============
 

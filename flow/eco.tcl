@@ -390,7 +390,12 @@ proc trade_hold_cells {margin setup_margin} {
 # Hold keeps a margin of its own, since the timing is extracted here. Nothing here estimates
 # parasitics from global routes, so the resizer opens no incremental route of its own inside
 # this one.
-remove_fillers
+# Take out the filler cells alone, since remove_fillers would take the decap cells too.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+        odb::dbInst_destroy $inst
+    }
+}
 global_route -start_incremental
 if {$::env(ECO_FROM) eq "final"} {
     trim_clock_latency $::env(ECO_LATENCY_LIMIT)

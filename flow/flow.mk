@@ -6,8 +6,9 @@ export FLOW_DIR
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-# Pin the thread count, because the machine is shared.
-NUM_CORES := 8
+# Pin the thread count: a run repeats exactly only at a fixed count, and two runs side by side
+# fit the machine at seven threads each.
+NUM_CORES := 7
 export NUM_CORES
 OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 
@@ -84,6 +85,12 @@ export LAYER_CAPACITANCE := Metal2 1.46e-4 Metal3 1.72e-4 Metal4 1.58e-4 Metal5 
 # arrivals of run H's routed tree (spread of 0.08 ns at the slow corner and 0.04 ns at the fast).
 export CLOCK_WIRE_RC := slow {0.50e-3 2.2e-4} typical {0.45e-3 1.9e-4} fast {0.40e-3 1.6e-4}
 PLACE_SETTINGS := DONT_USE_CELLS PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYER_CAPACITANCE
+
+# Spare groups stand on a grid of this many columns and rows over the core, so that no logic cell
+# lies more than 150 um from the middle of the nearest group (doc/spec.rst, Spare cells).
+export SPARE_COLUMNS := 9
+export SPARE_ROWS := 7
+SPARE_SETTINGS := SPARE_COLUMNS SPARE_ROWS
 
 # clock tree
 # The first buffer builds the gate buffers, leaf drivers and the last distribution level, and
@@ -172,7 +179,7 @@ $(FLOW_DIR)/grid/tdi.odb: $(FLOW_DIR)/grid/inputs.md5
 floorplan: $(FLOW_DIR)/grid/tdi.odb
 
 # global placement, scan stitching by location, then repair and detailed placement
-$(eval $(call checksums,global,$(SESSION) flow/global_place.tcl $(SDC_FILES) $(FLOW_DIR)/grid/tdi.odb,$(PLACE_SETTINGS)))
+$(eval $(call checksums,global,$(SESSION) flow/global_place.tcl flow/spares.tcl $(SDC_FILES) $(FLOW_DIR)/grid/tdi.odb,$(PLACE_SETTINGS) $(SPARE_SETTINGS)))
 $(FLOW_DIR)/global/tdi.odb: $(FLOW_DIR)/global/inputs.md5
 	$(call openroad_stage,global,global_place)
 

@@ -51,6 +51,10 @@ remove_buffers
 # buffer every port
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
+# spare cell groups
+file mkdir $build_dir/global
+source flow/spares.tcl
+
 # global placement
 global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driven
 

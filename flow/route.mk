@@ -24,7 +24,11 @@ groute: $(FLOW_DIR)/groute/tdi.odb
 
 # detailed routing
 export DROUTE_ANTENNA_ROUNDS := 3
-DROUTE_SETTINGS := DROUTE_ANTENNA_ROUNDS NUM_CORES
+# Decap cells with their capacitance in fF at the typical corner, from scripts/decap_capacitance,
+# and the total in pF: about what the block switches in a cycle at full load (doc/spec.rst).
+export DECAP_CELLS := sg13g2_decap_8 35.5 sg13g2_decap_4 17.9
+export DECAP_TARGET_PF := 200
+DROUTE_SETTINGS := DROUTE_ANTENNA_ROUNDS NUM_CORES DECAP_CELLS DECAP_TARGET_PF
 
 $(eval $(call checksums,droute,$(SESSION) flow/route_detail.tcl $(FLOW_DIR)/groute/tdi.odb,$(DROUTE_SETTINGS)))
 $(FLOW_DIR)/droute/tdi.odb: $(FLOW_DIR)/droute/inputs.md5

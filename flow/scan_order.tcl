@@ -83,8 +83,9 @@ proc trace_scan_chains {block} {
             dict set chained $element 1
         }
     }
+    # The spare groups' flip-flops stay off the chains.
     foreach inst [$block getInsts] {
-        if {[$inst findITerm SCD] ne "NULL" && ![dict exists $chained $inst]} {
+        if {[$inst findITerm SCD] ne "NULL" && ![dict exists $chained $inst] && ![string match spare_* [$inst getName]]} {
             error "[$inst getName] is on no chain"
         }
     }

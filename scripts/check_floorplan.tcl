@@ -20,6 +20,16 @@ proc microns {value} {
     return [ord::dbu_to_microns $value]
 }
 
+# A spare flip-flop is named spare_* and has its clock pin held by a tie cell.
+proc spare_flop {inst} {
+    set clock [$inst findITerm CLK]
+    if {![string match spare_* [$inst getName]] || $clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        return 0
+    }
+    set driver [[$clock getNet] getFirstOutput]
+    return [expr {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+
 read_db $database
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -379,11 +389,17 @@ foreach name [lsort -dictionary $scan_inputs] {
     lappend lengths $flops
 }
 set loose 0
+set spares 0
 foreach inst [$block getInsts] {
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![dict exists $on_chain $inst]} {
-        incr loose
+        if {[spare_flop $inst]} {
+            incr spares
+        } else {
+            incr loose
+        }
     }
 }
+puts "check_floorplan: $spares spare flip-flops off the chains"
 if {$loose} {
     lappend chain_faults "$loose scan flip-flops on no chain"
 }

@@ -155,6 +155,23 @@ set sram_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set failures {}
 set masters {}
 
+# A spare flip-flop is named spare_* and has its clock pin held by a tie cell.
+proc spare_flop {cell} {
+    if {![string match spare_* [get_full_name $cell]]} {
+        return 0
+    }
+    set net [get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "lib_pin_name==CLK"]]
+    if {$net eq ""} {
+        return 0
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        if {[string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 try {
     # read the slow Liberty of the cells and of the macros the netlist uses
     foreach file [list $netlist {*}$sdc_files $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib {*}$spef] {
@@ -380,12 +397,15 @@ try {
 
         # register clock pins that no clock reaches
         set unclocked {}
+        set spares 0
         foreach pin [all_registers -clock_pins] {
-            if {![dict exists $reached [get_full_name $pin]]} {
+            if {[spare_flop [get_cells -of_objects $pin]]} {
+                incr spares
+            } elseif {![dict exists $reached [get_full_name $pin]]} {
                 lappend unclocked [get_full_name $pin]
             }
         }
-        puts "clock_review: $mode register clock pins reached by no clock: [llength $unclocked]"
+        puts "clock_review: $mode register clock pins reached by no clock: [llength $unclocked], spare flip-flops with tied clocks: $spares"
         foreach pin [lrange $unclocked 0 9] {
             lappend failures "$mode no clock reaches register clock pin $pin"
         }

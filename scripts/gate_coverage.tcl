@@ -24,6 +24,23 @@ foreach lib [glob -nocomplain $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/l
 read_verilog $netlist
 link_design $top
 
+# A spare flip-flop is named spare_* and has its clock pin held by a tie cell.
+proc spare_flop {cell} {
+    if {![string match spare_* [get_full_name $cell]]} {
+        return 0
+    }
+    set net [get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "lib_pin_name==CLK"]]
+    if {$net eq ""} {
+        return 0
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        if {[string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Walk back from a clock pin to the first clock gate or port
 proc clock_source {pin} {
   global gate_masters pass_masters
@@ -52,7 +69,12 @@ proc clock_source {pin} {
 # Classify every flip-flop
 set counts [dict create local 0 root 0 ungated 0]
 set ungated {}
+set spares 0
 foreach clock_pin [all_registers -edge_triggered -clock_pins] {
+  if {[spare_flop [get_cells -of_objects $clock_pin]]} {
+    incr spares
+    continue
+  }
   lassign [clock_source $clock_pin] kind gate
   if {$kind ne "gate"} {
     dict incr counts ungated
@@ -78,6 +100,7 @@ set local_pct [expr {100.0 * [dict get $counts local] / $total}]
 puts [format "gate_coverage: flip-flops %d, behind a local gate %d, behind the root gate only %d, ungated %d" \
   $total [dict get $counts local] [dict get $counts root] [dict get $counts ungated]]
 puts [format "gate_coverage: gated %.1f%% (limit %.1f%%), behind a local gate %.1f%%" $gated_pct $min_gated $local_pct]
+puts "gate_coverage: spare flip-flops with tied clocks, not counted: $spares"
 foreach name [lrange [lsort $ungated] 0 19] {
   puts "gate_coverage: ungated $name"
 }

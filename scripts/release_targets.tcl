@@ -16,17 +16,23 @@ proc read_file {path} {
     return $text
 }
 
-# Targets of release 1.2, each with release 1.1's figure (run G) and the key under which the
-# project's pending list (signoff/pending) holds it once three attempts have missed it. A missed
-# target passes only while that list holds its key and the figure is no worse than release 1.1's.
+# Targets of release 1.3, each with release 1.2's figure (run M, as these scripts measure it) and
+# the key under which the project's pending list (signoff/pending) holds it once three attempts
+# have missed it. A missed target passes only while that list holds its key and the figure is no
+# worse than release 1.2's, with the leakage of the spare and decap cells allowed on top of the
+# standard-cell power. Cell area counts the placed cells without the spare, decap and filler cells,
+# and may grow 1% over release 1.2's. Decap capacitance may fall short of its plan by less than one
+# cell, where insert_decap stops.
 set targets {
-    latest_ns      {max 2.55  2.699  latency_target      "latest compute register, slow corner, extracted"}
-    clock_mw       {max 8.6   10.744 clock_power_target  "clock network power, full load, typical"}
-    cells_mw       {max 26.5  29.034 cell_power_target   "standard-cell power, full load, typical"}
-    hold_cells     {max 1000  3419   hold_cell_target    "hold and shift-hold delay cells in the handed-off layout"}
-    final_setup_ns {min -0.10 -0.397 final_setup_target  "setup at the final stage, before the ECO rounds"}
+    latest_ns      {max 2.55   2.488  latency_target      "latest compute register, slow corner, extracted"}
+    clock_mw       {max 8.6    9.204  clock_power_target  "clock network power, full load, typical"}
+    cells_mw       {max 26.5   27.419 cell_power_target   "standard-cell power, full load, typical"}
+    hold_cells     {max 1000   2341   hold_cell_target    "hold and shift-hold delay cells in the handed-off layout"}
+    final_setup_ns {min -0.10  -0.096 final_setup_target  "setup at the final stage, before the ECO rounds"}
+    base_area_um2  {max 845556 837184 base_area_target    "cell area without spare and decap cells, um2"}
+    decap_pf       {min 199.9  0      decap_target        "decap capacitance, typical, pF"}
 }
-foreach name {LATENCY_LOG POWER_LOG FINAL_REPORT PENDING_LIST} {
+foreach name {LATENCY_LOG POWER_LOG FINAL_REPORT PENDING_LIST TYPICAL_LIB DECAP_CELLS} {
     if {![info exists ::env($name)]} {
         fail "$name is not set"
     }
@@ -82,6 +88,54 @@ if {![regexp -line {^slow\s+setup WNS\s+(-?[0-9.]+) ns} $text -> setup]} {
 dict set figures final_setup_ns $setup
 puts "release_targets: final stage setup $setup ns"
 
+# Add up the cell areas, and the decap capacitance and the spare and decap leakage at typical.
+set liberty [read_file $::env(TYPICAL_LIB)]
+proc leakage_nw {master} {
+    global liberty leakages
+    if {![dict exists $leakages $master]} {
+        set pattern [string map [list MASTER $master] {cell \("?MASTER"?\) \x7b[^\x7d]*cell_leakage_power : ([0-9.eE+-]+)}]
+        if {![regexp $pattern $liberty -> picowatts]} {
+            fail "no leakage of $master in $::env(TYPICAL_LIB)"
+        }
+        dict set leakages $master [expr {$picowatts / 1000.0}]
+    }
+    return [dict get $leakages $master]
+}
+set leakages {}
+set decap_cells [dict create {*}$::env(DECAP_CELLS)]
+set base_area 0.0
+set spare_area 0.0
+set decap_area 0.0
+set decap_pf 0.0
+set extra_nw 0.0
+set spares 0
+set decaps 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} continue
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[dict exists $decap_cells $name]} {
+        set decap_area [expr {$decap_area + $area}]
+        set decap_pf [expr {$decap_pf + [dict get $decap_cells $name] / 1000.0}]
+        set extra_nw [expr {$extra_nw + [leakage_nw $name]}]
+        incr decaps
+    } elseif {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        set extra_nw [expr {$extra_nw + [leakage_nw $name]}]
+        incr spares
+    } elseif {[$master getType] ne "CORE_SPACER"} {
+        set base_area [expr {$base_area + $area}]
+    }
+}
+dict set figures base_area_um2 [format %.0f $base_area]
+dict set figures decap_pf [format %.1f $decap_pf]
+puts [format "release_targets: cell area %.0f um2 without and %.0f um2 with the %d spare cells; %d decap cells, %.0f um2" \
+    $base_area [expr {$base_area + $spare_area}] $spares $decaps $decap_area]
+puts [format "release_targets: spare and decap leakage at typical %.4f mW, allowed on the standard-cell power" \
+    [expr {$extra_nw / 1e6}]]
+set allowances [dict create cells_mw [expr {$extra_nw / 1e6}]]
+
 # the project's own keys in the pending list: the first word of a line, without a colon
 set pending {}
 foreach line [split [read_file $::env(PENDING_LIST)] "\n"] {
@@ -98,6 +152,9 @@ dict for {name target} $targets {
     lassign $target side bound previous key description
     set value [dict get $figures $name]
     set met [expr {$side eq "max" ? $value <= $bound : $value >= $bound}]
+    if {[dict exists $allowances $name]} {
+        set previous [format %.3f [expr {$previous + [dict get $allowances $name]}]]
+    }
     set no_worse [expr {$side eq "max" ? $value <= $previous : $value >= $previous}]
     if {$met} {
         set verdict "met"
@@ -105,17 +162,17 @@ dict for {name target} $targets {
         set verdict "MISSED, not in the pending list"
         incr failed
     } elseif {!$no_worse} {
-        set verdict "MISSED, pending as $key, and worse than release 1.1 ($previous)"
+        set verdict "MISSED, pending as $key, and worse than release 1.2 ($previous)"
         incr failed
     } else {
-        set verdict "missed, pending as $key, no worse than release 1.1 ($previous)"
+        set verdict "missed, pending as $key, no worse than release 1.2 ($previous)"
         incr held
     }
     puts [format "release_targets: %-58s %10s  target %s %s  %s" $description $value \
         [expr {$side eq "max" ? "at most" : "at least"}] $bound $verdict]
 }
 if {$failed} {
-    fail "$failed targets missed without a pending entry, or worse than release 1.1"
+    fail "$failed targets missed without a pending entry, or worse than release 1.2"
 }
 puts "release_targets: $held targets missed and pending, [expr {[dict size $targets] - $held}] met"
 puts "release_targets: PASS"

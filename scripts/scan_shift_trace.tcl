@@ -48,6 +48,23 @@ set netlist $::env(NETLIST)
 set top [expr {[info exists ::env(TOP)] ? $::env(TOP) : "tdi"}]
 set platform /opt/orfs/flow/platforms/ihp-sg13g2
 
+# A spare flip-flop is named spare_* and has its clock pin held by a tie cell.
+proc spare_flop {cell} {
+    if {![string match spare_* [get_full_name $cell]]} {
+        return 0
+    }
+    set net [get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "lib_pin_name==CLK"]]
+    if {$net eq ""} {
+        return 0
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        if {[string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 try {
     foreach file [list $netlist $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib] {
         if {![file readable $file]} {
@@ -71,14 +88,17 @@ try {
     }
     set scan_flops {}
     set plain_flops 0
+    set spare_flops 0
     foreach cell [all_registers -edge_triggered -cells] {
-        if {[llength [get_pins -quiet -of_objects $cell -filter "lib_pin_name==SCD"]] > 0} {
+        if {[spare_flop $cell]} {
+            incr spare_flops
+        } elseif {[llength [get_pins -quiet -of_objects $cell -filter "lib_pin_name==SCD"]] > 0} {
             dict set scan_flops [get_full_name $cell] ""
         } elseif {![get_property [get_lib_cells -of_objects $cell] is_memory]} {
             incr plain_flops
         }
     }
-    puts "scan_shift: [dict size $scan_flops] scan flops, $plain_flops flops without scan, [dict size $latches] latches"
+    puts "scan_shift: [dict size $scan_flops] scan flops, $plain_flops flops without scan, [dict size $latches] latches, $spare_flops spare flops off the chains"
 
     # walk each chain from its scan input
     set inputs [lsort -dictionary [lmap port [get_ports -quiet scan_in*] {get_full_name $port}]]

@@ -119,15 +119,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after synthesis and stitched after global placement"
 
-# Targets of release 1.2, against release 1.1 (run G: mean 2.471 ns and cell area 867,880 um2 as
-# sign-off measures them). The latest register, the hold cells, the final stage's setup and the
-# clock-network and standard-cell power at full load are held by scripts/release_targets.tcl:
-# the two power targets, 8.6 and 26.5 mW, were missed by three attempts and stand in the
-# project's pending list, so that check holds them no worse than release 1.1.
+# Targets of release 1.3, against release 1.2 (run M: mean 2.208 ns and cell area 837,184 um2 as
+# sign-off measures them). The mean arrival keeps release 1.2's target. The cell area may grow 1%
+# over release 1.2 (845,556 um2) besides the 14,734 um2 of the 58 spare groups, which sign-off
+# counts and the decap cells, which it does not. The latest register, the hold cells, the final
+# stage's setup, the decap capacitance, the cell area without spares and the clock-network and
+# standard-cell power at full load are held by scripts/release_targets.tcl: the two power targets
+# and the hold cells stand in the project's pending list, so that check holds them no worse than
+# release 1.2.
 [[goal]]
 figure = "clock_arrival_clk_func_slow_1p08V_125C_ns"
 max = 2.40
 
 [[goal]]
 figure = "cell_area_um2"
-max = 867879
+max = 860290
