@@ -7,7 +7,11 @@ it. Every finding below has a failing case that can be shown, and its fix is now
 specification. R1 to R9 come from the first review, and C1 to C3 from a second reading of the plan.
 Later changes to the architecture get the same review and add rows here. T1 to T8 come from the
 review of the planned clock tree (the specification's Clock tree section), which had only the
-requirements and that plan to work from.
+requirements and that plan to work from. S1 to S13 come from the review of the plan for spare
+cells, decap fill and exact rebuilds (the specification's Spare cells and engineering changes
+section, with its Floorplan section), which had the requirements and that plan alone. After the
+review the groups moved from before global placement to just after it, for the reason that the
+specification gives, which changes none of the findings.
 
 The covering runs are testbench runs (``+test=NAME``), flow stages and the project's own scripts.
 Items marked planned are checks on layout databases that do not exist yet.
@@ -161,8 +165,10 @@ Items marked planned are checks on layout databases that do not exist yet.
        buffer drives across bank rows.
      - medium
      - Open. Leaves and leaf drivers never group two strips, but a gate buffer does, and its wire
-       goes round the banks. Cloning the gate once per channel is the fix, and was not made.
-     - ``straddling`` count in the tree stage report, run I
+       goes round the banks. Cloning the gate once per channel is the fix. It was not made when
+       release 1.3 placed the base layers anew, which changed only the spare groups, the decap fill
+       and the scan order.
+     - ``straddling`` count in the tree stage report, runs I and P
    * - T4
      - Free-running leaves placed beside the port buffer would drive registers up to 970 um away.
      - medium
@@ -197,3 +203,87 @@ Items marked planned are checks on layout databases that do not exist yet.
      - The tree stage computes the passages from the banks' own positions, so the missing east
        passage is never used. The specification no longer names it.
      - ``bank_rows`` in ``flow/cts.tcl``, run I
+   * - S1
+     - Grid points 7.94 um west of the bank block's edge are not moved, so a 67.2 um group centred
+       there would cover the sum banks of three lanes by 25.66 um.
+     - high
+     - Each group takes the free row place nearest its point whose whole length is clear of the
+       keep-outs and the fixed cells (``flow/spares.tcl``). The plan now says so.
+     - global placement stage, sign-off ``placement``, own check ``spare_coverage``, runs N, P and Q
+   * - S2
+     - The plan gave the block the whole 2.5% static drop from its TopMetal1 pins, so any drop in
+       the chip's grid above them breaks the limit.
+     - high
+     - The block takes 1.0% and leaves 1.5% to the chip. ``signoff/tdi.toml`` holds the
+       ``ir_drop_pct`` figure to 1.0% as a goal.
+     - sign-off ``ir`` and goals, runs P and Q
+   * - S3
+     - KLayout writes the time into the GDS, so two writes of one layout have different checksums.
+     - high
+     - ``flow/gds.py`` writes the GDS without time stamps.
+     - GDS and DEF checksums of runs P and Q
+   * - S4
+     - In the example change, a count compared with 15 after the load flags beat 16 j + 14, and an
+       OR on the port path takes 1.27 ns, past the 3.4 ns output budget.
+     - medium
+     - The change ORs into the data input of the output register's last flag, and the count's value
+       while a beat is loaded is that beat's column. The cell list was recounted.
+     - plan only, as the change itself comes later
+   * - S5
+     - The example's option bit has no stated clock domain, and the register port is on
+       ``cfg_clk``.
+     - medium
+     - The plan states that the control register is in ``u_regs`` on ``clk``, behind the crossing,
+       so the bit needs no synchronizer.
+     - plan only, as the change itself comes later
+   * - S6
+     - A spare flip-flop that is not ``dont_touch`` is removed by ``eliminate_dead_logic``.
+     - medium
+     - None in the flow, which never runs that command. The coverage check fails when a group lacks
+       any cell of its mix, so a removed flip-flop shows.
+     - own check ``spare_coverage`` (116 flip-flops at every stage of run N)
+   * - S7
+     - Tie-clocked flip-flops show as unclocked register pins in ``check_setup``, the gating count
+       leaves them out, and a flip-flop used by a change stays off the chains.
+     - medium
+     - Sign-off's ``constrained`` check passed with them, so no entry is needed. The gating check
+       gives its figure with and without the spares. The plan says that a change stitches each
+       flip-flop that it uses into a chain.
+     - sign-off ``constrained``, own check ``gate_coverage``, runs N, P and Q
+   * - S8
+     - The platform's filler list holds decap cells, which would put 3.1 nF beside routed pins.
+     - medium
+     - No change needed. ``FILL_CELLS`` in ``flow/route.mk`` names filler cells alone.
+     - sign-off ``drc``, runs N, P and Q
+   * - S9
+     - The flow's ECO rounds add and move cells, so they are not metal-only, and the decap fill
+       takes the room that repair needs beside the busiest logic.
+     - medium
+     - The plan says that the ECO rounds are the last steps of the base layers, before the masks,
+       and that a change after the masks reconnects spare cells only. The rounds keep the decap
+       cells and place their own cells around them.
+     - ECO stage reports, sign-off ``slack``, runs N, P and Q
+   * - S10
+     - The exact rebuild depends on the tool and kit versions, which the plan did not record.
+     - medium
+     - Each release records the versions of OpenROAD, Yosys, KLayout and the signoff command.
+     - ``runs/releases.rst``, release 1.3
+   * - S11
+     - A bank blocks 37 rows (139.86 um), so a lane is 230.58 um high, the bank block 922 um and
+       the southern band 427 um, not 911 and 431.
+     - low
+     - The floorplan's figures are corrected. The grid and the groups were computed from the
+       database, so they do not change.
+     - own check ``check_floorplan``
+   * - S12
+     - Cell rows in the 30 um gap between the bank columns would lie 210 um from any group.
+     - low
+     - No change needed. Each lane's keep-out covers the gap, and its rows are removed
+       (``flow/macros.tcl``).
+     - own check ``check_floorplan`` (keep-outs)
+   * - S13
+     - 200 pF of decap alone would droop about 48% while supplying one cycle's 188 pF of switched
+       charge, so the plan's reason for the amount does not hold.
+     - low
+     - The plan gives 200 pF as a fill amount of that order, not a droop margin.
+     - plan only

@@ -705,9 +705,10 @@ Each lane is one row holding its sum macro and its weight macro side by side, un
 30 um gap between them for a supply stripe. That row is 702.83 + 30 + 419.95 = 1,152.78 um wide. The
 macros' pins sit on their bottom edge, with the data bits spread along it and the address, controls
 and clock near the middle. Below each row a channel of 24 cell rows (90.72 um) holds the lane's
-products, read-data registers, forward selects, adders and hold buffers. One lane is 136.97 + 90.72 =
-227.69 um high and the four lanes form a block of about 1,153 x 911 um against the north and east core
-edges. This leaves a western band 746 um wide and a southern band 431 um high. The area outside the
+products, read-data registers, forward selects, adders and hold buffers. A bank blocks the 37 rows
+(139.86 um) that it touches, so one lane is 139.86 + 90.72 = 230.58 um high, and the four lanes form
+a block of about 1,153 x 922 um against the north and east core edges. This leaves a western band
+746 um wide and a southern band 427 um high. The area outside the
 macros is 1,947,962 um^2, so the cells fill 39% of it.
 
 ::
@@ -785,8 +786,8 @@ Layers
    * - TopMetal2
      - not used, left to the chip
 
-Static IR drop is at most 2.5% per rail, counted from the TopMetal1 pins. The chip's own drop above
-those pins is outside this budget.
+Static IR drop is at most 2.5% per rail. The drops of the block and of the chip's grid above it add,
+so the block takes 1.0%, counted from its TopMetal1 pins, and leaves 1.5% to the chip.
 
 Clock tree
 ==========
@@ -1402,9 +1403,12 @@ spare cell disconnects the inputs that it needs from the tie net and connects th
 
 The cells are named ``spare_c<column>_r<row>_<kind><index>``, for example ``spare_c6_r1_mux2`` or
 ``spare_c6_r1_flop0``, and their tie nets ``spare_c<column>_r<row>_low<index>``. They enter the
-layout as ``FIRM`` instances in the global placement stage (``flow/spares.tcl``), after the ports are
-buffered and before the placer runs, so that the logic is placed around them and their places do not
-depend on it. Every spare cell but the flip-flops is ``dont_touch``, which keeps the resizer away.
+layout as ``FIRM`` instances at the end of the global placement stage (``flow/spares.tcl``), after
+the placer has run and before the placement stage legalizes the cells. Their places do not depend
+on the logic, and the logic keeps the global placement that it takes without them, so that
+legalization moves only the few cells under a group. Groups fixed before global placement moved
+every cell instead, and one lane's adder came out split across its bank row, with its clock
+0.2 ns late. Every spare cell but the flip-flops is ``dont_touch``, which keeps the resizer away.
 The flip-flops are left free, because the clock tree builder stops on a ``dont_touch`` flip-flop.
 The project's own checks of gating, clocks and scan count a flip-flop as spare only when it has a
 spare name and its clock pin is held by a tie cell, and report the count apart.
@@ -1412,8 +1416,10 @@ spare name and its clock pin is held by a tie cell, and report the count apart.
 Each group lies in one cell row, 67.2 um long. The groups stand at the middles of the cells of a
 grid of 9 columns and 7 rows over the core, at a pitch of 211.0 x 192.8 um. A grid point that falls in
 a lane's keep-out moves out of it by the shorter of two moves: to the middle of the nearest lane
-channel, or west past the keep-out's edge. The five groups of the top bank row land on the same
-places as those of the row below in the channel between the two top lanes, and are dropped. This
+channel, or west past the keep-out's edge by half a group. The five groups of the top bank row land
+on the same places as those of the row below in the channel between the two top lanes, and are
+dropped. Each group then takes the free row place nearest its point whose whole length is clear of
+the keep-outs and of the fixed cells, so a group never overlaps a bank. This
 leaves 58 groups, 638 spare gates and flip-flops (2.2% of the 28,549 logic cells of release 1.2)
 and 290 tie cells, 14,735 um^2 in all.
 
@@ -1427,7 +1433,8 @@ Walking a change through the plan
 ---------------------------------
 
 As an example, an option bit 2 in the control register (0x100) sets ``m_axis_tlast`` also on the
-last beat of each output row (beat 16 j + 15).
+last beat of each output row (beat 16 j + 15). The control register lies in ``u_regs`` on ``clk``,
+behind the crossing from the register port, so the option bit needs no synchronizer.
 
 * Register side. The option needs one flip-flop near ``u_regs``, clocked by the control register's
   gated clock (``u_regs.u_control_gate``), with its data from ``u_regs.wdata_q[2]`` and its reset from
@@ -1436,23 +1443,33 @@ last beat of each output row (beat 16 j + 15).
   of these.
 * Egress side. The egress has no row count, since the drain carries only the tile's last-beat flag
   to it. The change therefore adds a 4-bit count of the beats taken into the output register, clocked
-  by the output register's gated clock: four flip-flops, three ``xor2`` and a ``nand2`` for the count,
-  a ``nand2`` pair and a ``nor2`` for the compare with 15, and an ``oai21`` with an ``inv`` to OR the
-  gated compare into ``m_axis_tlast``. The groups in columns 6 to 8 of grid rows 0 to 2 lie around
-  the drain and egress, and the nearest three of them hold every one of those cells.
-* Between them. The option bit crosses about 1.1 mm from the register block to the egress, with a
-  ``buf4`` from a group on the way as a repeater. The bit changes only by a register write, while
-  the egress is idle, but the wire is still timed as an ordinary path of ``clk``.
+  by the output register's gated clock, whose value while a beat is loaded is that beat's column.
+  Where the count is 15 and the option is set, the change ORs a 1 into the data input of the output
+  register's last flag (``u_egress.out_last_q``), so that ``m_axis_tlast`` stays registered at the
+  pin. The count takes four flip-flops, three ``xor2``, a ``nand2``, a ``nor2`` and three ``inv``,
+  and the compare and OR another ``nand2`` and ``nor2``, an ``aoi21`` and an ``inv``. The groups of
+  columns 6 to 8 in grid rows 0 to 2 lie around the drain and egress, and the nearest three of them
+  hold every one of those cells.
+* Between them. The option bit crosses about 1.5 mm from the register block to the egress, with a
+  ``buf4`` from a group on the way as a repeater. The wire is timed as an ordinary path of ``clk``.
+* Scan. The change connects each flip-flop that it uses into a chain, its scan data input from the
+  previous element's output and its scan enable from ``scan_en``, so that full scan holds. The chains
+  may then differ by more than one flip-flop.
 
 The count is why each group holds two flip-flops. With one, the change would take flip-flops from
 five groups up to 400 um apart.
 
+After the base masks are made, a change uses only spare cells and reconnects them in metal. The
+flow's own ECO rounds (``flow/eco.tcl``) come before that point. They are the last placement and
+routing steps of the base layers, and may add, resize and move cells.
+
 Decap fill
 ----------
 
-Free row space takes ``sg13g2_decap_8`` and ``sg13g2_decap_4`` cells up to 200 pF, about the
-capacitance that the block switches in one cycle at full load (36 mW at 1.2 V and 133 MHz is
-188 pF). The detailed routing stage places them before the first route, with ``insert_decap``,
+Free row space takes ``sg13g2_decap_8`` and ``sg13g2_decap_4`` cells up to 200 pF. The total is a
+fill amount of the order of the capacitance that the block switches in one cycle at full load (36 mW
+at 1.2 V and 133 MHz is 188 pF), not a droop margin. The block's own gates and wells add to it, and
+the chip's grid and package supply the rest of the charge. The detailed routing stage places them before the first route, with ``insert_decap``,
 which fills the row gaps in the order of their static drop from ``analyze_power_grid``, so that the
 gaps beside the clock tree's buffers and the busiest logic are filled first. A decap cell placed
 beside routed pins breaks rule M1.b, which is why the fill comes before routing and the plain filler
@@ -1484,8 +1501,10 @@ Every stage runs at a pinned thread count (``NUM_CORES``, 7), and the flow has n
 variation, so a build of one commit from an empty ``build/`` gives the same layout. Each release
 records the MD5 checksums of its routed DEF (``build/flow/eco/tdi.def``) and of its GDS
 (``build/flow/eco/tdi.gds``), and a second build from an empty ``build/`` must give the same
-checksums before the release is named. A metal-only change then starts from the rebuilt
-``build/flow/eco/tdi.odb``.
+checksums before the release is named. The GDS is written without time stamps for that reason. The
+layout also depends on the tools and the kit, so each release records the versions of OpenROAD,
+Yosys, KLayout and the signoff command, and a rebuild with other versions is a new build, not a
+repeat. A metal-only change then starts from the rebuilt ``build/flow/eco/tdi.odb``.
 
 Verification
 ============

@@ -683,7 +683,10 @@ foreach clock {clk cfg_clk} {
 detailed_placement
 
 # Order the scan chains by the tree, so that consecutive flip-flops share a leaf where they can.
-order_chains_by_tree $block
+# A pair on two local gates costs 250 um of scan wire: on the placement with spare groups, 100 um
+# left 906 shift-hold cells at global route and 250 um left 558, for twice the wire on four chains
+# (runs/r14_spares.rst).
+order_chains_by_tree $block 250
 
 # Read the constraints again as they stand once the tree is built, and leave the test controls
 # free, so that shift paths get hold repair too.

@@ -6,9 +6,9 @@ export FLOW_DIR
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-# Pin the thread count: a run repeats exactly only at a fixed count, and two runs side by side
-# fit the machine at seven threads each.
-NUM_CORES := 7
+# Pin the thread count, because a run repeats exactly only at a fixed count. At eight, global
+# placement gives the placement of release 1.2.
+NUM_CORES := 8
 export NUM_CORES
 OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 

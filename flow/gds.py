@@ -81,5 +81,8 @@ for failure in failures:
 if failures:
     sys.exit(1)
 
-stream.write(output)
+# Write no time stamps, so that the same layout gives the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+stream.write(output, save_options)
 print(f"gds: wrote {output}")

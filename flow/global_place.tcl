@@ -51,12 +51,16 @@ remove_buffers
 # buffer every port
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
-# spare cell groups
-file mkdir $build_dir/global
-source flow/spares.tcl
 
 # global placement
 global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driven
+
+# Fix the spare groups on their grid once the logic is placed, so that the logic keeps the
+# placement that it takes without them, and the placement stage's legalization moves only the
+# cells under a group. Fixed before global placement, the groups moved every cell, and the adder
+# of one lane came out split across its bank row, 0.2 ns late on the clock (runs/r14_spares.rst).
+file mkdir $build_dir/global
+source flow/spares.tcl
 
 # report
 file mkdir $build_dir/global

@@ -1,7 +1,7 @@
 # Deveron-TDI spare cell groups
 
-# Sourced by the global placement stage once the ports are buffered, so that the groups stand
-# as fixed cells before the placer spreads the logic around them.
+# Sourced by the global placement stage after the placer has run. The groups stand as fixed cells
+# on their grid, and the legalization of the placement stage moves the logic cells under them.
 
 # group contents, in their order along the row
 set spare_cells {

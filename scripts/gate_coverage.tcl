@@ -100,7 +100,8 @@ set local_pct [expr {100.0 * [dict get $counts local] / $total}]
 puts [format "gate_coverage: flip-flops %d, behind a local gate %d, behind the root gate only %d, ungated %d" \
   $total [dict get $counts local] [dict get $counts root] [dict get $counts ungated]]
 puts [format "gate_coverage: gated %.1f%% (limit %.1f%%), behind a local gate %.1f%%" $gated_pct $min_gated $local_pct]
-puts "gate_coverage: spare flip-flops with tied clocks, not counted: $spares"
+puts [format "gate_coverage: spare flip-flops with tied clocks, not counted: %d (gated %.1f%% with them counted as ungated)" \
+  $spares [expr {100.0 * ([dict get $counts local] + [dict get $counts root]) / ($total + $spares)}]]
 foreach name [lrange [lsort $ungated] 0 19] {
   puts "gate_coverage: ungated $name"
 }

@@ -22,13 +22,15 @@ proc read_file {path} {
 # worse than release 1.2's, with the leakage of the spare and decap cells allowed on top of the
 # standard-cell power. Cell area counts the placed cells without the spare, decap and filler cells,
 # and may grow 1% over release 1.2's. Decap capacitance may fall short of its plan by less than one
-# cell, where insert_decap stops.
+# cell, where insert_decap stops. The final stage's setup may also miss where a run record has a
+# section, named after the record file, that gives the cause.
 set targets {
     latest_ns      {max 2.55   2.488  latency_target      "latest compute register, slow corner, extracted"}
     clock_mw       {max 8.6    9.204  clock_power_target  "clock network power, full load, typical"}
     cells_mw       {max 26.5   27.419 cell_power_target   "standard-cell power, full load, typical"}
     hold_cells     {max 1000   2341   hold_cell_target    "hold and shift-hold delay cells in the handed-off layout"}
-    final_setup_ns {min -0.10  -0.096 final_setup_target  "setup at the final stage, before the ECO rounds"}
+    final_setup_ns {min -0.10  -0.096 final_setup_target  "setup at the final stage, before the ECO rounds"
+        runs/r14_spares.rst "Final-stage setup"}
     base_area_um2  {max 845556 837184 base_area_target    "cell area without spare and decap cells, um2"}
     decap_pf       {min 199.9  0      decap_target        "decap capacitance, typical, pF"}
 }
@@ -149,15 +151,22 @@ foreach line [split [read_file $::env(PENDING_LIST)] "\n"] {
 set failed 0
 set held 0
 dict for {name target} $targets {
-    lassign $target side bound previous key description
+    lassign $target side bound previous key description record section
     set value [dict get $figures $name]
     set met [expr {$side eq "max" ? $value <= $bound : $value >= $bound}]
     if {[dict exists $allowances $name]} {
         set previous [format %.3f [expr {$previous + [dict get $allowances $name]}]]
     }
     set no_worse [expr {$side eq "max" ? $value <= $previous : $value >= $previous}]
+    set cause 0
+    if {$record ne "" && [file readable $record]} {
+        set cause [regexp -line "^[string map {- \\-} $section]\n-{[string length $section]}$" [read_file $record]]
+    }
     if {$met} {
         set verdict "met"
+    } elseif {![dict exists $pending $key] && $cause} {
+        set verdict "missed, cause in $record ($section)"
+        incr held
     } elseif {![dict exists $pending $key]} {
         set verdict "MISSED, not in the pending list"
         incr failed

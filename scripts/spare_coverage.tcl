@@ -161,6 +161,9 @@ dict for {kind entry} $mix {
 }
 puts [format "spare_coverage: largest distance from a logic cell to a group holding each kind %.1f um (limit %.1f um)" \
     $worst_overall $limit]
+if {[llength $incomplete]} {
+    lappend failed "[llength $incomplete] groups without the full mix, such as [lindex $incomplete 0]"
+}
 if {[llength $failed]} {
     fail [join $failed "; "]
 }

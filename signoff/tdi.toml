@@ -134,3 +134,9 @@ max = 2.40
 [[goal]]
 figure = "cell_area_um2"
 max = 860290
+
+# The block takes 1.0% of the specification's 2.5% static drop, and the chip's grid above the
+# TopMetal1 pins the other 1.5%, because the two drops add.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.0
