@@ -267,7 +267,7 @@ Items marked planned are checks on layout databases that do not exist yet.
      - The exact rebuild depends on the tool and kit versions, which the plan did not record.
      - medium
      - Each release records the versions of OpenROAD, Yosys, KLayout and the signoff command.
-     - ``runs/releases.rst``, release 1.3
+     - ``runs/r14_spares.rst`` (runs P and Q)
    * - S11
      - A bank blocks 37 rows (139.86 um), so a lane is 230.58 um high, the bank block 922 um and
        the southern band 427 um, not 911 and 431.

@@ -516,6 +516,47 @@ shift through every chain of the netlist view::
 
     scripts/scan_shift build/flow/views/tdi.v 6
 
+Spare cells and decap
+=====================
+
+The base layers hold 58 groups of spare cells, so that a fault found after the base masks are made
+can be fixed in the metal and via layers alone, and 200 pF of decap. The specification's Spare cells
+and engineering changes section gives the plan. The figures below are those of run P, a build of
+7f565c6 that passed sign-off and is the candidate for release 1.3, which is not named yet. The
+handed-off layout that the rest of these notes describe is still release 1.2, which has neither.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Item
+     - Figure
+   * - Spare groups
+     - 58, on a 9 x 7 grid of 211.0 x 192.8 um, each one cell row 67.2 um long
+   * - Spare gates and flip-flops
+     - 638: 116 ``sg13g2_sdfrbpq_1``, 116 ``sg13g2_inv_1``, and 58 each of ``sg13g2_nand2_1``,
+       ``sg13g2_nor2_1``, ``sg13g2_xor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+       ``sg13g2_mux2_1`` and ``sg13g2_buf_4``
+   * - Tie cells of the groups
+     - 232 ``sg13g2_tielo`` holding every input, clocks and resets included, and 58 ``sg13g2_tiehi``
+       with open outputs
+   * - Area of the spare cells
+     - 14,733 um^2, counted in sign-off's cell area
+   * - Largest distance from a logic cell to the middle of a group
+     - 147.7 um (``scripts/spare_coverage.tcl``), plan 150 um
+   * - Decap cells
+     - 5,112 ``sg13g2_decap_8`` and 1,034 ``sg13g2_decap_4``, 72,431 um^2, left out of sign-off's
+       cell area
+   * - Decap capacitance, typical corner
+     - 200.0 pF, an estimate from an AC simulation of each cell's transistor netlist with the
+       kit's typical models (``scripts/decap_capacitance``), without the wiring
+   * - Decap leakage, typical corner
+     - 4.5 uW, from the typical Liberty
+
+The spare cells are named ``spare_c<column>_r<row>_<kind><index>`` and the decap cells
+``DECAP_<index>``. Every spare flip-flop is held in reset with its clock tied low, and no spare cell
+switches, so the spare and decap cells add only their leakage to a layout's power.
+
 Power
 =====
 

@@ -1407,8 +1407,7 @@ layout as ``FIRM`` instances at the end of the global placement stage (``flow/sp
 the placer has run and before the placement stage legalizes the cells. Their places do not depend
 on the logic, and the logic keeps the global placement that it takes without them, so that
 legalization moves only the few cells under a group. Groups fixed before global placement moved
-every cell instead, and one lane's adder came out split across its bank row, with its clock
-0.2 ns late. Every spare cell but the flip-flops is ``dont_touch``, which keeps the resizer away.
+every cell instead, and the clock tree built on that placement came out 0.2 ns later on average. Every spare cell but the flip-flops is ``dont_touch``, which keeps the resizer away.
 The flip-flops are left free, because the clock tree builder stops on a ``dont_touch`` flip-flop.
 The project's own checks of gating, clocks and scan count a flip-flop as spare only when it has a
 spare name and its clock pin is held by a tie cell, and report the count apart.
@@ -1497,7 +1496,7 @@ and the ECO rounds remove only the filler cells.
 Rebuilding a release
 --------------------
 
-Every stage runs at a pinned thread count (``NUM_CORES``, 7), and the flow has no other source of
+Every stage runs at a pinned thread count (``NUM_CORES``, 8), and the flow has no other source of
 variation, so a build of one commit from an empty ``build/`` gives the same layout. Each release
 records the MD5 checksums of its routed DEF (``build/flow/eco/tdi.def``) and of its GDS
 (``build/flow/eco/tdi.gds``), and a second build from an empty ``build/`` must give the same

@@ -18,10 +18,26 @@ file mkdir $build_dir/gate
 # asynchronous input is bounded by that input's set_max_delay, which check_setup does not count.
 tee -variable setup_messages {check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks}
 tee -variable setup_messages -append {check_setup -verbose -unconstrained_endpoints}
+# The spare flip-flops have their clocks tied low on purpose, so their clock pins are counted apart.
 set bounded {}
+set unclocked 0
+set spares 0
 foreach line [split [string trim $setup_messages] "\n"] {
     set name [string trim $line]
     if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $name]} continue
+    if {[regexp {^Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.$} $name -> count]} {
+        incr unclocked $count
+        continue
+    }
+    if {[regexp {^(spare_[^/]+)/CLK$} $name -> spare_name]} {
+        set spare [$block findInst $spare_name]
+        set clock_net [expr {$spare eq "NULL" ? "NULL" : [[$spare findITerm CLK] getNet]}]
+        if {$clock_net ne "NULL" && [$clock_net getFirstOutput] ne "NULL"
+                && [string match sg13g2_tie* [[[[$clock_net getFirstOutput] getInst] getMaster] getName]]} {
+            incr spares
+            continue
+        }
+    }
     set pins [get_pins -quiet $name]
     if {[llength $pins] == 1} {
         set ends [find_timing_paths -to $pins -path_delay max]
@@ -32,7 +48,10 @@ foreach line [split [string trim $setup_messages] "\n"] {
     }
     lappend failures "check_setup: $name"
 }
-puts "gate: check_setup done, [llength $bounded] endpoints bounded by set_max_delay alone"
+if {$unclocked != $spares} {
+    lappend failures "check_setup: $unclocked unclocked register pins, of which $spares are spare flip-flops"
+}
+puts "gate: check_setup done, [llength $bounded] endpoints bounded by set_max_delay alone, $spares spare flip-flops with tied clocks"
 
 # Macros must be placed and fixed, unrotated or mirrored about x, on the manufacturing grid,
 # inside the core and clear of one another.

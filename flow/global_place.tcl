@@ -57,8 +57,8 @@ global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driv
 
 # Fix the spare groups on their grid once the logic is placed, so that the logic keeps the
 # placement that it takes without them, and the placement stage's legalization moves only the
-# cells under a group. Fixed before global placement, the groups moved every cell, and the adder
-# of one lane came out split across its bank row, 0.2 ns late on the clock (runs/r14_spares.rst).
+# cells under a group. Fixed before global placement, the groups moved every cell, and the clock
+# tree built on that placement came out 0.2 ns later on average (runs/r14_spares.rst).
 file mkdir $build_dir/global
 source flow/spares.tcl
 

@@ -31,13 +31,45 @@ if os.environ.get("PICTURE_ROUTED") == "1":
         "Metal4": (0x80cbc4, 0x80cbc4, 1),
         "Metal5": (0xffcc80, 0xffcc80, 1),
     })
+# Mark the spare groups and the decap cells from the DEF's components, when asked.
+marks = {}
+if os.environ.get("PICTURE_SPARES") == "1":
+    import re
+    top = layout.top_cell()
+    scale = layout.dbu * 1000.0
+    groups = {}
+    decap_layer = layout.layer(pya.LayerInfo(901, 0, "DECAP"))
+    spare_layer = layout.layer(pya.LayerInfo(900, 0, "SPARE"))
+    sizes = {}
+    with open(os.environ["PICTURE_DEF"]) as text:
+        for line in text:
+            match = re.match(r"\s*-\s+(\S+)\s+(\S+)\s+(?:\+\s+SOURCE\s+\S+\s+)?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            if not match:
+                continue
+            name, master, x, y = match.group(1), match.group(2), int(match.group(3)), int(match.group(4))
+            if master not in sizes:
+                cell = layout.cell(master)
+                sizes[master] = cell.bbox() if cell else pya.Box(0, 0, 0, 0)
+            box = pya.Box(0, 0, sizes[master].width(), sizes[master].height()).moved(round(x / scale), round(y / scale))
+            group = re.match(r"spare_(c\d+_r\d+)_", name)
+            if group:
+                groups[group.group(1)] = groups.get(group.group(1), pya.Box()) + box
+            elif master.startswith("sg13g2_decap_"):
+                top.shapes(decap_layer).insert(box)
+    margin = round(12.0 / layout.dbu)
+    for box in groups.values():
+        top.shapes(spare_layer).insert(box.enlarged(margin, margin))
+    print(f"picture: marked {len(groups)} spare groups")
+    marks = {"SPARE": (0xd50000, 0xff1744, 0), "DECAP": (0x6a1b9a, 0xab47bc, 0)}
+    styles["OUTLINE"] = (0x9e9e9e, 0xeeeeee, 1)
+
 view.clear_layers()
 for layer in layout.layer_indexes():
     info = layout.get_info(layer)
     name = info.name if info.name else str(info)
-    if name not in styles:
+    if name not in styles and name not in marks:
         continue
-    frame, fill, pattern = styles[name]
+    frame, fill, pattern = styles[name] if name in styles else marks[name]
     node = pya.LayerPropertiesNode()
     node.source = f"{info.layer}/{info.datatype}@{index + 1}"
     node.frame_color = frame

@@ -54,7 +54,12 @@ $(HANDOFF_DIR)/layout.png: $(HANDOFF_DIR)/tdi.odb flow/picture.py
 	@PICTURE_DEF=$(HANDOFF_DIR)/tdi.def PICTURE_FILE=$@ PICTURE_ROUTED=1 \
 	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)" \
 	    klayout -zz -r flow/picture.py
-picture: $(HANDOFF_DIR)/layout.png
+# Mark the spare groups and the decap cells on a second picture, without the wires.
+$(HANDOFF_DIR)/spares.png: $(HANDOFF_DIR)/tdi.odb flow/picture.py
+	@PICTURE_DEF=$(HANDOFF_DIR)/tdi.def PICTURE_FILE=$@ PICTURE_SPARES=1 \
+	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)" \
+	    klayout -zz -r flow/picture.py
+picture: $(HANDOFF_DIR)/layout.png $(HANDOFF_DIR)/spares.png
 
 # layout stream
 GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)

@@ -35,3 +35,8 @@ only, so a release is rebuilt by checking out its build commit and running ``mak
        each and stand in ``signoff/pending``, no worse than release 1.1. Run K, ``make signoff`` of
        0819875 with the same flow, gave the same layout (equal DEF) and figures, but its sign-off
        stayed open on the two power goals, which then still stood in ``signoff/tdi.toml``.
+
+Commit 7f565c6 (spare groups and decap) was built twice from empty ``build/`` folders, runs P and Q
+(``r14_spares.rst``), with equal DEF and GDS and SIGNOFF PASS with 28 checks passed. It is not a
+release, because the project's release-target check failed on the clock-network and standard-cell
+power, which came out above release 1.2's.

@@ -421,3 +421,73 @@ each whole sign-off run are in ``signoff.csv``, which ``signoff run --record`` w
      - 0 (KLayout deck), 0 router
      - 837,184
      - r12_hold.rst
+   * - run N, spare groups fixed before global placement and decap fill, make signoff
+     - 9e26659 with the plan's review changes
+     - ECO, GDS and sign-off (goals failed: mean arrival 2.405 ns)
+     - +0.117
+     - 0
+     - +0.033
+     - 0
+     - 0 (KLayout deck), 0 router
+     - 853,232
+     - r14_spares.rst
+   * - trial S1, scan links priced by the fast-corner skew, capture earlier by 0.02 ns as one gate
+     - run N's placement
+     - global route
+     - -0.377
+     - -1.661
+     - +0.137
+     - 0
+     - -
+     - -
+     - r14_spares.rst
+   * - trial S2, scan links priced 25 um unless the capture clock is over 0.03 ns later
+     - run N's placement
+     - global route
+     - -0.347
+     - -0.643
+     - +0.145
+     - 0
+     - -
+     - -
+     - r14_spares.rst
+   * - trial S3, 250 um for a scan pair on two local gates
+     - run N's placement
+     - global route
+     - -0.619
+     - -1.457
+     - +0.146
+     - 0
+     - -
+     - -
+     - r14_spares.rst
+   * - trial A, spare groups fixed after global placement
+     - 7f565c6's flow on release 1.2's synthesis
+     - tree stage
+     - +0.017
+     - 0
+     - +0.011
+     - -
+     - -
+     - -
+     - r14_spares.rst
+   * - run P, candidate for release 1.3, from an empty build/ by make signoff (release_targets failed on power)
+     - 7f565c6
+     - ECO, GDS and sign-off
+     - +0.090
+     - 0
+     - +0.055
+     - 0
+     - 0 (KLayout deck), 0 router
+     - 848,540
+     - r14_spares.rst
+   * - run Q, the same as run P in a second checkout, side by side with it, equal DEF and GDS
+     - 7f565c6
+     - ECO, GDS and sign-off
+     - +0.090
+     - 0
+     - +0.055
+     - 0
+     - 0 (KLayout deck), 0 router
+     - 848,540
+     - r14_spares.rst

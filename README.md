@@ -67,12 +67,23 @@ simulation, equivalence, structure, crossings, clocks, placement, macros, grid, 
 slew and capacitance, setup and hold at every corner in both modes, power, IR drop, corners and
 parasitics.
 
-Release 1.2 is the signed-off design. Open, with its reasons in `signoff/pending` and the run
+Release 1.2 is the signed-off design. Since then the base layers have gained 58 groups of spare
+cells and 200 pF of decap, an own check of spare coverage, and a GDS without time stamps, and two
+builds of one commit from empty `build/` folders gave equal DEF and GDS (runs P and Q, below).
+Release 1.3 is not named yet: the release-target check failed on power in those runs.
+
+Open, with its reasons in `signoff/pending` and the run
 records: three of the release's own targets, missed by three attempts each (clock-network power
 9.01 mW against 8.6, standard-cell power 26.84 mW against 26.5, 2,341 hold and shift-hold cells
 against 1,000; `runs/r12_hold.rst`); a local gate whose registers lie in several lane channels still
 drives across the bank rows; the cause of GRT-0183 (run C) was not found, and the detailed router
-did not stop with it in runs H to M.
+did not stop with it in runs H to P. For release 1.3: the clock-network and standard-cell power of
+runs P and Q came out 0.5% and 0.4% above release 1.2's, because legalization moved the cells
+under the spare groups and the tree changed with them, so the release-target check fails and the
+release is not named; the next attempt places the groups in row space that is already free after
+detailed placement. The final stage's setup (-0.501 ns before the ECO rounds, +0.090 ns after)
+misses release 1.2's -0.10 ns, with its cause in `runs/r14_spares.rst`. The release bars were not
+run for 1.3.
 
 ## Release 1.2
 
@@ -117,6 +128,48 @@ on VDD and 0.074% on VSS at a 200 um strap pitch, and every pitch up to the stri
 within 2.5% (`scripts/ir_straps`; method and run G's figures in `runs/r13_ir_straps.rst` and
 `doc/integration.rst`).
 
+## Release 1.3 candidate: spare cells and decap
+
+Commit 7f565c6 adds the specification's Spare cells and engineering changes to the base layers:
+58 spare groups of 11 gates and flip-flops with their tie cells, fixed on a 9 x 7 grid right after
+global placement, and 6,146 decap cells (200 pF by estimate) placed before detailed routing. Runs P
+and Q ran `make signoff` of that commit from empty `build/` folders side by side
+(`runs/r14_spares.rst`). Both ended **SIGNOFF PASS** (28 checks passed) and every own check passed
+but `scripts/release_targets.tcl`, which failed because the clock-network and standard-cell power
+came out above release 1.2's. Both gave the same layout:
+
+| File | MD5, runs P and Q |
+|---|---|
+| `build/flow/eco/tdi.def` | 0ec50860ac7120b612d0d11e0c68bcc7 |
+| `build/flow/eco/tdi.gds` | 4c1664f45f4f7fe9a0cd24d60fefbe27 |
+
+| Figure | Release 1.2 (run M, 4d57d3e) | Run P (7f565c6) | Target of 1.3 |
+|---|---|---|---|
+| Spare groups, largest distance from a logic cell | none | 58 groups, 147.7 um | at most 150 um, met |
+| Spare gates and flip-flops | none | 638 (2.2% of 28,549 logic cells), and 290 tie cells | about 2%, met |
+| Decap fill | none | 6,146 cells, 72,431 um2, 200.0 pF, 4.5 uW leakage at typical | 200 pF, met |
+| Compute insertion delay, slow, extracted: latest, mean (sign-off) | 2.488 ns, 2.208 ns | 2.486 ns, 2.218 ns | at most 2.55 and 2.40 ns, met |
+| Setup at the final stage, before the ECO rounds | -0.096 ns | -0.501 ns | within -0.10 ns or cause written: cause written |
+| Sign-off setup and hold | +0.163 ns, +0.039 ns | +0.090 ns, +0.055 ns | met |
+| Hold and shift-hold cells | 1,540 and 801 | 1,540 and 567 | no worse than 1.2, met |
+| Clock network power, full load (sign-off; own check) | 9.01 mW; 9.204 mW | 9.05 mW; 9.255 mW | no worse than 1.2, missed |
+| Standard-cell power, full load (sign-off; own check) | 26.84 mW; 27.419 mW | 26.95 mW; 27.520 mW | no worse than 1.2 but for 0.005 mW of spare and decap leakage, missed |
+| Quarter load and idle, share of full load | 38.5%, 0.8% | 38.4%, 0.8% | at most 40% and 15%, met |
+| Cell area (sign-off) with and without the spare cells | 837,184 um2 | 848,540 and 833,808 um2 | without, within 1% of 1.2, met |
+| Static IR drop, worse rail | 0.065% | 0.065% | at most 1.0% of the 2.5%, met |
+| Clock-pin slew, typical | 99.9 ps | 113.1 ps | at most 150 ps, met |
+| Scan | six chains, 1,151 and 1,152 | unchanged, 116 spare flip-flops off the chains | unchanged, met |
+
+The picture marks the spare groups in red and the decap cells in purple on run P's layout:
+
+![Spare groups and decap of run P](doc/spares.png)
+
+A metal-only change starts from the routed database that `make signoff` rebuilds from the
+release's build commit, `build/flow/eco/tdi.odb`. Check the DEF and GDS checksums against the
+release's first, then reconnect the spare cells that the change needs, as the specification's
+walk-through shows, in a script of its own on a copy of that database. Until release 1.3 is named,
+that build commit is 7f565c6, whose checksums are those above.
+
 ## Releases
 
 A release is named by the commit whose `make signoff` from a clean checkout gave its figures, and
@@ -142,9 +195,11 @@ and the IHP SG13G2 kit in `$PDK_ROOT`. Nothing else is fetched.
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan and placement |
 | `make cts-trial power-estimate` | the trial clock tree and the placed power estimate |
 | `make cts groute droute final eco` | the clock tree, routing, finishing and the two ECO rounds on the routed database (`eco1` on the final stage, `eco` on `eco1`) |
-| `make gds views picture` | GDS, hand-off views (LEF, Liberty, netlist, SPEF, SDC) and the layout picture, from the second ECO round's database |
+| `make gds views picture` | GDS, hand-off views (LEF, Liberty, netlist, SPEF, SDC) and the layout pictures (wires, and the spare groups with the decap), from the second ECO round's database |
 | `make signoff` | the whole rebuild, the whole sign-off run (recorded in `runs/signoff.csv`) and the project's own checks on the handed-off design |
-| `make own-checks` | the project's own checks alone: four-state reset, scan shift, gate coverage, clock review, view read-back, insertion delay, power ratios, IR drop under the chip's straps, the targets of release 1.2 and the floorplan check |
+| `make own-checks` | the project's own checks alone: four-state reset, scan shift, gate coverage, clock review, view read-back, insertion delay, power ratios, IR drop under the chip's straps, the release targets, the floorplan check and the spare coverage |
+| `make spare-coverage-case` | the spare coverage check on the final database with one group removed, which must fail |
+| `scripts/decap_capacitance` | the decap cells' capacitance from the kit's transistor netlist and typical models |
 | `scripts/analysis/*.tcl` | hold cells by the pins that they drive, the skew behind them, and a clock-power estimate for comparing trees on one placement (`runs/r12_hold.rst`) |
 
 Each flow stage saves `build/flow/STAGE/tdi.odb` and reruns only when the content of its inputs
