@@ -5,7 +5,8 @@ Release 1.3 adds the spare groups and the decap fill of the specification's Spar
 engineering changes section to the base layers. Run N was the first ``make signoff`` with them,
 built in a checkout that then held 9e26659 with the review's changes to the plan, with the groups
 fixed before global placement. Trials S1 to S3 tried the scan order from run N's placement, and
-trial A fixed the groups after global placement. Runs P and Q then built 7f565c6 from empty
+trial A fixed the groups after global placement. Trials M0 and B compared the tree with release
+1.2's flow. Runs P and Q then built 7f565c6 from empty
 ``build/`` folders in two checkouts, side by side at eight threads each.
 
 Spare groups and decap
@@ -220,11 +221,41 @@ Sign-off's clock-network and standard-cell power came out 0.04 and 0.11 mW above
 beyond the spare and decap cells' 0.005 mW of leakage. The own power check splits it the same way:
 the clock network rose by 0.051 mW (9.204 to 9.255) and the logic by 0.041 mW, while the registers
 stayed within 0.004 mW. The signal wire grew by 77 mm, most of it the longer scan links of the new
-order (the six chains' scan wire grew by about 84 mm on run N's placement). The clock network
-changed because legalization moved the cells that stood on the groups' places, and the tree stage
-clusters the registers where they stand: run P's tree has 2,146 buffers and inverters on ``clk``.
-These deltas were not traced to single nets. Placing the groups only in row space that is already
-free after detailed placement, so that no register moves, is the next attempt.
+order (the six chains' scan wire grew by about 84 mm on run N's placement).
+
+The clock tree is not what changed. Two more trials ran the tree stage from release 1.2's global
+placement at eight threads: trial M0 with release 1.2's flow (4d57d3e) and trial B with the groups
+placed after detailed placement on places that no register or clock gate takes, the registers and
+gates locked while the other cells were legalized round the groups. Counted at the tree stage, the
+tree cells on ``clk`` are the same in kind and nearly in number:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - Cells named ``clock_*``
+     - ``buf_16``, ``buf_8``, ``buf_4``, ``buf_2``, delay cells
+     - Slow latency: mean, range
+   * - trial M0 (release 1.2's flow)
+     - 2,143
+     - 248, 1,169, 590, 108, 28
+     - 2.201 ns, 2.006 to 2.342 ns
+   * - run P
+     - 2,142
+     - 248, 1,169, 590, 107, 28
+     - 2.201 ns, 2.006 to 2.344 ns
+   * - trial B
+     - 2,141
+     - 248, 1,169, 590, 105, 29
+     - 2.201 ns, 2.006 to 2.343 ns
+
+So the 0.05 mW of the clock network arise after the tree stage, in the routes of the clock nets,
+which share the router with the longer scan links, the spare groups' tie nets and the decap cells.
+Trial M0 went on to global route, where it gave release 1.2's figures again (1,539 hold and 801
+shift-hold cells, as in runs K and M). Summed over the global-route guides, the 2,326 clock nets of
+run P run 855,035 um against 850,668 um for the 2,327 of trial M0 (0.5% more, as the clock
+power), and the other nets 4,664,684 um against 4,561,413 um (2.3% more). That was not traced to
+single nets. Trial B's flow was not kept, since it builds the same tree.
 
 CI's placement gate
 -------------------

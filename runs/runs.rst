@@ -491,3 +491,23 @@ each whole sign-off run are in ``signoff.csv``, which ``signoff run --record`` w
      - 0 (KLayout deck), 0 router
      - 848,540
      - r14_spares.rst
+   * - trial M0, release 1.2's flow from its global placement, for the tree
+     - 4d57d3e
+     - global route
+     - -0.193
+     - -0.193
+     - +0.004
+     - 0
+     - -
+     - -
+     - r14_spares.rst
+   * - trial B, groups placed after detailed placement clear of registers and clock gates
+     - 7f565c6's flow with the groups moved to the placement stage
+     - tree stage
+     - -0.009
+     - -0.009
+     - +0.046
+     - -
+     - -
+     - -
+     - r14_spares.rst

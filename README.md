@@ -78,10 +78,11 @@ records: three of the release's own targets, missed by three attempts each (cloc
 against 1,000; `runs/r12_hold.rst`); a local gate whose registers lie in several lane channels still
 drives across the bank rows; the cause of GRT-0183 (run C) was not found, and the detailed router
 did not stop with it in runs H to P. For release 1.3: the clock-network and standard-cell power of
-runs P and Q came out 0.5% and 0.4% above release 1.2's, because legalization moved the cells
-under the spare groups and the tree changed with them, so the release-target check fails and the
-release is not named; the next attempt places the groups in row space that is already free after
-detailed placement. The final stage's setup (-0.501 ns before the ECO rounds, +0.090 ns after)
+runs P and Q came out 0.5% and 0.4% above release 1.2's, so the release-target check fails and the
+release is not named. The tree is the same as release 1.2's at the tree stage (2,142 against 2,143
+cells), so the difference arises in routing: at global route the clock nets run 0.5% longer than with
+release 1.2's flow, beside 2.3% more other wire, most of it the longer scan links. It was not
+traced to single nets. The final stage's setup (-0.501 ns before the ECO rounds, +0.090 ns after)
 misses release 1.2's -0.10 ns, with its cause in `runs/r14_spares.rst`. The release bars were not
 run for 1.3.
 
