@@ -831,7 +831,7 @@ cells only trim what the wire lengths leave.
      - 1 to 4
      - 0.35
    * - Upper, middle and lower distribution
-     - ``sg13g2_buf_16``, ``sg13g2_buf_16``, ``sg13g2_buf_8``
+     - ``sg13g2_buf_16``, ``sg13g2_buf_16``, ``sg13g2_buf_8`` (``sg13g2_buf_4`` with one load)
      - the upper buffers together at the middle level's centroid, the others beside the centroid of
        their loads, each moved to the side of a bank row where its wire is shortest
      - 4, 8, 8
@@ -847,7 +847,8 @@ cells only trim what the wire lengths leave.
      - 1 or 2
      - 0.20
    * - Gate buffer, leaf driver, leaf
-     - ``sg13g2_buf_8`` or ``sg13g2_buf_16``, the same, ``sg13g2_buf_4`` or ``sg13g2_buf_8``
+     - ``sg13g2_buf_8`` or ``sg13g2_buf_16`` (``sg13g2_buf_4`` with one load), the same,
+       ``sg13g2_buf_4`` or ``sg13g2_buf_8``
      - gate buffers together beside their drivers' centroid, drivers and leaves beside their loads,
        never across a bank row
      - 8
@@ -867,13 +868,15 @@ A leaf is ``sg13g2_buf_4`` where its group of at most eight registers spans at m
 perimeter), about 70 fF of pins and wire, and ``sg13g2_buf_8`` otherwise. The smaller buffer has
 less than half the input capacitance, and the leaves are most of the tree's buffers. A leaf's registers and a leaf driver's
 leaves never span two logic strips between bank rows, and span at most 400 um and 800 um. Leaf
-drivers and gate buffers are ``sg13g2_buf_16`` where their loads span more than 500 um. The
+drivers and gate buffers are ``sg13g2_buf_16`` where their loads span more than 500 um, and
+``sg13g2_buf_4`` where they have a single load: a buffer above the leaves with one load stands
+beside it, so the larger cell only adds its input capacitance and internal power. The
 registers of one slot word are spread over about 900 x 300 um, bit by bit beside the read-out
 multiplexers, so their leaves are the widest of the tree.
 
 Sinks without a local gate of their own, the registers and the 16 bank clock pins behind the root
 gate alone, are grouped by strip into clusters of at most 400 um. Each cluster takes a stand-in
-``sg13g2_buf_8`` in the local gate's place. A bank clock pin is placed at its pin, not at the
+``sg13g2_buf_8`` in the local gate's place, ``sg13g2_buf_4`` where it drives a single gate buffer. A bank clock pin is placed at its pin, not at the
 bank's origin, which lies up to 350 um away.
 
 The slot word gates (96) sit behind the slot gate. The slot gate drives two ``sg13g2_buf_16``

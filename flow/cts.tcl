@@ -327,7 +327,12 @@ proc clock_buffer {iterm} {
 
 # One level of the tree: a buffer for each group of at most the given number of pins, which share
 # one net, beside the group or at the given point. The cell is the first of the list for a group
-# that spans at most small_span um, and the last otherwise. Returns the new buffers' inputs.
+# that spans at most small_span um, and the last otherwise. Above the leaves, a buffer with a
+# single load is placed beside it and drives one buffer or gate input, so it is
+# CTS_SINGLE_LOAD_BUFFER: in run P, 185 such sg13g2_buf_8 (stand-ins, lower distribution, leaf
+# drivers and gate buffers of small groups) took 0.94 mW of internal power, and with
+# sg13g2_buf_4 the tree stage's latest group and mean stayed within 1 ps
+# (runs/r15_clock_power.rst).
 proc add_level {iterms name cells span strips {small_span 0} {point {}} {most 0}} {
     if {![llength $iterms]} {
         return {}
@@ -343,6 +348,9 @@ proc add_level {iterms name cells span strips {small_span 0} {point {}} {most 0}
     set inputs {}
     foreach group $groups {
         set cell [expr {[span $group] <= $small_span ? [lindex $cells 0] : [lindex $cells end]}]
+        if {[llength $group] == 1 && $name ne "clock_leaf_"} {
+            set cell $::env(CTS_SINGLE_LOAD_BUFFER)
+        }
         set location [expr {[llength $point] ? $point : [beside $group]}]
         insert_buffer -load_pins [lmap iterm $group {timer_pin $iterm}] -buffer_cell $cell \
             -buffer_name $name -location $location

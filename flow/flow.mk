@@ -98,9 +98,11 @@ SPARE_SETTINGS := SPARE_COLUMNS SPARE_ROWS
 # CTS_LEAF_BUFFER when its registers span at most CTS_LEAF_SMALL_SPAN um. Groups of at most
 # CTS_CLUSTER_SIZE loads span at most CTS_LEAF_SPAN um at the leaves, CTS_DRIVER_SPAN at the
 # leaf drivers and CTS_DISTRIBUTION_SPAN at the last distribution level and the stand-in clusters.
-# Groups more than CTS_SPREAD ns ahead of the latest one get delay cells.
+# Groups more than CTS_SPREAD ns ahead of the latest one get delay cells. Above the leaves, a
+# buffer with a single load is CTS_SINGLE_LOAD_BUFFER.
 export CTS_BUFFERS := sg13g2_buf_8 sg13g2_buf_16
 export CTS_LEAF_BUFFER := sg13g2_buf_4
+export CTS_SINGLE_LOAD_BUFFER := sg13g2_buf_4
 export CTS_CLUSTER_SIZE := 8
 export CTS_LEAF_SMALL_SPAN := 140
 export CTS_LEAF_SPAN := 400
@@ -113,7 +115,7 @@ export CTS_TRUNK_SPACING := 340
 export CTS_SPREAD := 0.10
 export CTS_LEAF_OFFSET := 80
 export CTS_HOLD_MARGIN := 0.05
-TREE_SETTINGS := CTS_BUFFERS CTS_LEAF_BUFFER CTS_CLUSTER_SIZE CTS_LEAF_SMALL_SPAN CTS_LEAF_SPAN CTS_DRIVER_SMALL_SPAN CTS_DRIVER_SPAN \
+TREE_SETTINGS := CTS_BUFFERS CTS_LEAF_BUFFER CTS_SINGLE_LOAD_BUFFER CTS_CLUSTER_SIZE CTS_LEAF_SMALL_SPAN CTS_LEAF_SPAN CTS_DRIVER_SMALL_SPAN CTS_DRIVER_SPAN \
     CTS_DISTRIBUTION_SPAN CTS_REPEATER_REACH CTS_UPPER_FANOUT CTS_TRUNK_SPACING CTS_SPREAD CTS_LEAF_OFFSET CTS_HOLD_MARGIN \
     LAYER_CAPACITANCE CLOCK_WIRE_RC
 

@@ -511,3 +511,23 @@ each whole sign-off run are in ``signoff.csv``, which ``signoff run --record`` w
      - -
      - -
      - r14_spares.rst
+   * - trials T1 and T2, scan links priced by a fitted curve of the tree-stage skew
+     - run P's placement
+     - global route
+     - -0.190 and -0.194
+     - -0.765 and -0.247
+     - +0.005 and +0.030
+     - 0
+     - -
+     - -
+     - r15_clock_power.rst
+   * - trial C1, single-load tree buffers above the leaves as sg13g2_buf_4
+     - run P's placement
+     - global route
+     - -0.230
+     - -0.284
+     - +0.018
+     - 0
+     - -
+     - -
+     - r15_clock_power.rst
