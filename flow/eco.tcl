@@ -281,19 +281,19 @@ proc split_slow_clock_leaves {} {
     return $copies
 }
 
-# Give the tree buffers on the way to each register whose slow-corner latency is over the given
-# limit, up to three below its local gate, the trunk's stronger buffer, one at a time from the
-# leaf up, keeping a swap only where the latest of those registers comes at least
-# ECO_LATENCY_GAIN earlier on the extracted wires. The tree is balanced on placement estimates,
-# and in run E its latest groups came 0.2 to 0.4 ns later once routed than estimated, on nets of
-# 150 to 450 um below their gate (2.755 ns at the final stage against the limit of 2.7 ns). On the
-# estimate the stronger buffer gained nothing, since it loads the stage above; on the extracted
-# long wires it is judged here. Only the first round swaps, since each swap moves cells and sends
-# their nets back to the router: 324 swaps on run E undid their own gain after the reroute.
+# Give each tree buffer on the way to a register whose slow-corner latency is over the given
+# limit, up to three below its local gate, the next larger size of CTS_SINGLE_LOAD_BUFFER and
+# CTS_BUFFERS, one at a time from the leaf up, keeping a swap only where the latest of those
+# registers comes at least ECO_LATENCY_GAIN earlier on the extracted wires. The tree is balanced on
+# placement estimates, and in run E its latest groups came 0.2 to 0.4 ns later once routed than
+# estimated, on nets of 150 to 450 um below their gate (2.755 ns at the final stage against the
+# limit of 2.7 ns). On the estimate the stronger buffer gained nothing, since it loads the stage
+# above; on the extracted long wires it is judged here. Only the first round swaps, since each swap
+# moves cells and sends their nets back to the router: 324 swaps on run E undid their own gain after
+# the reroute. Delay cells keep their size.
 proc trim_clock_latency {limit} {
     set block [ord::get_db_block]
-    set strong [lindex $::env(CTS_BUFFERS) end]
-    set weak [lindex $::env(CTS_BUFFERS) 0]
+    set sizes [list $::env(CTS_SINGLE_LOAD_BUFFER) {*}$::env(CTS_BUFFERS)]
     set late {}
     set latest 0.0
     foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
@@ -311,7 +311,8 @@ proc trim_clock_latency {limit} {
         while {$net ne "NULL" && [$net getFirstOutput] ne "NULL" && $stages < 3} {
             set inst [[$net getFirstOutput] getInst]
             if {[$inst findITerm GCLK] ne "NULL" || [$inst findITerm A] eq "NULL"} break
-            if {[[$inst getMaster] getName] eq $weak} {
+            set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+            if {$size >= 0 && $size < [llength $sizes] - 1 && [string match clock_* [$inst getName]]} {
                 dict lappend below [$inst getName] $pin
             }
             incr stages
@@ -321,21 +322,22 @@ proc trim_clock_latency {limit} {
     set kept 0
     dict for {name pins} $below {
         set cell [get_cells [string map {\\ {}} $name]]
+        set master [[[$block findInst $name] getMaster] getName]
         set before [tcl::mathfunc::max {*}[lmap pin $pins {latency $pin}]]
-        replace_cell $cell $strong
+        replace_cell $cell [lindex $sizes [lsearch -exact $sizes $master]+1]
         set after [tcl::mathfunc::max {*}[lmap pin $pins {latency $pin}]]
         if {$after < $before - $::env(ECO_LATENCY_GAIN)} {
             incr kept
         } else {
-            replace_cell $cell $weak
+            replace_cell $cell $master
         }
     }
     set after 0.0
     foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
         set after [expr {max($after, [latency $pin])}]
     }
-    puts [format "eco: %d registers over %.2f ns of latency, %d of %d buffers above them made %s, latest %.3f to %.3f ns" \
-        [llength $late] $limit $kept [dict size $below] $strong $latest $after]
+    puts [format "eco: %d registers over %.2f ns of latency, %d of %d buffers above them made one size larger, latest %.3f to %.3f ns" \
+        [llength $late] $limit $kept [dict size $below] $latest $after]
     return $kept
 }
 

@@ -112,11 +112,14 @@ export ECO_CLOCK_SLEW := 0.19
 # Slow-corner latency in ns above which the first round tries a stronger buffer for each tree
 # buffer up to three stages above a register, and the latency that a swap must gain to stay. A
 # limit of 2.55 ns swapped 324 buffers on run E, whose legalization and reroute undid the gain and
-# broke setup and hold; at 2.66 ns 19 swaps held (runs/r09_bank_rows.rst).
-export ECO_LATENCY_LIMIT := 2.66
+# broke setup and hold; at 2.66 ns 19 swaps held (runs/r09_bank_rows.rst). With the single-load
+# buffers of the tree, run R1's latest register came at 2.586 ns behind a gate branch of three
+# sg13g2_buf_4; at 2.52 ns three of five swaps held on its database and the handed-off latest
+# register came at 2.530 ns (runs/r15_clock_power.rst).
+export ECO_LATENCY_LIMIT := 2.52
 export ECO_LATENCY_GAIN := 0.02
 ECO_SETTINGS := FILL_CELLS RCX_RULES ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_MAX_SLEW ECO_MAX_CAPACITANCE \
-    ECO_CLOCK_SLEW ECO_LATENCY_LIMIT ECO_LATENCY_GAIN CTS_BUFFERS CTS_CLUSTER_SIZE DONT_USE_CELLS \
+    ECO_CLOCK_SLEW ECO_LATENCY_LIMIT ECO_LATENCY_GAIN CTS_BUFFERS CTS_SINGLE_LOAD_BUFFER CTS_CLUSTER_SIZE DONT_USE_CELLS \
     LAYER_CAPACITANCE
 # The round runs twice, the second time on the first one's extraction (flow/eco.tcl).
 $(eval $(call checksums,eco1,$(SESSION) flow/repair.tcl flow/eco.tcl $(SDC_FILES) $(FLOW_DIR)/final/tdi.odb,$(ECO_SETTINGS)))

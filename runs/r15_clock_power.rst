@@ -30,7 +30,17 @@ loads of each clock buffer:
    * - Functional hold delay cells
      - 1,538 cells, 0.98 mW (0.64 uW each)
 
-Against trial M0 (release 1.2's flow at global route, ``runs/r14_spares.rst``), run P's clock
+Trial M0 (release 1.2's flow from its global placement, ``runs/r14_spares.rst``) was taken on
+through detailed routing, the ECO rounds and the views. Its own power check read release 1.2's
+figures again (9.204 and 27.419 mW), and its per-instance power splits run P's 0.051 mW in the
+clock network: the internal power of the tree's cells is equal (4.7456 against 4.7453 mW), and
+the switching power of the clock nets is 0.052 mW higher in run P, spread over many nets (leaf
+drivers +0.033, gate buffers +0.017, leaves +0.014, middle distribution +0.009, lower distribution
+-0.020 mW; of the 2,124 clock cells of equal cell and fanout, the largest change is 9 uW). The
+decap's 4.5 uW of leakage is reported in the clock group. The difference lies in the routes of the
+clock nets, not in the tree.
+
+Against trial M0 at global route, run P's clock
 nets have the same half-perimeter wire (485,995 against 485,749 um) and 0.7% more global-route
 guide, while the other nets grew by 70 mm of half-perimeter wire (1,942,877 against 1,872,543 um).
 The scan order accounts for that: its chains hold 259,864 um of scan wire in run P against
@@ -129,3 +139,25 @@ about 0.4 mW less at sign-off if it scales. The release candidate takes C1's tre
 Trial D0 (run P's global route detailed-routed without decap cells, to see whether the decap
 fill lengthens the clock routes) was stopped before its power check to free the cores for the
 release runs; the decap's effect on routed wire was not measured.
+
+Runs R1 and R2
+--------------
+
+Runs R1 and R2 ran ``make signoff`` of a939cca (C1's tree) from empty ``build/`` folders side by
+side at eight threads. Both ended SIGNOFF PASS (28 checks passed), with equal databases from the
+tree stage on. Global route gave C1's figures (1,514 hold and 572 shift-hold cells). But the
+insertion-delay check put the latest register at 2.586 ns, over the release target of 2.55 ns
+(run P: 2.486 ns), and the release-target check failed on it. Eight registers lay over 2.55 ns,
+all on one leaf of ``u_splat.u_lane_r1c1.u_write2_gate``. Their clock came 0.145 ns later than in
+run P: 0.048 ns in the gate buffer and leaf driver, now ``sg13g2_buf_4``, and 0.10 ns in the
+first balance delay cell ahead of the gate, whose input slew rose from 0.166 to 0.213 ns because
+the lower distribution buffer above it drove six loads (0.267 pF) where it drove four in run P.
+
+Trial E1 took run R1's final-stage database through the ECO rounds again with the latency trim
+extended: each tree buffer up to three stages above a register over ``ECO_LATENCY_LIMIT`` may take
+the next larger of ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` (before, only
+``sg13g2_buf_8`` could become ``sg13g2_buf_16``), and the limit is 2.52 ns (2.66 before). Ten
+registers lay over it; three of five swaps gained at least 0.02 ns and stayed (2.593 to 2.521 ns on
+the final stage's extraction), and the handed-off layout's latest register came at 2.530 ns (mean
+2.241 ns).
+
