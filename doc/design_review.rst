@@ -209,19 +209,19 @@ Items marked planned are checks on layout databases that do not exist yet.
      - high
      - Each group takes the free row place nearest its point whose whole length is clear of the
        keep-outs and the fixed cells (``flow/spares.tcl``). The plan now says so.
-     - global placement stage, sign-off ``placement``, own check ``spare_coverage``, runs N, P and Q
+     - global placement stage, sign-off ``placement``, own check ``spare_coverage``, runs N, P, Q, R3 and R4
    * - S2
      - The plan gave the block the whole 2.5% static drop from its TopMetal1 pins, so any drop in
        the chip's grid above them breaks the limit.
      - high
      - The block takes 1.0% and leaves 1.5% to the chip. ``signoff/tdi.toml`` holds the
        ``ir_drop_pct`` figure to 1.0% as a goal.
-     - sign-off ``ir`` and goals, runs P and Q
+     - sign-off ``ir`` and goals, runs P, Q, R3 and R4
    * - S3
      - KLayout writes the time into the GDS, so two writes of one layout have different checksums.
      - high
      - ``flow/gds.py`` writes the GDS without time stamps.
-     - GDS and DEF checksums of runs P and Q
+     - GDS and DEF checksums of runs P and Q, and of runs R3 and R4
    * - S4
      - In the example change, a count compared with 15 after the load flags beat 16 j + 14, and an
        OR on the port path takes 1.27 ns, past the 3.4 ns output budget.
@@ -249,12 +249,12 @@ Items marked planned are checks on layout databases that do not exist yet.
      - Sign-off's ``constrained`` check passed with them, so no entry is needed. The gating check
        gives its figure with and without the spares. The plan says that a change stitches each
        flip-flop that it uses into a chain.
-     - sign-off ``constrained``, own check ``gate_coverage``, runs N, P and Q
+     - sign-off ``constrained``, own check ``gate_coverage``, runs N, P, Q, R3 and R4
    * - S8
      - The platform's filler list holds decap cells, which would put 3.1 nF beside routed pins.
      - medium
      - No change needed. ``FILL_CELLS`` in ``flow/route.mk`` names filler cells alone.
-     - sign-off ``drc``, runs N, P and Q
+     - sign-off ``drc``, runs N, P, Q, R3 and R4
    * - S9
      - The flow's ECO rounds add and move cells, so they are not metal-only, and the decap fill
        takes the room that repair needs beside the busiest logic.
@@ -262,12 +262,12 @@ Items marked planned are checks on layout databases that do not exist yet.
      - The plan says that the ECO rounds are the last steps of the base layers, before the masks,
        and that a change after the masks reconnects spare cells only. The rounds keep the decap
        cells and place their own cells around them.
-     - ECO stage reports, sign-off ``slack``, runs N, P and Q
+     - ECO stage reports, sign-off ``slack``, runs N, P, Q, R3 and R4
    * - S10
      - The exact rebuild depends on the tool and kit versions, which the plan did not record.
      - medium
      - Each release records the versions of OpenROAD, Yosys, KLayout and the signoff command.
-     - ``runs/r14_spares.rst`` (runs P and Q)
+     - ``runs/r14_spares.rst`` (runs P and Q), ``runs/r15_clock_power.rst`` (runs R3 and R4)
    * - S11
      - A bank blocks 37 rows (139.86 um), so a lane is 230.58 um high, the bank block 922 um and
        the southern band 427 um, not 911 and 431.

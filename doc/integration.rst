@@ -206,16 +206,16 @@ below TopMetal2 out of the whole outline all the same.
      - Share of the limit used
    * - ``VDD``
      - 2.5%
-     - 0.060% (0.72 mV)
-     - 2.4%
+     - 0.078% (0.94 mV)
+     - 3.1%
    * - ``VSS``
      - 2.5%
-     - 0.065% (0.78 mV)
+     - 0.064% (0.76 mV)
      - 2.6%
 
 Because the drop of your grid down to the TopMetal1 pins adds to the block's drop, the chip's IR
 budget must cover both levels. The block's figure comes from the sign-off run (check ``ir``) at the
-power of the full-load workload (71.1 mW) and 1.2 V, with each TopMetal1 stripe held at the supply
+power of the full-load workload (70.71 mW) and 1.2 V, with each TopMetal1 stripe held at the supply
 along its whole length. It therefore covers the Metal1 rails, the Metal5 straps and the via stacks,
 and leaves out the stripes' own resistance (about 7 ohm each over the core height), which depends on
 where your straps cross them.
@@ -226,8 +226,8 @@ Drop with your TopMetal2 straps
 You feed the TopMetal1 stripes from horizontal TopMetal2 straps at most 200 um apart, so each stripe
 carries its current along its length to the nearest strap. The table gives the worst drop of each
 rail with the stripes held at the supply only where the straps cross them, over the stripe's width
-of 4.00 um. It was computed on the handed-off layout (run M) with the instance power of sign-off's
-full-load workload (71.13 mW) at 1.2 V, and with the kit's sheet and via resistances that sign-off
+of 4.00 um. It was computed on the handed-off layout (run R3) with the instance power of sign-off's
+full-load workload (70.71 mW) at 1.2 V, and with the kit's sheet and via resistances that sign-off
 uses. Your straps can sit anywhere against the block, so each pitch was solved with the straps at
 four offsets, a quarter pitch apart from the stripes' lower end, and the worst offset is given.
 
@@ -241,36 +241,37 @@ four offsets, a quarter pitch apart from the stripes' lower end, and the worst o
      - ``VSS`` drop
      - ``VSS``, % of 1.2 V
    * - 50 um
-     - 0.735 mV
-     - 0.061%
-     - 0.792 mV
-     - 0.066%
+     - 0.947 mV
+     - 0.079%
+     - 0.771 mV
+     - 0.064%
    * - 100 um
-     - 0.754 mV
-     - 0.063%
-     - 0.815 mV
-     - 0.068%
+     - 0.970 mV
+     - 0.081%
+     - 0.793 mV
+     - 0.066%
    * - 200 um
-     - 0.840 mV
-     - 0.070%
-     - 0.893 mV
-     - 0.074%
+     - 1.054 mV
+     - 0.088%
+     - 0.871 mV
+     - 0.073%
    * - one strap per stripe, at its lower end
-     - 13.201 mV
-     - 1.100%
-     - 13.382 mV
-     - 1.115%
+     - 13.081 mV
+     - 1.090%
+     - 13.265 mV
+     - 1.105%
 
-At 200 um the stripes add at most 0.12 mV to the sign-off figures, so nearly all of the 2.5% is
+At 200 um the stripes add at most 0.11 mV to the sign-off figures, so nearly all of the 2.5% is
 left to your grid. On run G's layout (release 1.1), the same analysis with the stripes fed every
-4 um gave that layout's sign-off figures, 0.828 mV and 0.741 mV. It was not repeated on run M.
+4 um gave that layout's sign-off figures, 0.828 mV and 0.741 mV. It was not repeated on runs M and R3.
 
 Each rail stays within the specification's 2.5% at every pitch up to the span that all of its
 stripes share, which is 1349.90 um for ``VDD`` (y = 18.68 to 1368.58 um) and 1350.31 um for ``VSS``
 (y = 18.27 to 1368.58 um). At such a pitch every stripe crosses at least one strap, and each further
 strap only lowers the drop, so one strap per stripe at its worst height bounds the drop. Of the five
-heights solved along the stripes, the lower end is the worst. Its worst node lies near y = 1195 um
-on ``VDD`` and in the weight bank of lane (0, 0), near y = 1297 um, on ``VSS``. At a wider pitch a
+heights solved along the stripes, the lower end is the worst. Its worst node lies near
+y = 1187 um on ``VDD`` (``FILLER_309_2514``) and near y = 1297 um on ``VSS``
+(``u_splat.u_lane_r0c0.u_weight.u_macro``). At a wider pitch a
 stripe can fall between two straps, and you must not leave a stripe unconnected.
 
 The figures leave out the resistance of your TopMetal2 straps and of the TopVia2 cuts onto the
@@ -332,24 +333,24 @@ handed-off layout with the extracted parasitics of the views.
      - Latest register
      - Limit
    * - slow
-     - 2.208 ns
-     - 1.986 ns
-     - 2.488 ns
+     - 2.241 ns
+     - 2.035 ns
+     - 2.530 ns
      - 2.7 ns
    * - typical
-     - 1.405 ns
-     - 1.268 ns
-     - 1.583 ns
+     - 1.431 ns
+     - 1.292 ns
+     - 1.633 ns
      -
    * - fast
-     - 0.941 ns
-     - 0.842 ns
-     - 1.070 ns
+     - 0.962 ns
+     - 0.863 ns
+     - 1.116 ns
      -
 
 Every register meets the 2.7 ns limit at the slow corner. The latest,
-``u_splat.u_lane_r1c1.write2_addr_q[4]``, is reached at 2.488 ns, 0.212 ns inside the limit. The
-mean, which the port budgets count from, is 2.208 ns. Your budgets should still allow for the full
+``u_splat.u_lane_r1c1.write2_addr_q[7]``, is reached at 2.530 ns, 0.170 ns inside the limit. The
+mean, which the port budgets count from, is 2.241 ns. Your budgets should still allow for the full
 2.7 ns.
 
 You measure them on the database and the views with::
@@ -521,9 +522,8 @@ Spare cells and decap
 
 The base layers hold 58 groups of spare cells, so that a fault found after the base masks are made
 can be fixed in the metal and via layers alone, and 200 pF of decap. The specification's Spare cells
-and engineering changes section gives the plan. The figures below are those of run P, a build of
-7f565c6 that passed sign-off and is the candidate for release 1.3, which is not named yet. The
-handed-off layout that the rest of these notes describe is still release 1.2, which has neither.
+and engineering changes section gives the plan. The figures below are those of the handed-off
+layout, run R3 of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -545,8 +545,8 @@ handed-off layout that the rest of these notes describe is still release 1.2, wh
    * - Largest distance from a logic cell to the middle of a group
      - 147.7 um (``scripts/spare_coverage.tcl``), plan 150 um
    * - Decap cells
-     - 5,112 ``sg13g2_decap_8`` and 1,034 ``sg13g2_decap_4``, 72,431 um^2, left out of sign-off's
-       cell area
+     - 5,098 ``sg13g2_decap_8`` and 1,062 ``sg13g2_decap_4``, 72,456 um^2, left out of
+       sign-off's cell area
    * - Decap capacitance, typical corner
      - 200.0 pF, an estimate from an AC simulation of each cell's transistor netlist with the
        kit's typical models (``scripts/decap_capacitance``), without the wiring
@@ -578,29 +578,29 @@ the clocks running with no job (``+test=idle``). Figures are in mW.
      - Banks
      - Total
    * - full load
-     - 9.204
-     - 12.573
-     - 5.631
-     - 0.011
-     - 27.419
+     - 8.709
+     - 12.592
+     - 5.673
+     - 0.016
+     - 26.989
      - 45.374
-     - 72.793
+     - 72.363
    * - quarter load
-     - 4.894
-     - 3.934
-     - 1.710
-     - 0.011
-     - 10.550
+     - 4.529
+     - 3.937
+     - 1.720
+     - 0.016
+     - 10.202
      - 12.130
-     - 22.680
+     - 22.332
    * - idle
-     - 0.133
+     - 0.135
      - 0.086
      - 0.000
-     - 0.011
-     - 0.230
+     - 0.015
+     - 0.237
      - 0.001
-     - 0.231
+     - 0.238
 
 .. list-table:: Standard-cell power against full load
    :header-rows: 1
@@ -611,10 +611,10 @@ the clocks running with no job (``+test=idle``). Figures are in mW.
      - Figure
    * - idle / full load
      - at most 15%
-     - 0.8%
+     - 0.9%
    * - quarter load / full load
      - at most 40%
-     - 38.5%
+     - 37.8%
 
 The payload's power budget during slews between stares assumes the idle ratio. The figures are
 printed by::
@@ -667,6 +667,33 @@ clock arrival from the sign-off command's SDC helper, so the views stage resolve
 slow extraction, where sign-off picks the reference registers of the port budgets, and writes the
 result as plain SDC that you can read without that command.
 
+The project's constraints drive every input, the clock pins included, from an ``sg13g2_buf_4``,
+and ``write_timing_model`` counts that driver's delay into the clock pins' paths. In your chip the
+driver of ``clk`` and ``cfg_clk`` is your own clock tree, so in the Liberty views every arc that
+starts at a clock pin comes late by that driver's delay: clock-to-output (``rising_edge``), hold
+constraints and the clock tree paths are larger, and setup constraints smaller, than with an ideal
+clock drive, by the amounts below. They were measured on the handed-off database by writing each
+view a second time with the driver on the data inputs only. Add the amount to the setup
+constraints and take it off the clock-to-output and hold arcs of each clock, or time the block
+flat with its netlist and SPEF. The views will be written without the clock pins' driver in the
+next release.
+
+.. list-table:: Delay of the clock pins' driver in the Liberty views
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Clock
+     - fast view
+     - slow view
+   * - ``clk``
+     - 0.020 ns
+     - 0.057 ns
+   * - ``cfg_clk``
+     - 0.047 ns (0.041 to 0.048 on setup)
+     - 0.155 to 0.160 ns (0.138 to 0.160 on setup)
+
+The typical view was not compared; its amounts lie between the two.
+
 .. list-table:: Corners
    :header-rows: 1
    :widths: 16 42 42
@@ -688,9 +715,9 @@ Estimates and what was not run
 ==============================
 
 The tables of pins, supply pins and obstructions are generated from the LEF view of the handed-off
-layout. The figures are those of the handed-off layout, run M of release 1.2 (run record on hold
-cells by cause and the attempts on them and on clock power). Its sign-off result is given in the
-release record.
+layout. The figures are those of the handed-off layout, run R3 of release 1.3
+(``runs/r15_clock_power.rst``; hold cells by cause in ``runs/r12_hold.rst``). Its sign-off result
+is given in the release record.
 
 * Power is computed at the typical corner alone, so the power figures and both ratios are estimates.
 * The static IR drop follows from that power and sees each macro only through its LEF abstract, not

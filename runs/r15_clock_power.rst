@@ -161,3 +161,92 @@ registers lay over it; three of five swaps gained at least 0.02 ns and stayed (2
 the final stage's extraction), and the handed-off layout's latest register came at 2.530 ns (mean
 2.241 ns).
 
+Release 1.3: runs R3 and R4
+---------------------------
+
+Runs R3 and R4 ran ``make signoff`` of e630f15 from empty ``build/`` folders side by side at eight
+threads, with OpenROAD 26Q2, Yosys 0.69+post, KLayout 0.30.8 and signoff 1.6d, and the IHP SG13G2
+kit 0.3.0 in ``$PDK_ROOT``. Run R3 is the release run. Both gave trial E1's layout (equal DEF),
+and the same DEF and GDS as each other:
+
+::
+
+    groute  cells 44988, of which 1514 hold buffers and 572 delay cells at scan data pins
+    eco: 10 registers over 2.52 ns of latency, 3 of 5 buffers above them made one size larger, latest 2.593 to 2.521 ns
+    SIGNOFF PASS tdi: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    clock_latency: slow     2.241   2.035   2.530
+    power_ratio: workload    8.709    12.592    5.673    0.016   26.989   45.374   72.363   100.0%
+    release_targets: 4 targets missed and pending, 3 met
+    make signoff: passed
+
+The release bars, ``signoff run signoff/tdi.toml --release`` from the record commit 1f5d0e7 on
+run R3's build, ended ``SIGNOFF PASS tdi: 30 passed; not applicable: frozen, rebuilt, levels,
+faults``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - MD5, runs R3 and R4
+   * - ``build/flow/eco/tdi.def``
+     - 5917ef8e22353f72f5cb0696181a5901
+   * - ``build/flow/eco/tdi.gds``
+     - 62a6028601dd2abae75ff7bfc32f2628
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run M)
+     - Run P (7f565c6)
+     - Release 1.3 (run R3)
+   * - Compute insertion delay, slow, extracted: latest, mean
+     - 2.488, 2.208 ns
+     - 2.486, 2.218 ns
+     - 2.530, 2.241 ns
+   * - Setup at the final stage, before the ECO rounds
+     - -0.096 ns
+     - -0.501 ns
+     - -0.452 ns
+   * - Sign-off setup and hold
+     - +0.163, +0.039 ns
+     - +0.090, +0.055 ns
+     - +0.235, +0.058 ns
+   * - Hold and shift-hold cells
+     - 1,540 and 801
+     - 1,540 and 567
+     - 1,522 and 572
+   * - Clock network power, full load (sign-off; own check)
+     - 9.01; 9.204 mW
+     - 9.05; 9.255 mW
+     - 8.52; 8.709 mW
+   * - Standard-cell power, full load (sign-off; own check)
+     - 26.84; 27.419 mW
+     - 26.95; 27.520 mW
+     - 26.41; 26.989 mW
+   * - Quarter load and idle, share of full load
+     - 38.5%, 0.8%
+     - 38.4%, 0.8%
+     - 37.8%, 0.9%
+   * - Cell area (sign-off), with and without the spare cells
+     - 837,184 um2
+     - 848,540 and 833,808 um2
+     - 846,815 and 832,082 um2
+   * - Spare coverage, decap
+     - none
+     - 147.7 um; 6,146 cells, 200.0 pF
+     - 147.7 um; 6,160 cells, 200.0 pF
+   * - Static IR drop, worse rail; clock-pin slew, typical
+     - 0.065%; 99.9 ps
+     - 0.065%; 113.1 ps
+     - 0.078%; 99.6 ps
+
+The clock network's sign-off power fell below release 1.2's 8.6 mW target, and the standard cells'
+below its 26.5 mW target; the own check, from its gate-level activity, still reads them over
+(8.709 and 26.989 mW), so both stay pending with the hold-cell target.
+
+Final-stage setup: run R3's worst final-stage path (-0.452 ns) runs from
+``u_splat.u_lane_r0c1.read1_q`` to the enable of ``u_drain.u_clear_gate``, through an
+``sg13g2_nand3_1`` that drives 0.14 pF (1.60 ns), the kind of net that ``runs/r14_spares.rst``
+(Final-stage setup) describes. The first ECO round meets setup.
+

@@ -36,7 +36,20 @@ only, so a release is rebuilt by checking out its build commit and running ``mak
        0819875 with the same flow, gave the same layout (equal DEF) and figures, but its sign-off
        stayed open on the two power goals, which then still stood in ``signoff/tdi.toml``.
 
+   * - 1.3
+     - e630f15
+     - 1f5d0e7, release bars run at 1f5d0e7
+     - Run R3 (``r15_clock_power.rst``). SIGNOFF PASS with 28 checks passed, the release bars
+       SIGNOFF PASS with 30 checks passed, and every own check passed. Run R4, ``make signoff`` of the same commit in a second
+       checkout from an empty ``build/``, gave the same DEF (5917ef8e22353f72f5cb0696181a5901) and GDS
+       (62a6028601dd2abae75ff7bfc32f2628). The base layers hold 58 spare groups and 200.0 pF of decap. The hold-cell
+       target of release 1.2 is still missed; the clock-network and standard-cell power targets are
+       met by sign-off's figures but not by the own check's, and all three stay in
+       ``signoff/pending``.
+
 Commit 7f565c6 (spare groups and decap) was built twice from empty ``build/`` folders, runs P and Q
 (``r14_spares.rst``), with equal DEF and GDS and SIGNOFF PASS with 28 checks passed. It is not a
 release, because the project's release-target check failed on the clock-network and standard-cell
-power, which came out above release 1.2's.
+power, which came out above release 1.2's. Commit a939cca (single-load tree buffers) was built
+twice, runs R1 and R2, with equal DEF and GDS and SIGNOFF PASS with 28 checks passed. It is not a
+release either: the release-target check failed on the latest register (2.586 ns against 2.55 ns).

@@ -531,3 +531,44 @@ each whole sign-off run are in ``signoff.csv``, which ``signoff run --record`` w
      - -
      - -
      - r15_clock_power.rst
+   * - runs R1 and R2, make signoff side by side (release_targets failed: latest register 2.586 ns)
+     - a939cca
+     - ECO, GDS and sign-off
+     - +0.174
+     - 0
+     - +0.050
+     - 0
+     - 0 (KLayout deck), 0 router
+     - 846,808
+     - r15_clock_power.rst
+   * - trial E1, run R1's final stage through the ECO rounds with the latency trim by one size
+     - e630f15's ECO on run R1's final stage
+     - ECO and views
+     - +0.235
+     - 0
+     - +0.042
+     - -
+     - -
+     - -
+     - r15_clock_power.rst
+   * - run R3, release 1.3, make signoff from an empty build/
+     - e630f15
+     - ECO, GDS and sign-off
+     - +0.235
+     - 0
+     - +0.058
+     - 0
+     - 0 (KLayout deck), 0 router
+     - 846,815
+     - r15_clock_power.rst
+   * - run R4, the same as run R3 in a second checkout, side by side with it, equal DEF and GDS
+     - e630f15
+     - ECO, GDS and sign-off
+     - +0.235
+     - 0
+     - +0.058
+     - 0
+     - 0 (KLayout deck), 0 router
+     - 846,815
+     - r15_clock_power.rst
+

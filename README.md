@@ -17,42 +17,44 @@ and south-west; the drain and egress in the south-east. The north-west corner ho
 
 ## Targets
 
-The RTL is frozen at commit 931cd09. The handed-off layout is release 1.2, run M of
-`runs/r12_hold.rst`: `make signoff` rebuilt every stage from an empty `build/` at commit 4d57d3e
-and ended **SIGNOFF PASS** (28 checks passed), recorded in `runs/signoff.csv`, and the project's own
-checks all passed on its database (`make signoff: passed`). Only SIGNOFF PASS from `signoff run
-signoff/tdi.toml` signs the block off. The table gives run M's figures. Three targets that release
-1.2 set itself (clock-network and standard-cell power, hold cells) were missed by three attempts
-each and stand in `signoff/pending` (below).
+The RTL is frozen at commit 931cd09. The handed-off layout is release 1.3, run R3 of
+`runs/r15_clock_power.rst`: `make signoff` rebuilt every stage from an empty `build/` at commit
+e630f15 and ended **SIGNOFF PASS** (28 checks passed), recorded in `runs/signoff.csv`, and the
+project's own checks all passed on its database (`make signoff: passed`). Run R4, the same commit
+in a second checkout, gave the same DEF and GDS. Only SIGNOFF PASS from `signoff run
+signoff/tdi.toml` signs the block off. The table gives run R3's figures. Of the three targets that
+release 1.2 set itself and missed, the hold-cell target is still missed; the clock-network and
+standard-cell power targets are met at sign-off but not by the own power check (below), and all
+three stay in `signoff/pending`.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Compute clock, slow corner | 7.518 ns | setup +0.163 ns, hold +0.039 ns (extracted, sign-off, both modes) | run M (4d57d3e) |
-| Configuration clock | 20 ns | met at every corner | run M (4d57d3e) |
-| Stack throughput, 16 frames | at most 17,000 cycles | 16,926 | bench `workload`, run M (4d57d3e) |
-| Compute insertion delay, slow | at most 2.7 ns | 1.986 to 2.488 ns, mean 2.208 ns (extracted); typical mean 1.405 ns, fast 0.941 ns | `scripts/clock_latency.tcl`, run M (4d57d3e) |
-| Clock-pin slew, typical | at most 150 ps | 99.9 ps at most | sign-off `clocks`, run M (4d57d3e) |
-| Clock fanout | at most 8 | at most 8 cells on every clock net, antenna diodes aside | clock-tree stage audit, run M (4d57d3e) |
-| Static IR drop per rail | at most 2.5% | 0.065% (0.78 mV) on the worse rail, each TopMetal1 stripe fed along its length; 0.070% on VDD and 0.074% on VSS with TopMetal2 straps 200 um apart | sign-off `ir` and `scripts/ir_straps`, run M (4d57d3e) |
-| Flip-flops behind clock gates | at least 90% | 99.7%, 96.6% behind a local gate | `scripts/gate_coverage.tcl`, run M (4d57d3e) |
-| Idle standard-cell power | at most 15% of full load | 0.8% (0.230 of 27.42 mW) | `scripts/power_ratio`, run M (4d57d3e) |
-| Quarter-load standard-cell power | at most 40% of full load | 38.5% (10.55 of 27.42 mW) | `scripts/power_ratio`, run M (4d57d3e) |
-| Starting utilization, outline | 54%, 1.4:1 | 53.92%, die 1939.68 x 1387.26 um (1.398:1), the locked outline | `floorplan` and sign-off, run M (4d57d3e) |
-| Scan | six chains within one flip-flop | 1,151 and 1,152 flip-flops, one lockup latch; shift simulation passes | `scripts/scan_shift`, run M (4d57d3e) |
-| DRC and LVS | clean | no marker from the kit's deck; LVS matches | sign-off `drc`, `lvs`, run M (4d57d3e) |
-| Slew, capacitance, antennas | within limits | met | sign-off `electrical`, `antenna`, run M (4d57d3e) |
-| Logic cells | about 30,000 at `SLOTS` = 24 | 28,549 cells, buffers and ties aside | sign-off `size`, run M (4d57d3e) |
-| Bench, coverage, mutants | every run; 90% lines and branches; 85% and 70% caught | 15 of 15 items; 99.66% and 99.50%; 30 of 30 and 20 of 20 | sign-off, run M (4d57d3e) |
+| Compute clock, slow corner | 7.518 ns | setup +0.235 ns, hold +0.058 ns (extracted, sign-off, both modes) | run R3 (e630f15) |
+| Configuration clock | 20 ns | met at every corner | run R3 (e630f15) |
+| Stack throughput, 16 frames | at most 17,000 cycles | 16,926 | bench `workload`, run R3 (e630f15) |
+| Compute insertion delay, slow | at most 2.7 ns | 2.035 to 2.530 ns, mean 2.241 ns (extracted); typical mean 1.431 ns, fast 0.962 ns | `scripts/clock_latency.tcl`, run R3 (e630f15) |
+| Clock-pin slew, typical | at most 150 ps | 99.6 ps at most | sign-off `clocks`, run R3 (e630f15) |
+| Clock fanout | at most 8 | at most 8 cells on every clock net, antenna diodes aside | clock-tree stage audit, run R3 (e630f15) |
+| Static IR drop per rail | at most 2.5% | 0.078% (0.94 mV) on the worse rail, each TopMetal1 stripe fed along its length; 0.088% on VDD and 0.073% on VSS with TopMetal2 straps 200 um apart | sign-off `ir` and `scripts/ir_straps`, run R3 (e630f15) |
+| Flip-flops behind clock gates | at least 90% | 99.7%, 96.6% behind a local gate (the 116 spare flip-flops, clocks tied, not counted) | `scripts/gate_coverage.tcl`, run R3 (e630f15) |
+| Idle standard-cell power | at most 15% of full load | 0.9% (0.237 of 26.989 mW) | `scripts/power_ratio`, run R3 (e630f15) |
+| Quarter-load standard-cell power | at most 40% of full load | 37.8% (10.202 of 26.989 mW) | `scripts/power_ratio`, run R3 (e630f15) |
+| Starting utilization, outline | 54%, 1.4:1 | 53.92%, die 1939.68 x 1387.26 um (1.398:1), the locked outline | `floorplan` and sign-off, run R3 (e630f15) |
+| Scan | six chains within one flip-flop | 1,151 and 1,152 flip-flops, one lockup latch; shift simulation passes | `scripts/scan_shift`, run R3 (e630f15) |
+| DRC and LVS | clean | no marker from the kit's deck; LVS matches | sign-off `drc`, `lvs`, run R3 (e630f15) |
+| Slew, capacitance, antennas | within limits | met | sign-off `electrical`, `antenna`, run R3 (e630f15) |
+| Logic cells | about 30,000 at `SLOTS` = 24 | 28,549 cells, buffers and ties aside | sign-off `size`, run R3 (e630f15) |
+| Bench, coverage, mutants | every run; 90% lines and branches; 85% and 70% caught | 15 of 15 items; 99.66% and 99.50%; 30 of 30 and 20 of 20 | sign-off, run R3 (e630f15) |
 
 Power of the three workloads at the typical corner, from a gate-level simulation of the routed
-netlist with typical extracted parasitics (`scripts/power_ratio` on run M's database; estimates,
+netlist with typical extracted parasitics (`scripts/power_ratio` on run R3's database; estimates,
 because the cells and banks have typical models here), in mW:
 
 | Workload | Clock network | Registers | Logic | Leakage | Standard cells | Banks | Total |
 |---|---|---|---|---|---|---|---|
-| full load (`workload`) | 9.204 | 12.573 | 5.631 | 0.011 | 27.419 | 45.374 | 72.793 |
-| quarter load (`quarter`) | 4.894 | 3.934 | 1.710 | 0.011 | 10.550 | 12.130 | 22.680 |
-| idle (`idle`) | 0.133 | 0.086 | 0.000 | 0.011 | 0.230 | 0.001 | 0.231 |
+| full load (`workload`) | 8.709 | 12.592 | 5.673 | 0.016 | 26.989 | 45.374 | 72.363 |
+| quarter load (`quarter`) | 4.529 | 3.937 | 1.720 | 0.016 | 10.202 | 12.130 | 22.332 |
+| idle (`idle`) | 0.135 | 0.086 | 0.000 | 0.015 | 0.237 | 0.001 | 0.238 |
 
 ## Status
 
@@ -65,26 +67,83 @@ stand-alone SDC for each mode; the project's own checks, each seen to fail on a 
 whole sign-off of the handed-off layout, which passes every check: DRC, LVS, gate-level
 simulation, equivalence, structure, crossings, clocks, placement, macros, grid, routing, antennas,
 slew and capacitance, setup and hold at every corner in both modes, power, IR drop, corners and
-parasitics.
+parasitics. Release 1.3 adds to the base layers 58 groups of spare cells and 200 pF of decap, an
+own check of spare coverage, a GDS without time stamps and a layout that two builds of one commit
+reproduce to the checksum (runs R3 and R4); its tree takes single-load buffers one size smaller,
+which brought the clock network under release 1.2's power.
 
-Release 1.2 is the signed-off design. Since then the base layers have gained 58 groups of spare
-cells and 200 pF of decap, an own check of spare coverage, and a GDS without time stamps, and two
-builds of one commit from empty `build/` folders gave equal DEF and GDS (runs P and Q, below).
-Release 1.3 is not named yet: the release-target check failed on power in those runs.
+Open, with its reasons in `signoff/pending` and the run records:
 
-Open, with its reasons in `signoff/pending` and the run
-records: three of the release's own targets, missed by three attempts each (clock-network power
-9.01 mW against 8.6, standard-cell power 26.84 mW against 26.5, 2,341 hold and shift-hold cells
-against 1,000; `runs/r12_hold.rst`); a local gate whose registers lie in several lane channels still
-drives across the bank rows; the cause of GRT-0183 (run C) was not found, and the detailed router
-did not stop with it in runs H to P. For release 1.3: the clock-network and standard-cell power of
-runs P and Q came out 0.5% and 0.4% above release 1.2's, so the release-target check fails and the
-release is not named. The tree is the same as release 1.2's at the tree stage (2,142 against 2,143
-cells), so the difference arises in routing: at global route the clock nets run 0.5% longer than with
-release 1.2's flow, beside 2.3% more other wire, most of it the longer scan links. It was not
-traced to single nets. The final stage's setup (-0.501 ns before the ECO rounds, +0.090 ns after)
-misses release 1.2's -0.10 ns, with its cause in `runs/r14_spares.rst`. The release bars were not
-run for 1.3.
+* The hold-cell target of release 1.2 (1,000 hold and shift-hold cells; run R3 has 1,522 and
+  572) is missed, by the causes in `runs/r12_hold.rst`.
+* The clock-network and standard-cell power targets of release 1.2 (8.6 and 26.5 mW) are met by
+  sign-off's figures (8.52 and 26.41 mW) but not by the own power check (8.709 and
+  26.989 mW), which reads the clock network about 0.2 mW higher from its own gate-level activity; both
+  stay in the pending list, which this release leaves as it was.
+* Setup at the final stage before the ECO rounds is -0.452 ns against release 1.2's
+  -0.096 ns, from long nets that drive-1 cells take round a bank row (cause in
+  `runs/r14_spares.rst`); the ECO rounds meet setup.
+* A local gate whose registers lie in several lane channels still drives across the bank rows
+  (T3 of the design review). The cause of GRT-0183 (run C) was not found; the detailed router did
+  not stop with it in runs H to R4.
+* The Liberty views count the delay of the clock pins' driving cell into the clock pins' arcs
+  (0.020 to 0.160 ns; `doc/integration.rst`, Hand-off views). They are handed off as they are,
+  with the amounts, and are to be written without that driver in the next release.
+* Pricing scan links by the tree's skew (trials S1, S2, T1 and T2) gave more shift-hold cells, not
+  fewer; the scan order keeps its cost by leaf and gate. The decap fill's effect on routed wire
+  was not measured (trial D0 was stopped).
+
+## Release 1.3: spare cells and decap
+
+Release 1.3 adds the specification's Spare cells and engineering changes to the base layers: 58
+spare groups of 11 gates and flip-flops with their tie cells, fixed on a 9 x 7 grid right after
+global placement, and 6,160 decap cells (200 pF by estimate) placed before detailed routing
+(`runs/r14_spares.rst`). Its clock tree builds every buffer above the leaves that drives a single
+load as `sg13g2_buf_4`, and the first ECO round may enlarge a tree buffer by one size above a
+register later than 2.52 ns (`runs/r15_clock_power.rst`). Runs R3 and R4 ran `make signoff` of
+e630f15 from empty `build/` folders side by side at eight threads. Both ended **SIGNOFF PASS**
+(28 checks passed) and `make signoff: passed`, with every own check passing, and gave the same
+layout:
+
+| File | MD5, runs R3 and R4 |
+|---|---|
+| `build/flow/eco/tdi.def` | 5917ef8e22353f72f5cb0696181a5901 |
+| `build/flow/eco/tdi.gds` | 62a6028601dd2abae75ff7bfc32f2628 |
+
+The release bars (`signoff run signoff/tdi.toml --release` on run R3's build, at the record
+commit) ended SIGNOFF PASS with 30 checks passed.
+
+| Figure | Release 1.2 (run M, 4d57d3e) | Release 1.3 (run R3, e630f15) | Target of 1.3 |
+|---|---|---|---|
+| Spare groups, largest distance from a logic cell | none | 58 groups, 147.7 um | at most 150 um, met |
+| Spare gates and flip-flops | none | 638 (2.2% of 28,549 logic cells), and 290 tie cells | about 2%, met |
+| Decap fill | none | 6,160 cells, 72,456 um2, 200.0 pF, 4.5 uW leakage at typical | 200 pF, met |
+| Compute insertion delay, slow, extracted: latest, mean | 2.488 ns, 2.208 ns | 2.530 ns, 2.241 ns | at most 2.55 and 2.40 ns, met |
+| Setup at the final stage, before the ECO rounds | -0.096 ns | -0.452 ns | within -0.10 ns or cause written: cause written |
+| Sign-off setup and hold | +0.163 ns, +0.039 ns | +0.235 ns, +0.058 ns | met |
+| Hold and shift-hold cells | 1,540 and 801 | 1,522 and 572 | no worse than 1.2, met |
+| Clock network power, full load (sign-off; own check) | 9.01 mW; 9.204 mW | 8.52 mW; 8.709 mW | no worse than 1.2, met |
+| Standard-cell power, full load (sign-off; own check) | 26.84 mW; 27.419 mW | 26.41 mW; 26.989 mW | no worse than 1.2 but for the spare and decap leakage, met |
+| Quarter load and idle, share of full load | 38.5%, 0.8% | 37.8%, 0.9% | at most 40% and 15%, met |
+| Cell area (sign-off) with and without the spare cells | 837,184 um2 | 846,815 and 832,082 um2 | without, within 1% of 1.2, met |
+| Static IR drop, worse rail | 0.065% | 0.078% | at most 1.0% of the 2.5%, met |
+| Clock-pin slew, typical | 99.9 ps | 99.6 ps | at most 150 ps, met |
+| Scan | six chains, 1,151 and 1,152 | unchanged, 116 spare flip-flops off the chains | unchanged, met |
+
+The picture marks the spare groups in red and the decap cells in purple on run R3's layout:
+
+![Spare groups and decap of run R3](doc/spares.png)
+
+Runs P and Q, the same base layers with release 1.2's tree at 7f565c6, passed sign-off but came
+out 0.5% above release 1.2 in clock-network power and 0.4% in standard-cell power, in the routes of
+the clock nets and the longer scan links. Runs R1 and R2 of a939cca, with the single-load buffers,
+passed sign-off too, but put one leaf's registers at 2.586 ns, over the 2.55 ns target; the ECO
+change of e630f15 brought them to 2.530 ns.
+
+A metal-only change starts from the routed database that `make signoff` rebuilds from the
+release's build commit e630f15, `build/flow/eco/tdi.odb`. Check the DEF and GDS checksums against
+the table above first, then reconnect the spare cells that the change needs, as the
+specification's walk-through shows, in a script of its own on a copy of that database.
 
 ## Release 1.2
 
@@ -129,48 +188,6 @@ on VDD and 0.074% on VSS at a 200 um strap pitch, and every pitch up to the stri
 within 2.5% (`scripts/ir_straps`; method and run G's figures in `runs/r13_ir_straps.rst` and
 `doc/integration.rst`).
 
-## Release 1.3 candidate: spare cells and decap
-
-Commit 7f565c6 adds the specification's Spare cells and engineering changes to the base layers:
-58 spare groups of 11 gates and flip-flops with their tie cells, fixed on a 9 x 7 grid right after
-global placement, and 6,146 decap cells (200 pF by estimate) placed before detailed routing. Runs P
-and Q ran `make signoff` of that commit from empty `build/` folders side by side
-(`runs/r14_spares.rst`). Both ended **SIGNOFF PASS** (28 checks passed) and every own check passed
-but `scripts/release_targets.tcl`, which failed because the clock-network and standard-cell power
-came out above release 1.2's. Both gave the same layout:
-
-| File | MD5, runs P and Q |
-|---|---|
-| `build/flow/eco/tdi.def` | 0ec50860ac7120b612d0d11e0c68bcc7 |
-| `build/flow/eco/tdi.gds` | 4c1664f45f4f7fe9a0cd24d60fefbe27 |
-
-| Figure | Release 1.2 (run M, 4d57d3e) | Run P (7f565c6) | Target of 1.3 |
-|---|---|---|---|
-| Spare groups, largest distance from a logic cell | none | 58 groups, 147.7 um | at most 150 um, met |
-| Spare gates and flip-flops | none | 638 (2.2% of 28,549 logic cells), and 290 tie cells | about 2%, met |
-| Decap fill | none | 6,146 cells, 72,431 um2, 200.0 pF, 4.5 uW leakage at typical | 200 pF, met |
-| Compute insertion delay, slow, extracted: latest, mean (sign-off) | 2.488 ns, 2.208 ns | 2.486 ns, 2.218 ns | at most 2.55 and 2.40 ns, met |
-| Setup at the final stage, before the ECO rounds | -0.096 ns | -0.501 ns | within -0.10 ns or cause written: cause written |
-| Sign-off setup and hold | +0.163 ns, +0.039 ns | +0.090 ns, +0.055 ns | met |
-| Hold and shift-hold cells | 1,540 and 801 | 1,540 and 567 | no worse than 1.2, met |
-| Clock network power, full load (sign-off; own check) | 9.01 mW; 9.204 mW | 9.05 mW; 9.255 mW | no worse than 1.2, missed |
-| Standard-cell power, full load (sign-off; own check) | 26.84 mW; 27.419 mW | 26.95 mW; 27.520 mW | no worse than 1.2 but for 0.005 mW of spare and decap leakage, missed |
-| Quarter load and idle, share of full load | 38.5%, 0.8% | 38.4%, 0.8% | at most 40% and 15%, met |
-| Cell area (sign-off) with and without the spare cells | 837,184 um2 | 848,540 and 833,808 um2 | without, within 1% of 1.2, met |
-| Static IR drop, worse rail | 0.065% | 0.065% | at most 1.0% of the 2.5%, met |
-| Clock-pin slew, typical | 99.9 ps | 113.1 ps | at most 150 ps, met |
-| Scan | six chains, 1,151 and 1,152 | unchanged, 116 spare flip-flops off the chains | unchanged, met |
-
-The picture marks the spare groups in red and the decap cells in purple on run P's layout:
-
-![Spare groups and decap of run P](doc/spares.png)
-
-A metal-only change starts from the routed database that `make signoff` rebuilds from the
-release's build commit, `build/flow/eco/tdi.odb`. Check the DEF and GDS checksums against the
-release's first, then reconnect the spare cells that the change needs, as the specification's
-walk-through shows, in a script of its own on a copy of that database. Until release 1.3 is named,
-that build commit is 7f565c6, whose checksums are those above.
-
 ## Releases
 
 A release is named by the commit whose `make signoff` from a clean checkout gave its figures, and
@@ -178,7 +195,8 @@ the commit that records them (`runs/releases.rst`). The repository carries its m
 
 | Release | Built at | Recorded at | Result |
 |---|---|---|---|
-| 1.2 | 4d57d3e | ddff5ee, release bars run at ddff5ee | run M: SIGNOFF PASS (28), release bars SIGNOFF PASS (30), every own check passed, three targets of the release pending; the signed-off design |
+| 1.3 | e630f15 | 1f5d0e7, release bars run at 1f5d0e7 | run R3: SIGNOFF PASS (28), release bars SIGNOFF PASS with 30 checks passed, every own check passed, run R4 reproduced its DEF and GDS; spare cells and decap in the base layers; the signed-off design |
+| 1.2 | 4d57d3e | ddff5ee, release bars run at ddff5ee | run M: SIGNOFF PASS (28), release bars SIGNOFF PASS (30), every own check passed, three targets of the release pending |
 | 1.1 | 10404cf | 5de8b0a, release bars 05467f8 | run G: SIGNOFF PASS (28), release bars SIGNOFF PASS (30), every own check passed |
 | 1.0 | 91d8f02 | 4f49449, release bars 2015629 | run F: SIGNOFF PASS (28), release bars SIGNOFF PASS (30); the own insertion-delay check failed (2.920 ns against 2.7 ns) |
 
