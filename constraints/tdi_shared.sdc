@@ -24,8 +24,15 @@ set_timing_derate -late 1.05 -net_delay
 # Limit every net to eight loads, the kit's Liberty fanout limit, which binds the clock tree too.
 set_max_fanout 8 [current_design]
 
-# port drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Port drivers and loads. The hand-off timing views leave the clock pins without a driving cell,
+# because write_timing_model counts a clock pin's driver into every arc from that pin, and the chip
+# drives them from its own clock tree: with the driver, the views' clock-to-output and hold arcs
+# came 0.020 to 0.160 ns late (doc/integration.rst). flow/views.tcl sets the variable.
+if {[info exists ::tdi_views_ideal_clock_drive] && $::tdi_views_ideal_clock_drive} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+} else {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_inputs]
 set_load 0.010 [all_outputs]
 

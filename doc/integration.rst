@@ -675,8 +675,9 @@ constraints and the clock tree paths are larger, and setup constraints smaller, 
 clock drive, by the amounts below. They were measured on the handed-off database by writing each
 view a second time with the driver on the data inputs only. Add the amount to the setup
 constraints and take it off the clock-to-output and hold arcs of each clock, or time the block
-flat with its netlist and SPEF. The views will be written without the clock pins' driver in the
-next release.
+flat with its netlist and SPEF. These are release 1.3's views. On the main branch after release
+1.3, ``flow/views.tcl`` writes the views with the clock pins undriven, which on run R3's database
+gave the arcs without these amounts; that change is in no release yet.
 
 .. list-table:: Delay of the clock pins' driver in the Liberty views
    :header-rows: 1

@@ -1,6 +1,8 @@
 # Deveron-TDI hand-off views
 
 source flow/session.tcl
+# The timing views take the clock pins without a driving cell (constraints/tdi_shared.sdc).
+set ::tdi_views_ideal_clock_drive 1
 open_stage $::env(HANDOFF_STAGE) 1
 set corner $::env(CORNERS)
 set view_dir $build_dir/views

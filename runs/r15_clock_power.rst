@@ -250,3 +250,23 @@ Final-stage setup: run R3's worst final-stage path (-0.452 ns) runs from
 ``sg13g2_nand3_1`` that drives 0.14 pF (1.60 ns), the kind of net that ``runs/r14_spares.rst``
 (Final-stage setup) describes. The first ECO round meets setup.
 
+Timing views and the clock pins' driver
+---------------------------------------
+
+The project's constraints drive every input from an ``sg13g2_buf_4``, the clock pins included, and
+``write_timing_model`` counts that driver into every arc from a clock pin. On run R3's database
+(trial E1's, equal DEF), each corner's view was written a second time from the same extraction with
+the driver on the data inputs alone (``all_inputs -no_clocks``). Against the handed-off views, the
+clock-to-output arcs, hold constraints and clock tree paths came out smaller and the setup
+constraints larger by 0.020 ns (fast) and 0.057 ns (slow) on ``clk``, and by 0.041 to 0.048 ns
+(fast) and 0.138 to 0.160 ns (slow) on ``cfg_clk``; the typical view was not compared. The amounts
+stand in ``doc/integration.rst`` for release 1.3's views.
+
+After the release, ``constraints/tdi_shared.sdc`` leaves the clock pins without a driving cell when
+``flow/views.tcl`` sets ``::tdi_views_ideal_clock_drive``, and keeps them driven everywhere else.
+``flow/views.tcl`` run on run R3's database at the fast corner wrote a view whose arcs equal the
+second write above (the files differ only in the supply pins that the stage rewrites). With the
+new constraints and the variable unset, sign-off's ``sdc``, ``constrained``, ``exceptions`` and
+``slack`` checks on run R3's build passed (``--only``, so SIGNOFF PARTIAL) with run R3's figures:
+setup +0.2351 ns, hold +0.058397 ns, 34,198 timed endpoints, 15 exceptions. No release holds the change yet.
+

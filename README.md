@@ -86,9 +86,11 @@ Open, with its reasons in `signoff/pending` and the run records:
 * A local gate whose registers lie in several lane channels still drives across the bank rows
   (T3 of the design review). The cause of GRT-0183 (run C) was not found; the detailed router did
   not stop with it in runs H to R4.
-* The Liberty views count the delay of the clock pins' driving cell into the clock pins' arcs
-  (0.020 to 0.160 ns; `doc/integration.rst`, Hand-off views). They are handed off as they are,
-  with the amounts, and are to be written without that driver in the next release.
+* Release 1.3's Liberty views count the delay of the clock pins' driving cell into the clock
+  pins' arcs (0.020 to 0.160 ns; `doc/integration.rst`, Hand-off views), and are handed off with
+  the amounts. The main branch now writes the views with the clock pins undriven
+  (`constraints/tdi_shared.sdc`, `flow/views.tcl`); that is in no release yet, and the layout and
+  every other view are unchanged by it.
 * Pricing scan links by the tree's skew (trials S1, S2, T1 and T2) gave more shift-hold cells, not
   fewer; the scan order keeps its cost by leaf and gate. The decap fill's effect on routed wire
   was not measured (trial D0 was stopped).
