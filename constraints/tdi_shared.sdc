@@ -106,6 +106,6 @@ set_max_delay $crossing_bound -ignore_clock_latency -from $read_hold -to $read_c
 set_false_path -hold -from $read_hold -to $read_capture ;# sampled only after the synchronized acknowledge
 
 # Bound the reset inputs, which are asserted asynchronously. Each reaches the first stage of its
-# bridges (the compute reset also the bridge on the configuration clock) and, in test mode, every register.
+# bridges (the compute reset also its catch stages on the configuration clock) and, in test mode, every register.
 set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs ;# asynchronous to every clock

@@ -165,6 +165,7 @@ module tdi #(
     .cfg_clk       (cfg_clk),
     .cfg_rst_n     (cfg_core_rst_n),
     .compute_rst_n (rst_n),
+    .test_mode     (test_mode),
     .test_enable   (scan_en),
     .reg_req       (reg_req),
     .reg_we        (reg_we),

@@ -359,20 +359,21 @@ module tdi_ingress #(
   assign head_slot_bad = {27'd0, head_slot} >= SLOTS;
 
   // Ready for one more beat only if the beat in flight and the next one both still fit
-  assign space_needed = {1'b0, fill_q} - {3'd0, pop} + {3'd0, push} + {3'd0, s_axis_tready};
+  assign space_needed = {1'b0, fill_q} - {3'd0, pop} + {3'd0, push} + {3'd0, beat_load};
 
   // Take beats back to back only where the beat in flight cannot end a frame or a stack.
   // Elsewhere ready stays low for the cycle after a beat, so that beat is classified before the next one.
   assign next_count = take_header ? 9'd0 : (take_pixel ? beat_count_q + 9'd1 : beat_count_q);
   assign streaming = enable && parse_pixels_d && !parse_resync_d && !parse_blocked_d && !parse_last_d && (next_count != 9'd511) && !vector_pending_d;
 
-  assign accept_ready = (space_needed <= 4'd3) && (!s_axis_tready || streaming) && (state_q != FLUSH) && (state_q != CLEARING) && !clear_wanted && !abort && (hold_count_d == 2'd0) && !restart_hold_d && ((parse_pixels_d && !parse_resync_d) || (enable && !vector_pending_d));
+  assign accept_ready = (space_needed <= 4'd3) && (!beat_load || streaming) && (state_q != FLUSH) && (state_q != CLEARING) && !clear_wanted && !abort && (hold_count_d == 2'd0) && !restart_hold_d && ((parse_pixels_d && !parse_resync_d) || (enable && !vector_pending_d));
 
   // Frame and stack control
   assign drain_involved = (state_q == HANDOFF) || drain_running;
   assign clear_wanted = clear_pending_q || (clear_command && (state_q != CLEARING));
   assign abort = clear_wanted && !drain_involved;
-  assign can_start = (state_q == IDLE) && head_valid && head_is_header && enable && !clear_wanted;
+  // A queued header was accepted while enable was 1, so its frame runs even if enable has fallen since
+  assign can_start = (state_q == IDLE) && head_valid && head_is_header && !clear_wanted;
   assign restart = can_start && head_first && stack_open_q;
   assign start = can_start && !restart;
   assign emit_pixel = (state_q == PIXELS) && head_valid && !abort;
@@ -538,6 +539,6 @@ module tdi_ingress #(
   assign awaiting_drain = (hold_count_q != 2'd0) || (state_q == HANDOFF);
   assign clear_scheduled = restart_hold_q || (state_q == FLUSH) || (state_q == CLEARING);
   assign resync = parse_resync_q;
-  assign busy = beat_valid_q || vector_ready_q || token_pixel_q || token_header_q || token_end_q || (head_valid && ((state_q == PIXELS) || ((state_q == IDLE) && enable))) || (state_q == FLUSH) || (state_q == CLEARING) || clear_pending_q;
+  assign busy = beat_valid_q || vector_ready_q || token_pixel_q || token_header_q || token_end_q || (head_valid && ((state_q == PIXELS) || (state_q == IDLE))) || (state_q == FLUSH) || (state_q == CLEARING) || clear_pending_q;
 
 endmodule

@@ -4,6 +4,7 @@ module tdi_reg_port (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
   input  logic        compute_rst_n,
+  input  logic        test_mode,
   input  logic        test_enable,
   input  logic        reg_req,
   input  logic        reg_we,
@@ -25,6 +26,7 @@ module tdi_reg_port (
   logic [11:0] addr_q;
   logic [31:0] wdata_q;
   logic        ack_sync;
+  logic        compute_reset_caught_n;
   logic        compute_alive;
   logic        ack_seen;
   logic        capture;
@@ -69,18 +71,27 @@ module tdi_reg_port (
     .q     (ack_sync)
   );
 
-  // Compute reset seen on this clock. Both edges are synchronous, so reg_ack only changes at a cfg_clk edge.
+  // Compute reset seen on this clock. The catch stage is cleared by rst_n itself, so that a pulse
+  // with no cfg_clk edge inside it still withdraws the request, and the synchronizer after it keeps
+  // both edges of compute_alive on cfg_clk.
+  tdi_reset_sync u_compute_reset_catch (
+    .clk        (cfg_clk),
+    .rst_n      (compute_rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (compute_reset_caught_n)
+  );
+
   tdi_sync u_compute_reset_bridge (
     .clk   (cfg_clk),
     .rst_n (cfg_rst_n),
-    .d     (compute_rst_n),
+    .d     (compute_reset_caught_n),
     .q     (compute_alive)
   );
 
   assign ack_seen = ack_sync && compute_alive;
 
-  // Capture a new request only when the previous handshake is at rest
-  assign capture = req_q && !request_q && !reg_ack_q && !ack_seen;
+  // Capture a new request only when the previous handshake is at rest and the compute side is up
+  assign capture = req_q && !request_q && !reg_ack_q && !ack_seen && compute_alive;
 
   tdi_clock_gate u_hold_gate (
     .clk         (cfg_clk),
@@ -95,7 +106,8 @@ module tdi_reg_port (
     hold_wdata_q <= wdata_q;
   end
 
-  // Request level and acknowledge
+  // Request level and acknowledge. A compute reset withdraws a request that it has not acknowledged,
+  // and the request is raised again once the compute side is up, which then serves it anew.
   assign complete = request_q && ack_seen;
 
   always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
@@ -103,7 +115,7 @@ module tdi_reg_port (
       request_q <= 1'b0;
       reg_ack_q <= 1'b0;
     end else begin
-      request_q <= capture || (request_q && !ack_seen);
+      request_q <= capture || (request_q && !ack_seen && compute_alive);
       reg_ack_q <= complete;
     end
   end

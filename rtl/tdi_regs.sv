@@ -39,6 +39,8 @@ module tdi_regs #(
   localparam logic [11:0] IDENT = 12'h103;
   localparam logic [23:0] IDENT_CODE = 24'h544449;
 
+  logic [1:0]  settle_q;
+  logic        armed_q;
   logic        capture;
   logic        capture_clk;
   logic        we_q;
@@ -81,9 +83,22 @@ module tdi_regs #(
   logic        read_clk;
   logic [31:0] read_data_q;
 
+  // Take no request after a reset until the request level has been seen low. A request that
+  // was served just before a short reset may still be up, and the synchronizer reads low for its
+  // first two cycles whatever the level is.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_q <= 2'd0;
+      armed_q <= 1'b0;
+    end else begin
+      settle_q <= {settle_q[0], 1'b1};
+      armed_q <= armed_q || (settle_q[1] && !request);
+    end
+  end
+
   // Copy the request fields on the rising request level.
   // Only these registers sample the configuration side, so every crossing path ends at a flop.
-  assign capture = request && !access_q && !ack_q;
+  assign capture = request && armed_q && !access_q && !ack_q;
 
   tdi_clock_gate u_capture_gate (
     .clk         (clk),

@@ -17,7 +17,7 @@ module tdi_sequencer (
   logic       run_q;
 
   // Free-running registers. A state that is busy before an edge keeps the gate open for the edge after it.
-  // Ready stays up for 15 cycles after the last offered beat, so that a beat after a short gap is taken at once.
+  // Ready stays up to the 17th edge after the last offered beat, so that a beat after a short gap is taken at once.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tvalid_q <= 1'b0;

@@ -90,8 +90,8 @@ reason = "compute reset, asserted asynchronously and released through its bridge
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n"]
-to = ["u_reg_port.u_compute_reset_bridge.sync_stage1"]
-reason = "compute reset seen by the configuration side, synchronized on both edges"
+to = ["u_reg_port.u_compute_reset_catch.sync_stage1", "u_reg_port.u_compute_reset_catch.sync_stage2"]
+reason = "compute reset seen by the configuration side: it clears the catch stages at once, so a pulse between two cfg_clk edges is kept, and a two-flop synchronizer on cfg_clk follows them"
 
 [[crossing]]
 scheme = "reset"
