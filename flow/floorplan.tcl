@@ -51,24 +51,17 @@ foreach inst [$block getInsts] {
 puts [format "cells %.0f um2 after scan replacement, macros %.0f um2, %d scan and %d plain flip-flops" \
     $cell_area $macro_area $scan_count $flop_count]
 
-# Size the core for the starting utilization, with the die at the outline's aspect ratio.
-# The margins are whole sites and rows, so that rows and tracks line up with the die origin.
+# Take the outline fixed at RTL freeze, which was sized there for the starting utilization at the
+# aspect ratio. The margins are whole sites and rows, so that rows and tracks line up with the die origin.
 foreach library [[ord::get_db] getLibs] {
     if {[set site [$library findSite CoreSite]] ne "NULL"} break
 }
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(DIE_ASPECT_RATIO)
 set margin_x [expr {round($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {round($::env(CORE_MARGIN) / $row_height) * $row_height}]
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-
-# solve (aspect * H - 2 mx) (H - 2 my) = core area for the die height H
-set b [expr {2.0 * $aspect * $margin_y + 2.0 * $margin_x}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_target}]
-set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set core_width [expr {round(($aspect * $die_height - 2.0 * $margin_x) / $site_width) * $site_width}]
+lassign $::env(DIE_OUTLINE) die_width die_height
+set core_width [expr {round(($die_width - 2.0 * $margin_x) / $site_width) * $site_width}]
 set core_height [expr {round(($die_height - 2.0 * $margin_y) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2.0 * $margin_x}]
 set die_height [expr {$core_height + 2.0 * $margin_y}]

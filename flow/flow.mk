@@ -41,10 +41,12 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SYNTH_SETTINGS := DONT_USE_CELLS
 
 # floorplan
+# The outline was fixed at RTL freeze: 54% starting utilization at 1.4 : 1 on the frozen RTL.
 export CORE_UTILIZATION := 54
 export DIE_ASPECT_RATIO := 1.4
+export DIE_OUTLINE := 1939.68 1387.26
 export CORE_MARGIN := 20
-FLOORPLAN_SETTINGS := CORNERS SLOW_LIBS FAST_LIBS CORE_UTILIZATION DIE_ASPECT_RATIO CORE_MARGIN
+FLOORPLAN_SETTINGS := CORNERS SLOW_LIBS FAST_LIBS DIE_OUTLINE CORE_MARGIN
 
 # macros
 # The gap between the sum and weight columns stays free of cells as a vertical routing
