@@ -77,7 +77,7 @@ Items marked planned are checks on layout databases that do not exist yet.
      - A free-running ``s_axis_tvalid`` register beside the west pin feeds the sequencer. Waking costs
        two cycles.
      - ``idle`` (a job after 20,000 idle cycles). The quarter-load run's gaps stay within the
-       16-cycle ready window, so it no longer wakes the block between beats.
+       17-cycle ready window, so it no longer wakes the block between beats.
    * - R7
      - Chains stitched by location leave the ``cfg_clk`` flip-flops at the acknowledge synchronizer's
        first stage, which then feeds both the second stage and the lockup latch, and the crossings

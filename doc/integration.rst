@@ -309,12 +309,21 @@ Clocks
      - 25 MHz (40 ns)
      - register port
 
-In functional mode the two clocks are asynchronous, and the block needs no phase or frequency relation
-between them. Its own constraints bound every crossing by one compute period, so you treat the clocks
-as asynchronous at chip level too. You deliver ``clk`` free-running, because the block gates its own
-tree at a root clock gate next to the pin. Both clocks must run for a register access to complete,
-because the compute side performs it, and ``clk`` must run for the compute reset to be released and for
-the clear pass that follows it.
+In functional mode the two clocks are asynchronous and need no phase relation. The block's own
+constraints bound every crossing by one compute period, so you treat the clocks as asynchronous at
+chip level too. You deliver ``clk`` free-running, because the block gates its own tree at a root clock
+gate next to the pin. Both clocks must run for a register access to complete, because the compute side
+performs it, and ``clk`` must run for the compute reset to be released and for the clear pass that
+follows it.
+
+After a reset of either domain the register port needs ``clk`` at least 1.7 times as fast as
+``cfg_clk``, which the rated clocks meet (2.66 times). When ``cfg_rst_n`` falls, the acknowledge of an
+interrupted request falls within four ``clk`` periods (three, and one more for a synchronizer that
+resolves late) and crosses within one more. The port takes its first request after the reset at the
+fifth ``cfg_clk`` edge after release, on the acknowledge sampled at the fourth, which comes more than
+three ``cfg_clk`` periods after the fall. Five ``clk`` periods within three ``cfg_clk`` periods give
+the ratio. A compute reset withdraws an open request for at least two ``cfg_clk`` periods, and the
+compute side must see that low level before it takes a request again, which the same ratio allows.
 
 Insertion delay
 ---------------
@@ -467,13 +476,15 @@ that clock. You can release them in either order.
      - The DMA sees ``s_axis_tready`` low at once, and until the pass has ended and enable has been
        written 1. The compressor sees ``m_axis_tvalid`` and ``m_axis_tlast`` low at once, and must
        discard the beats of a tile that ends without ``m_axis_tlast``. The register master can still
-       see ``reg_ack`` in the first two ``cfg_clk`` cycles, for an access that was completed before
-       the reset. A request in flight is served after the release, on reset register values.
+       see ``reg_ack`` at the first two ``cfg_clk`` edges after the fall, for an access that was
+       completed before the reset. A request in flight is served after the release, on reset register
+       values.
    * - ``cfg_rst_n``
      - Clears the register port's handshake. A request that the compute side has already sampled still
        completes there. The compute domain goes on with its job.
-     - The register master sees ``reg_ack`` low at once and ``reg_rdata`` unchanged. A request in
-       flight is not acknowledged and must be repeated. The streams run on.
+     - The register master sees ``reg_ack`` low at once and ``reg_rdata`` unchanged, except that a
+       reset within a read's ``reg_ack`` cycle leaves that read's data. A request in flight is not
+       acknowledged and must be repeated. The streams run on.
 
 The Deveron-TDI interface document lists every reset case at the ports (section Resets at the ports).
 

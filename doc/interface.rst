@@ -231,14 +231,15 @@ At full rate the block accepts one pixel beat every second cycle, and a header b
 * from the last beat of a frame with the last flag until the stack hand-off (the drain's final clear
   write is done and its last read has left the read-data registers),
 * while a clear waits for a drain to finish,
-* from the 17th edge after the last edge at which ``s_axis_tvalid`` was high, until a beat is offered
+* from the 18th edge after the last edge at which ``s_axis_tvalid`` was high, until a beat is offered
   again,
 * for the cycle after each accepted beat, except between pixel beats in the middle of a frame that
-  does not carry the last flag, while enable is 1,
+  does not carry the last flag, while enable is 1. After an early ``s_axis_tlast`` in such a frame,
+  ``s_axis_tready`` is free in the next cycle,
 * whenever the four-entry beat queue could not take both the beat in flight and the next one.
 
-A beat offered while ``s_axis_tready`` is low only because no beat was offered for 16 cycles is
-accepted at the third edge at which it is offered. A beat offered within those 16 cycles meets
+A beat offered while ``s_axis_tready`` is low only because no beat was offered for 17 cycles is
+accepted at the third edge at which it is offered. A beat offered within those 17 cycles meets
 ``s_axis_tready`` still high.
 
 Framing
@@ -295,8 +296,9 @@ The cycle-level sequence for one request is as follows. Edges are ``cfg_clk`` ri
 noted.
 
 #. At edge 0 the pin registers sample ``reg_req`` high with its fields.
-#. At edge 1, if the port is idle and its synchronized acknowledge is low, the holding registers take
-   the fields and the request level rises. Otherwise the request waits at the pins.
+#. At edge 1, if the port is idle, its synchronized acknowledge is low and it sees the compute side
+   out of reset, the holding registers take the fields and the request level rises. Otherwise the
+   request waits at the pins.
 #. The request level crosses a two-flop ``tdi_sync`` on ``clk``. At the first ``clk`` edge after the
    synchronized level rises, the compute side copies the request fields into its own registers. At the
    next ``clk`` edge it performs the access once. A write updates its register, a read loads the
@@ -445,7 +447,8 @@ Bits not listed read 0.
    * - 4
      - resync
      - RO
-     - the ingress waits for a first header
+     - the ingress waits for a first header. A clear sets it when its pass ends. After a compute reset
+       it is set during the pass.
    * - 8
      - framing
      - W1C
@@ -500,13 +503,15 @@ Resets at the ports
        discard its partial beats.
      - unchanged
    * - ``reg_ack``
-     - can still rise in the first two ``cfg_clk`` cycles after ``rst_n`` falls, only for an access
-       that the compute side completed before the reset. Then low until two ``cfg_clk`` cycles after
-       release, and it changes only at ``cfg_clk`` edges.
+     - can still rise at the first or second ``cfg_clk`` edge after ``rst_n`` falls, only for an access
+       that the compute side completed before the reset. Then low up to and including the third
+       ``cfg_clk`` edge after release. It changes only at ``cfg_clk`` edges, and a pulse between two
+       edges acts like a longer one.
      - low at once
    * - ``reg_rdata``
      - holds its value
-     - holds its value (unknown until the first read after power-up)
+     - holds its value, except that a ``cfg_rst_n`` within a read's ``reg_ack`` cycle leaves that read's
+       data (unknown until the first read after power-up)
    * - ``reg_req`` and fields
      - a request is held and served after the reset ends
      - ignored while low
@@ -533,15 +538,18 @@ is free, the table says so.
    * - Slot write during a frame that uses the slot
      - the frame keeps its copy and is unaffected
    * - Enable written 0 during a frame
-     - the frame completes, then the ingress stops at header position. An open stack stays open and
-       busy stays set.
+     - the frame completes, also one whose header was accepted before the write took effect (such as a
+       restarting header waiting for its clear pass), then the ingress stops at header position. An
+       open stack stays open and busy stays set.
    * - Enable written 0 during a drain
      - the drain and the result stream complete, the next header waits
    * - Enable written 1 during resync
      - the ingress resumes discarding until a first header
    * - Clear during a stack, no drain running
      - the stack and frame are abandoned, pixels in flight finish their writes, a clear pass runs, then
-       resync. No tile is produced. The rest of the frame is discarded by resync.
+       resync. No tile is produced. The rest of the frame is discarded by resync. A beat accepted while
+       the clear takes effect, before ``s_axis_tready`` falls, is discarded with the stream, a first
+       header included.
    * - Clear during a drain
      - held until the tile's ``m_axis_tlast`` beat is accepted, then as above. The tile is complete.
    * - Clear during a clear pass (after a reset, a restart or a clear)
@@ -563,8 +571,9 @@ is free, the table says so.
      - returns the count in the ``clk`` cycle of the access, before or after the increment, and the
        order is free
    * - Request completed on the compute side just before ``rst_n`` falls
-     - ``reg_ack`` can still rise within two ``cfg_clk`` cycles. The access has happened, and the
-       reset then returns the register to its reset value.
+     - ``reg_ack`` can still rise at the first or second ``cfg_clk`` edge after the fall. The access has
+       happened once, and the reset then returns the register to its reset value. If ``reg_ack`` has not
+       risen by then, the request is served again after the reset, as in the next row.
    * - Request in flight when ``rst_n`` falls, not yet completed
      - not acknowledged during the reset, served again after it ends, on reset register values
    * - Request raised while ``rst_n`` is low, or in the first ``cfg_clk`` cycle after release

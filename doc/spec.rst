@@ -282,7 +282,7 @@ The cycle figures below depend on the RTL, except the marked figures, which this
    * - Clear pass
      - 256 (fixed)
    * - First edge at which a beat is offered to the edge at which it is accepted, when no beat was
-       offered in the 16 cycles before (wake-up)
+       offered in the 17 cycles before (wake-up)
      - 2
 
 Accumulate loop
@@ -529,9 +529,9 @@ closes, so no beat is accepted while the gated clock is stopped. The enable is a
 free-running flip-flops, which keeps within the limit of three logic levels that its path allows,
 because that path gets the period less the insertion delay (see Timing budgets).
 
-``s_axis_tready`` stays high for 16 cycles after the last edge at which ``s_axis_tvalid`` was high, as
+``s_axis_tready`` stays high for 17 cycles after the last edge at which ``s_axis_tvalid`` was high, as
 long as the ingress can take a beat, and then falls. This keeps the root gate open through short gaps
-in the pixel stream, so that a beat after a gap of up to 16 cycles is taken at once, as in a
+in the pixel stream, so that a beat after a gap of up to 17 cycles is taken at once, as in a
 quarter-load stream. After a longer gap the gate can close, and the next beat is accepted at the third
 edge at which it is offered. The free-running ``s_axis_tvalid`` register opens the gate at the first
 edge, ``s_axis_tready`` rises at the second, and the beat is taken at the third.
@@ -606,9 +606,9 @@ Each crossing path carries ``set_max_delay -ignore_clock_latency`` of one comput
 ``set_false_path -hold``, never a clock group. The qualifying level needs at least two destination
 clock edges, which is longer than one compute period, so the data has settled before it is sampled.
 
-The resets reach only their bridges. In test mode each of the two reset bridges (``u_reset_sync``
-and ``u_cfg_reset_sync``) is bypassed by its reset port. The copy of ``rst_n`` that the
-configuration side synchronizes to block ``reg_ack`` drives no reset, so it is not bypassed.
+The resets reach only their bridges and, for ``rst_n``, the catch stages on ``cfg_clk``. In test mode
+each of the three (``u_reset_sync``, ``u_cfg_reset_sync`` and ``u_reg_port.u_compute_reset_catch``) is
+bypassed by its reset port.
 
 Resets
 ======
@@ -629,20 +629,25 @@ behind it is in reset.
        clears the compute registers, aborts any stack and result tile, drops ``s_axis_tready`` and
        ``m_axis_tvalid``, and resets the slots and the control register. After release a clear pass
        runs (the ingress is not ready until it ends), then the ingress enters resync.
-   * - ``rst_n`` bridge to ``cfg_clk``
-     - ``rst_n`` also passes through a two-flop synchronizer on ``cfg_clk`` whose assertion and release
-       are both synchronous to ``cfg_clk``. Its output blocks ``reg_ack`` and the acknowledge
-       synchronizer synchronously, so ``reg_ack`` only ever changes at a ``cfg_clk`` edge. A request in
-       flight is served again after the compute reset ends. ``reg_ack`` can still rise in the first two
-       ``cfg_clk`` cycles after ``rst_n`` falls, and then only for an access that the compute side
-       completed before its reset.
+   * - ``rst_n`` seen on ``cfg_clk``
+     - ``rst_n`` clears two catch flip-flops on ``cfg_clk`` at once (``tdi_reset_sync``), which release
+       at the second edge after it rises, and a two-flop synchronizer on ``cfg_clk`` follows them. A
+       pulse of any width, also one between two ``cfg_clk`` edges, is therefore seen, and both edges of
+       the synchronized view fall on ``cfg_clk`` edges. While that view is low, the port ignores the
+       acknowledge, withdraws an unacknowledged request and takes no new one, so ``reg_ack`` only ever
+       changes at a ``cfg_clk`` edge. ``reg_ack`` can still rise at the first or second ``cfg_clk``
+       edge after ``rst_n`` falls, and then only for an access that the compute side completed before
+       its reset. After its own reset the compute side takes a request only once it has seen the
+       request level low, so a withdrawn request is served again on reset register values and an
+       acknowledged one is never performed twice.
    * - ``cfg_rst_n`` (configuration)
      - Asserted asynchronously and released through ``tdi_reset_sync`` on ``cfg_clk``. It drops
        ``reg_ack`` and the request level. A request that the compute side has already sampled still
        completes there, unacknowledged, and the compute domain goes on with its job.
 
 The compute reset itself is not delayed. Only the configuration side's view of it is synchronized, and
-the two-cycle window can only complete an access that the compute side finished before the reset.
+the window of two ``cfg_clk`` edges can only complete an access that the compute side finished before
+the reset.
 
 Scan
 ====

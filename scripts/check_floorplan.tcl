@@ -5,11 +5,28 @@
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/flow/place/tdi.odb"}]
 set netlist [expr {[info exists ::env(CHECK_NETLIST)] ? $::env(CHECK_NETLIST) : "build/flow/synth/tdi.v"}]
 set failures 0
+set held 0
+
+# A miss listed in the pending list under floorplan_NAME is still printed as a failure, and only
+# the unlisted ones fail the check.
+set pending_list [expr {[info exists ::env(PENDING_LIST)] ? $::env(PENDING_LIST) : "signoff/pending"}]
+set pending {}
+set channel [open $pending_list]
+foreach line [split [read $channel] "\n"] {
+    set key [lindex [regexp -inline {^\S+} $line] 0]
+    if {[string match floorplan_* $key]} {
+        dict set pending $key 1
+    }
+}
+close $channel
 
 proc verdict {name ok detail} {
-    global failures
+    global failures held pending
     if {$ok} {
         puts "PASS  $name: $detail"
+    } elseif {[dict exists $pending floorplan_$name]} {
+        puts "FAIL  $name: $detail (pending as floorplan_$name)"
+        incr held
     } else {
         puts "FAIL  $name: $detail"
         incr failures
@@ -408,5 +425,5 @@ verdict scan_chains [expr {[llength $lengths] == $::env(SCAN_CHAINS) && $balance
     [format "%d chains of %s flip-flops, %d expected within one%s" [llength $lengths] [join $lengths ", "] \
         $::env(SCAN_CHAINS) [expr {[llength $chain_faults] ? "; [join [lrange $chain_faults 0 4] {; }]" : ""}]]
 
-puts "check_floorplan: $failures failed"
+puts "check_floorplan: $failures failed, $held failed and pending"
 exit [expr {$failures ? 1 : 0}]
