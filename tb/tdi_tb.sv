@@ -122,6 +122,15 @@ module tdi_tb;
   bit disable_at_frame_end;
   bit check_frame_rate;
 
+  // ready timing around gaps, checked while set
+  bit ready_watch;
+  bit valid_before;
+  bit ready_before;
+  bit taken_before;
+  bit streams_before;
+  bit accept_streams;
+  longint last_valid_cycle;
+
   // result monitor
   typedef struct {
     logic [32:0] beat;
@@ -163,6 +172,7 @@ module tdi_tb;
   logic [31:0] rdata_before;
   int reset_edges;
   bit last_ack_in_reset;
+  bit ack_before_reset;
   bit trace_registers;
   longint pending_lands;
 
@@ -172,6 +182,11 @@ module tdi_tb;
 
   // compute clock held low while set
   bit clk_stopped = 1'b0;
+
+  // configuration edges, numbered, and the numbers at the last fall and rise of rst_n
+  longint cfg_edge = 0;
+  longint fall_edge = 0;
+  longint rise_edge = 0;
 
   `include "tdi_tb_model.svh"
   `include "tdi_tb_tests.svh"
@@ -245,6 +260,7 @@ module tdi_tb;
       stream_taken = 1'b1;
       beats_accepted++;
       last_accept_cycle = cycle;
+      accept_streams = model_enable && !in_resync && !at_header && !frame_last && frame_beat + 1 < BEATS && !s_axis_tlast;
       model_accept(s_axis_tdata, s_axis_tlast);
     end
   endfunction
@@ -267,6 +283,25 @@ module tdi_tb;
       fail("s_axis_tready high at the header position while control.enable is 0");
     if (expect_asleep && s_axis_tready)
       fail("s_axis_tready high while the block is idle");
+  endfunction
+
+  // Check that ready falls only for the cycle after an accepted beat, within the ready window.
+  // The caller sets ready_watch only where no other rule holds ready low.
+  function automatic void ready_rules();
+    if (ready_watch) begin
+      if (taken_before && !streams_before && s_axis_tready)
+        fail("s_axis_tready high in the cycle after a beat that is not a pixel beat in mid-frame");
+      if (ready_before && !valid_before && cycle <= last_valid_cycle + 17 && !s_axis_tready)
+        fail($sformatf("s_axis_tready fell with no beat accepted, %0d cycles after s_axis_tvalid was last high", cycle - last_valid_cycle));
+      if (s_axis_tvalid && !valid_before && cycle <= last_valid_cycle + 17 && !s_axis_tready)
+        fail($sformatf("beat offered %0d cycles after s_axis_tvalid was last high met s_axis_tready low", cycle - last_valid_cycle));
+    end
+    taken_before = s_axis_tvalid && s_axis_tready;
+    streams_before = accept_streams;
+    ready_before = s_axis_tready;
+    valid_before = s_axis_tvalid;
+    if (s_axis_tvalid)
+      last_valid_cycle = cycle;
   endfunction
 
   // drive the result port and check every beat
@@ -372,6 +407,7 @@ module tdi_tb;
       stream_step();
       result_step();
       stream_rules();
+      ready_rules();
       if (cycle > watchdog_cycles) begin
         $display("ERROR at %0d ns: watchdog expired after %0d cycles", $time, cycle);
         $display("BENCH FAIL: %s did not finish", test_name);
@@ -400,6 +436,16 @@ module tdi_tb;
       reset_edges = 0;
   end
 
+  // number every configuration edge, and note it at each edge of rst_n
+  always @(posedge cfg_clk)
+    cfg_edge++;
+
+  always @(negedge rst_n)
+    fall_edge = cfg_edge;
+
+  always @(posedge rst_n)
+    rise_edge = cfg_edge;
+
   // per-cycle checks of the register port
   always @(negedge cfg_clk) begin
     cfg_cycle++;
@@ -412,6 +458,9 @@ module tdi_tb;
         fail("reg_ack high during the configuration reset");
       if (reg_ack && !rst_n && reset_edges >= 3)
         fail($sformatf("reg_ack high %0d configuration cycles into the compute reset", reset_edges));
+      if (reg_ack && !ack_before && rst_n && cfg_edge - fall_edge >= 3 && cfg_edge - rise_edge <= 3)
+        fail($sformatf("reg_ack rose at configuration edge %0d after rst_n fell, edge %0d after its release",
+                       cfg_edge - fall_edge, cfg_edge - rise_edge));
       if (rdata_known && reg_rdata != rdata_before && !(reg_ack && !ack_before && request_read))
         fail($sformatf("reg_rdata changed from %h to %h outside a read acknowledge", rdata_before, reg_rdata));
       if (reg_ack && request_read)
@@ -467,9 +516,11 @@ module tdi_tb;
       $display("REGISTER %s %h data %h %s at %0d ns", write ? "write" : "read", address, write ? data : rdata,
                acked ? "acknowledged" : "abandoned", $time);
 
-    // apply the write to the model, unless a compute reset undid it
+    // Apply the write to the model, unless a compute reset undid it. An acknowledge at the first or
+    // second configuration edge after rst_n fell is for an access made before the reset.
     last_ack_in_reset = acked && !rst_n;
-    if (acked && write && rst_n)
+    ack_before_reset = acked && cfg_edge - fall_edge <= 2;
+    if (acked && write && rst_n && !ack_before_reset)
       model_reg_write(address, data);
     pending_write = 1'b0;
     pending_lands = -1;
@@ -519,6 +570,15 @@ module tdi_tb;
         status_expect(5'h0, 5'h0, $sformatf("%s after clearing bit %0d", when, 8 + bit_index));
       end
     end
+  endtask
+
+  // compute reset of a given width, from now, wherever the clock edges fall
+  task automatic reset_pulse(input real width);
+    rst_n = 1'b0;
+    model_compute_reset();
+    #(width);
+    rst_n = 1'b1;
+    compute_released();
   endtask
 
   // compute reset, asserted and released in the high phase of clk
@@ -681,6 +741,13 @@ module tdi_tb;
     disable_at_frame_end = 1'b0;
     expect_asleep = 1'b0;
     check_frame_rate = 1'b0;
+    ready_watch = 1'b0;
+    valid_before = 1'b0;
+    ready_before = 1'b0;
+    taken_before = 1'b0;
+    streams_before = 1'b0;
+    accept_streams = 1'b0;
+    last_valid_cycle = -100;
     expect_q.delete();
     tile_beat = 0;
     tile_gapless = 1'b0;
@@ -713,6 +780,7 @@ module tdi_tb;
     rdata_before = 32'h0;
     reset_edges = 0;
     last_ack_in_reset = 1'b0;
+    ack_before_reset = 1'b0;
     pending_lands = -1;
     clk_rise_time = 0.0;
     clk_rise_cycle = 0;

@@ -154,16 +154,33 @@ task automatic test_quarter();
     write_vector(slot, rotation(-0.0031 * slot + 0.006, 0.41 * slot - 3.0, 0.23 * slot - 1.7, x0, y0));
   gap_low = 0;
   gap_high = 14;
+  ready_watch = 1'b1;
   for (int frame = 0; frame < 16; frame++)
     push_frame(frame % used, frame == 0, frame == 15, x0, y0, BEATS, BEATS, 700, 2500);
   $display("PROGRESS quarter-load stack queued, %0d beats", stream_q.size());
-  watchdog_cycles = cycle + 16 * 513 * 9 + 20000;
+  watchdog_cycles = cycle + 16 * 513 * 9 + 32000;
   wait (beats_accepted > 0);
   $display("FIGURE load_start_ns %0.1f", $realtime);
   wait_quiet(16 * 513 * 9);
   $display("FIGURE load_end_ns %0.1f", $realtime);
   gap_high = 0;
   status_expect(5'h0, 5'h1f, "after the quarter-load stack");
+
+  // full-rate frames, each header offered 2 to 9 cycles after the last pixel beat
+  for (int frame = 0; frame < 9; frame++) begin
+    int header;
+    header = stream_q.size();
+    if (frame < 8)
+      push_frame(0, frame == 0, 1'b0, x0, y0, BEATS, BEATS, 700, 2500);
+    else
+      push_frame(0, 1'b0, 1'b1, x0, y0, 0, 0);
+    if (frame > 0)
+      stream_q[header].gap = 2 + (3 * frame) % 8;
+  end
+  wait_quiet();
+  ready_watch = 1'b0;
+  $display("PROGRESS headers after short gaps done");
+  status_expect(5'h0, 5'h1f, "after the headers after short gaps");
   reg_expect(ADDR_STACKS, model_stacks, " (drained stacks)");
 endtask
 
@@ -372,6 +389,7 @@ task automatic test_framing();
   if (!model_sticky[RESTART])
     fail("restart case set no restart error in the model");
   sticky_clear_all("after a restart");
+  restart_with_enable_off();
 
   // orphan frame opens its own stack
   push_frame(1, 1'b0, 1'b0, 120, 210);
@@ -414,6 +432,76 @@ task automatic test_framing();
   reg_write(ADDR_STATUS, 32'h0000_1f00);
   status_expect(5'h0, 5'h1f, "after clearing every sticky bit");
   reg_expect(ADDR_STACKS, model_stacks, " (drained stacks)");
+endtask
+
+// wait until a frame, counted from taken accepted beats, has its header and every pixel beat accepted
+task automatic wait_frame(input longint taken, input int limit, input string what);
+  int waited;
+  waited = 0;
+  while (beats_accepted < taken + 1 + BEATS && waited < limit) begin
+    @(negedge clk);
+    waited++;
+  end
+  if (beats_accepted < taken + 1 + BEATS) begin
+    fail($sformatf("%s stopped after %0d of its %0d pixel beats while enable is 0", what, beats_accepted - taken - 1, BEATS));
+    reg_write(ADDR_CONTROL, 32'h1);
+    wait_stream(3000);
+    reg_write(ADDR_CONTROL, 32'h0);
+  end
+endtask
+
+// Write enable 0 while a restarting header waits for its clear pass, then in the cycle that a header
+// is accepted. Each frame completes, and the next header waits until enable is 1.
+task automatic restart_with_enable_off();
+  int delays [4] = '{26, 70, 125, 180};
+  longint taken;
+
+  // stack opened by a frame without pixels
+  push_frame(0, 1'b1, 1'b0, 100, 200, 0, 0);
+  wait_stream(2000);
+
+  // restarts, enable 0 landing 30 to 200 cycles after the header
+  for (int trial = 0; trial < 4; trial++) begin
+    longint seen;
+    seen = headers_seen;
+    taken = beats_accepted;
+    push_frame(1, 1'b1, 1'b0, 100, 200);
+    if (trial > 0) begin
+      wait_cycles(100);
+      if (beats_accepted != taken)
+        fail("restarting header accepted while enable is 0");
+      reg_write(ADDR_CONTROL, 32'h1);
+    end
+    wait (headers_seen > seen);
+    wait_cycles(delays[trial]);
+    reg_write(ADDR_CONTROL, 32'h0);
+    wait_frame(taken, CLEAR_CYCLES + 2 * BEATS + 200, "restarting frame");
+    $display("PROGRESS restart %0d with enable written 0 in its clear pass done at cycle %0d", trial, cycle);
+  end
+  reg_write(ADDR_CONTROL, 32'h1);
+
+  // header accepted one edge before, at, and one edge after the edge at which enable falls
+  for (int shift = -1; shift <= 1; shift++) begin
+    longint land_edge;
+    longint accept_edge;
+    quiet_landing(land_edge);
+    accept_edge = land_edge + shift;
+    taken = beats_accepted;
+    push_frame(0, 1'b0, 1'b0, 100, 200);
+    stream_q[stream_q.size() - BEATS - 1].not_before = accept_edge - 2;
+    reg_write(ADDR_CONTROL, 32'h0);
+    wait_frame(taken, 2 * BEATS + 200, "frame");
+    if (frame_header_cycle != accept_edge)
+      fail($sformatf("header accepted at edge %0d, aimed at edge %0d", frame_header_cycle, accept_edge));
+    reg_write(ADDR_CONTROL, 32'h1);
+    $display("PROGRESS header %0d edges from the fall of enable done at cycle %0d", shift, cycle);
+  end
+
+  // close the stack
+  push_frame(1, 1'b0, 1'b1, 100, 200, 0, 0);
+  wait_quiet();
+  status_expect(5'h0, 5'h1f, "after restarts with enable 0");
+  sticky_clear_all("after restarts with enable 0");
 endtask
 
 // weight wrap, sum wrap, saturation and a zero weight after a wrap
@@ -531,6 +619,7 @@ task automatic test_compute_reset();
     status_expect(RESYNC, 5'h1f, $sformatf("after reset trial %0d", trial));
   end
   $display("PROGRESS resets around register accesses done");
+  reset_pulse_sweep();
 
   // in mid-frame, then an access in the first cycle after the reset
   for (int trial = 0; trial < 4; trial++) begin
@@ -639,6 +728,56 @@ task automatic test_compute_reset();
   $display("PROGRESS resets after a header done");
   status_expect(5'h0, 5'h1f, "at the end");
   reg_expect(ADDR_STACKS, model_stacks, " (drained stacks)");
+endtask
+
+// Pull rst_n low at 1 ns steps from 44 ns after reg_req rises, across the compute side's access,
+// mostly for a few ns between two cfg_clk edges. Writes to a slot word and to control alternate.
+task automatic reset_pulse_sweep();
+  real short_widths [13] = '{12.0, 3.0, 8.0, 15.0, 5.0, 12.0, 10.0, 4.0, 12.0, 6.0, 14.0, 9.0, 7.0};
+  real long_widths [4] = '{30.0, 55.0, 110.0, 260.0};
+  int before_reset;
+  int served_again;
+  before_reset = 0;
+  served_again = 0;
+  for (int trial = 0; trial < 98; trial++) begin
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] unused;
+    bit acked;
+    real delay;
+    real width;
+    delay = 44.0 + trial / 2;
+    width = trial % 9 == 8 ? long_widths[trial / 9 % 4] : short_widths[trial % 13];
+    if (trial % 2 == 0) begin
+      address = 12'h005;
+      data = random32() | 32'h1;
+    end else begin
+      address = ADDR_CONTROL;
+      data = trial % 4 == 1 ? 32'h1 : 32'h3;
+    end
+    fork
+      reg_access(1'b1, address, data, unused, acked);
+      begin
+        wait (request_active);
+        #(delay);
+        reset_pulse(width);
+      end
+    join
+    if (!acked)
+      fail($sformatf("write to %h never acknowledged around a %0.0f ns compute reset", address, width));
+    if (ack_before_reset)
+      before_reset++;
+    else
+      served_again++;
+
+    // the reset value if acknowledged just after the fall, else the written value
+    reg_expect(address, model_reg_read(address),
+               $sformatf(" (written, then rst_n low %0.0f ns after reg_req rose, for %0.0f ns)", delay, width));
+  end
+  wait_cycles(CLEAR_CYCLES + 40);
+  status_expect(RESYNC, 5'h1f, "after the reset pulses");
+  $display("PROGRESS reset pulses around writes done: %0d acknowledged before the reset, %0d served again",
+           before_reset, served_again);
 endtask
 
 // a slot word as it reads back after a write of data
@@ -943,23 +1082,13 @@ task automatic slot_write_edges();
   sticky_clear_all("after the slot edge cases");
 endtask
 
-task automatic slot_edge_trial(input int slot, input int word, input bit at_copy, input bit first, input bit last);
-  logic [11:0] address;
-  logic [31:0] data;
+// Wait for a quiet stream and handshake, then return the clk edge at which a write requested
+// from now lands. The caller must start the request at once.
+task automatic quiet_landing(output longint land_edge);
   real period;
   realtime level_time;
   realtime edge_time;
   longint steps;
-  longint land_edge;
-  longint accept_edge;
-  longint seen;
-
-  // new word that keeps both pixels of the frame inside the tile
-  address = 12'(4 * slot + word);
-  if (word < 2)
-    data = (32'(random_range(3, 26)) << 16) | 32'(random32() % 65536);
-  else
-    data = 32'(random_range(-120000, 120000));
 
   // let the stream fall asleep and the handshake come to rest
   wait_stream(2000);
@@ -978,6 +1107,23 @@ task automatic slot_edge_trial(input int slot, input int word, input bit at_copy
 
   // synchronized at the second clk edge, fields copied at the third, write at the fourth
   land_edge = clk_rise_cycle + steps + 3;
+endtask
+
+task automatic slot_edge_trial(input int slot, input int word, input bit at_copy, input bit first, input bit last);
+  logic [11:0] address;
+  logic [31:0] data;
+  longint land_edge;
+  longint accept_edge;
+  longint seen;
+
+  // new word that keeps both pixels of the frame inside the tile
+  address = 12'(4 * slot + word);
+  if (word < 2)
+    data = (32'(random_range(3, 26)) << 16) | 32'(random32() % 65536);
+  else
+    data = 32'(random_range(-120000, 120000));
+
+  quiet_landing(land_edge);
   accept_edge = at_copy ? land_edge - 1 : land_edge;
 
   // a header offered to a sleeping port is accepted at the third edge
