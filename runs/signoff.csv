@@ -4,16 +4,16 @@ tdi,bench_idle_start_ns,5461.8
 tdi,bench_load_end_ns,519490
 tdi,bench_load_start_ns,10047.8
 tdi,bench_stack_cycles,16926
-tdi,cell_area_um2,846815
+tdi,cell_area_um2,843068
 tdi,core_area_um2,2.56311e+06
 tdi,die_area_um2,2.69084e+06
-tdi,excepted_endpoints,5709
+tdi,excepted_endpoints,5737
 tdi,exceptions,15
-tdi,hold_slack_ns,0.058397
+tdi,hold_slack_ns,0.030802
 tdi,max_delays_ns,27.518
 tdi,period_ns,7.518
-tdi,power_mw,70.7103
-tdi,setup_slack_ns,0.2351
-tdi,synth_cells,39425
-tdi,timed_endpoints,34198
-tdi,wire_length_um,2.85369e+06
+tdi,power_mw,71.1645
+tdi,setup_slack_ns,0.271527
+tdi,synth_cells,38994
+tdi,timed_endpoints,34232
+tdi,wire_length_um,2.83131e+06
