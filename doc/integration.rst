@@ -206,16 +206,16 @@ below TopMetal2 out of the whole outline all the same.
      - Share of the limit used
    * - ``VDD``
      - 2.5%
-     - 0.078% (0.94 mV)
-     - 3.1%
+     - 0.074% (0.89 mV)
+     - 3.0%
    * - ``VSS``
      - 2.5%
-     - 0.064% (0.76 mV)
-     - 2.6%
+     - 0.061% (0.73 mV)
+     - 2.4%
 
 Because the drop of your grid down to the TopMetal1 pins adds to the block's drop, the chip's IR
 budget must cover both levels. The block's figure comes from the sign-off run (check ``ir``) at the
-power of the full-load workload (70.71 mW) and 1.2 V, with each TopMetal1 stripe held at the supply
+power of the full-load workload (71.16 mW) and 1.2 V, with each TopMetal1 stripe held at the supply
 along its whole length. It therefore covers the Metal1 rails, the Metal5 straps and the via stacks,
 and leaves out the stripes' own resistance (about 7 ohm each over the core height), which depends on
 where your straps cross them.
@@ -226,8 +226,8 @@ Drop with your TopMetal2 straps
 You feed the TopMetal1 stripes from horizontal TopMetal2 straps at most 200 um apart, so each stripe
 carries its current along its length to the nearest strap. The table gives the worst drop of each
 rail with the stripes held at the supply only where the straps cross them, over the stripe's width
-of 4.00 um. It was computed on the handed-off layout (run R3) with the instance power of sign-off's
-full-load workload (70.71 mW) at 1.2 V, and with the kit's sheet and via resistances that sign-off
+of 4.00 um. It was computed on the handed-off layout (run R6) with the instance power of sign-off's
+full-load workload (71.16 mW) at 1.2 V, and with the kit's sheet and via resistances that sign-off
 uses. Your straps can sit anywhere against the block, so each pitch was solved with the straps at
 four offsets, a quarter pitch apart from the stripes' lower end, and the worst offset is given.
 
@@ -241,37 +241,37 @@ four offsets, a quarter pitch apart from the stripes' lower end, and the worst o
      - ``VSS`` drop
      - ``VSS``, % of 1.2 V
    * - 50 um
-     - 0.947 mV
-     - 0.079%
-     - 0.771 mV
-     - 0.064%
+     - 0.899 mV
+     - 0.075%
+     - 0.737 mV
+     - 0.061%
    * - 100 um
-     - 0.970 mV
-     - 0.081%
-     - 0.793 mV
-     - 0.066%
+     - 0.915 mV
+     - 0.076%
+     - 0.756 mV
+     - 0.063%
    * - 200 um
-     - 1.054 mV
-     - 0.088%
-     - 0.871 mV
-     - 0.073%
+     - 0.982 mV
+     - 0.082%
+     - 0.811 mV
+     - 0.068%
    * - one strap per stripe, at its lower end
-     - 13.081 mV
-     - 1.090%
-     - 13.265 mV
-     - 1.105%
+     - 13.636 mV
+     - 1.136%
+     - 13.447 mV
+     - 1.121%
 
-At 200 um the stripes add at most 0.11 mV to the sign-off figures, so nearly all of the 2.5% is
+At 200 um the stripes add at most 0.09 mV to the sign-off figures, so nearly all of the 2.5% is
 left to your grid. On run G's layout (release 1.1), the same analysis with the stripes fed every
-4 um gave that layout's sign-off figures, 0.828 mV and 0.741 mV. It was not repeated on runs M and R3.
+4 um gave that layout's sign-off figures, 0.828 mV and 0.741 mV. It was not repeated on later layouts.
 
 Each rail stays within the specification's 2.5% at every pitch up to the span that all of its
 stripes share, which is 1349.90 um for ``VDD`` (y = 18.68 to 1368.58 um) and 1350.31 um for ``VSS``
 (y = 18.27 to 1368.58 um). At such a pitch every stripe crosses at least one strap, and each further
 strap only lowers the drop, so one strap per stripe at its worst height bounds the drop. Of the five
 heights solved along the stripes, the lower end is the worst. Its worst node lies near
-y = 1187 um on ``VDD`` (``FILLER_309_2514``) and near y = 1297 um on ``VSS``
-(``u_splat.u_lane_r0c0.u_weight.u_macro``). At a wider pitch a
+y = 1187 um on ``VDD`` (``ANTENNA_214``) and near y = 1191 um on ``VSS`` (``FILLER_309_3263``). At a
+wider pitch a
 stripe can fall between two straps, and you must not leave a stripe unconnected.
 
 The figures leave out the resistance of your TopMetal2 straps and of the TopVia2 cuts onto the
@@ -342,25 +342,24 @@ handed-off layout with the extracted parasitics of the views.
      - Latest register
      - Limit
    * - slow
-     - 2.241 ns
-     - 2.035 ns
-     - 2.530 ns
+     - 2.217 ns
+     - 2.001 ns
+     - 2.689 ns
      - 2.7 ns
    * - typical
-     - 1.431 ns
-     - 1.292 ns
-     - 1.633 ns
+     - 1.418 ns
+     - 1.267 ns
+     - 1.735 ns
      -
    * - fast
-     - 0.962 ns
-     - 0.863 ns
-     - 1.116 ns
+     - 0.956 ns
+     - 0.849 ns
+     - 1.199 ns
      -
 
-Every register meets the 2.7 ns limit at the slow corner. The latest,
-``u_splat.u_lane_r1c1.write2_addr_q[7]``, is reached at 2.530 ns, 0.170 ns inside the limit. The
-mean, which the port budgets count from, is 2.241 ns. Your budgets should still allow for the full
-2.7 ns.
+Every register meets the 2.7 ns limit at the slow corner. The latest, ``u_weight.lane_enable[3]``,
+is reached at 2.689 ns, 0.011 ns inside the limit. The mean, which the port budgets count from, is
+2.217 ns. Your budgets must allow for the full 2.7 ns.
 
 You measure them on the database and the views with::
 
@@ -534,7 +533,7 @@ Spare cells and decap
 The base layers hold 58 groups of spare cells, so that a fault found after the base masks are made
 can be fixed in the metal and via layers alone, and 200 pF of decap. The specification's Spare cells
 and engineering changes section gives the plan. The figures below are those of the handed-off
-layout, run R3 of release 1.3.
+layout, run R6 of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -554,15 +553,15 @@ layout, run R3 of release 1.3.
    * - Area of the spare cells
      - 14,733 um^2, counted in sign-off's cell area
    * - Largest distance from a logic cell to the middle of a group
-     - 147.7 um (``scripts/spare_coverage.tcl``), plan 150 um
+     - 146.0 um (``scripts/spare_coverage.tcl``), plan 150 um
    * - Decap cells
-     - 5,098 ``sg13g2_decap_8`` and 1,062 ``sg13g2_decap_4``, 72,456 um^2, left out of
+     - 5,034 ``sg13g2_decap_8`` and 1,189 ``sg13g2_decap_4``, 72,565 um^2, left out of
        sign-off's cell area
    * - Decap capacitance, typical corner
      - 200.0 pF, an estimate from an AC simulation of each cell's transistor netlist with the
        kit's typical models (``scripts/decap_capacitance``), without the wiring
-   * - Decap leakage, typical corner
-     - 4.5 uW, from the typical Liberty
+   * - Decap and spare leakage, typical corner
+     - 4.6 uW together, from the typical Liberty
 
 The spare cells are named ``spare_c<column>_r<row>_<kind><index>`` and the decap cells
 ``DECAP_<index>``. Every spare flip-flop is held in reset with its clock tied low, and no spare cell
@@ -589,29 +588,29 @@ the clocks running with no job (``+test=idle``). Figures are in mW.
      - Banks
      - Total
    * - full load
-     - 8.709
-     - 12.592
-     - 5.673
+     - 9.072
+     - 12.598
+     - 5.753
      - 0.016
-     - 26.989
+     - 27.439
      - 45.374
-     - 72.363
+     - 72.813
    * - quarter load
-     - 4.529
-     - 3.937
-     - 1.720
+     - 4.955
+     - 3.941
+     - 1.766
      - 0.016
-     - 10.202
-     - 12.130
-     - 22.332
+     - 10.678
+     - 12.134
+     - 22.811
    * - idle
-     - 0.135
-     - 0.086
+     - 0.141
+     - 0.091
      - 0.000
      - 0.015
-     - 0.237
+     - 0.247
      - 0.001
-     - 0.238
+     - 0.248
 
 .. list-table:: Standard-cell power against full load
    :header-rows: 1
@@ -625,7 +624,7 @@ the clocks running with no job (``+test=idle``). Figures are in mW.
      - 0.9%
    * - quarter load / full load
      - at most 40%
-     - 37.8%
+     - 38.9%
 
 The payload's power budget during slews between stares assumes the idle ratio. The figures are
 printed by::
@@ -678,33 +677,10 @@ clock arrival from the sign-off command's SDC helper, so the views stage resolve
 slow extraction, where sign-off picks the reference registers of the port budgets, and writes the
 result as plain SDC that you can read without that command.
 
-The project's constraints drive every input, the clock pins included, from an ``sg13g2_buf_4``,
-and ``write_timing_model`` counts that driver's delay into the clock pins' paths. In your chip the
-driver of ``clk`` and ``cfg_clk`` is your own clock tree, so in the Liberty views every arc that
-starts at a clock pin comes late by that driver's delay: clock-to-output (``rising_edge``), hold
-constraints and the clock tree paths are larger, and setup constraints smaller, than with an ideal
-clock drive, by the amounts below. They were measured on the handed-off database by writing each
-view a second time with the driver on the data inputs only. Add the amount to the setup
-constraints and take it off the clock-to-output and hold arcs of each clock, or time the block
-flat with its netlist and SPEF. These are release 1.3's views. On the main branch after release
-1.3, ``flow/views.tcl`` writes the views with the clock pins undriven, which on run R3's database
-gave the arcs without these amounts; that change is in no release yet.
-
-.. list-table:: Delay of the clock pins' driver in the Liberty views
-   :header-rows: 1
-   :widths: 20 40 40
-
-   * - Clock
-     - fast view
-     - slow view
-   * - ``clk``
-     - 0.020 ns
-     - 0.057 ns
-   * - ``cfg_clk``
-     - 0.047 ns (0.041 to 0.048 on setup)
-     - 0.155 to 0.160 ns (0.138 to 0.160 on setup)
-
-The typical view was not compared; its amounts lie between the two.
+The project's constraints drive every data input from an ``sg13g2_buf_4``, and the views stage
+leaves the clock pins undriven, so the arcs that start at ``clk`` and ``cfg_clk`` carry no driver
+delay and your own clock tree drives them. Release 1.3's views still counted that driver into those
+arcs (0.020 to 0.160 ns; ``runs/r15_clock_power.rst``, Timing views and the clock pins' driver).
 
 .. list-table:: Corners
    :header-rows: 1
@@ -727,8 +703,8 @@ Estimates and what was not run
 ==============================
 
 The tables of pins, supply pins and obstructions are generated from the LEF view of the handed-off
-layout. The figures are those of the handed-off layout, run R3 of release 1.3
-(``runs/r15_clock_power.rst``; hold cells by cause in ``runs/r12_hold.rst``). Its sign-off result
+layout. The figures are those of the handed-off layout, run R6 of release 1.4
+(``runs/r16_port_defects.rst``; hold cells by cause, on earlier layouts, in ``runs/r12_hold.rst``). Its sign-off result
 is given in the release record.
 
 * Power is computed at the typical corner alone, so the power figures and both ratios are estimates.

@@ -653,7 +653,7 @@ Scan
 ====
 
 The design has full scan in six chains, balanced within one flip-flop and stitched by location after
-global placement. With the 6,909 flip-flops of the synthesized design a chain holds 1,151 or 1,152.
+global placement. With the 6,914 flip-flops of the synthesized design a chain holds 1,152 or 1,153.
 The chains run in shift mode (``test_mode`` = 1, ``scan_en`` = 1) with both clocks at 25 MHz. The
 clock gates' test enable is ``scan_en``. The scan ports stand in the RTL with ``scan_out`` tied low
 until stitching.
@@ -675,8 +675,10 @@ Outline
 
 The outline is a 1.4 : 1 rectangle (width to height) at 54% starting utilization, which counts the
 synthesized standard cells after scan replacement and the macros over the core. The cell area is
-that of the synthesis of the frozen RTL (commit 931cd09), and the outline is fixed with it. The core is inset in
-the die by whole sites and rows, and the die has the outline's aspect ratio.
+that of the synthesis of the frozen RTL (commit 931cd09), and the outline is fixed with it. The core is
+inset in the die by whole sites and rows, and the die has the outline's aspect ratio. The flow takes
+the die as a setting (``DIE_OUTLINE``). The RTL mended after the freeze maps to 756,070 um^2 of cells
+after scan replacement, which fill the same core to 53.50%.
 
 .. list-table::
    :header-rows: 1

@@ -36,6 +36,17 @@ only, so a release is rebuilt by checking out its build commit and running ``mak
        0819875 with the same flow, gave the same layout (equal DEF) and figures, but its sign-off
        stayed open on the two power goals, which then still stood in ``signoff/tdi.toml``.
 
+   * - 1.4
+     - cbb885e
+     - d8108fd, release bars run at d8108fd
+     - Run R6 (``r16_port_defects.rst``), the RTL mended for three port defects. SIGNOFF PASS with
+       28 checks passed, and the release bars SIGNOFF PASS with 30 checks passed. Every own check
+       passed but the release-target check, which failed on two of release 1.3's targets, the latest register (2.689 ns against 2.55 ns) and the own
+       check's standard-cell power (27.439 mW against release 1.2's 27.419 mW), so ``make signoff``
+       ended ``failed: own-checks``. It is named all the same, because release 1.3 carries the port
+       defects and this is the only layout of the mended RTL. Run R5, ``make signoff`` of 18a5256
+       with the same flow inputs, gave the same DEF (5224320922f180fc64d66987374f6ab1) and GDS
+       (96d8b9411d4a8c3718958a886fb8ce34).
    * - 1.3
      - e630f15
      - 1f5d0e7, release bars run at 1f5d0e7

@@ -572,3 +572,43 @@ each whole sign-off run are in ``signoff.csv``, which ``signoff run --record`` w
      - 846,815
      - r15_clock_power.rst
 
+   * - run R5, first start, mended RTL with the die sized again, stopped for the die
+     - ab9de0f
+     - global placement (die 1932.00 x 1379.70 um)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r16_port_defects.rst
+   * - run R5, mended RTL at the locked outline, bench before its new cases
+     - 18a5256
+     - ECO, GDS and sign-off
+     - +0.272
+     - 0
+     - +0.031
+     - 0
+     - 0 (KLayout deck), 0 router
+     - 843,068
+     - r16_port_defects.rst
+   * - trial E2, deeper ECO latency trim on run R5's final stage
+     - 18a5256 with flow/eco.tcl changed
+     - second ECO round (own report)
+     - +0.198
+     - 0
+     - +0.020
+     - -
+     - 0 router
+     - -
+     - r16_port_defects.rst
+   * - run R6, release 1.4
+     - cbb885e
+     - ECO, GDS and sign-off
+     - +0.272
+     - 0
+     - +0.031
+     - 0
+     - 0 (KLayout deck), 0 router
+     - 843,068
+     - r16_port_defects.rst

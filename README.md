@@ -17,83 +17,120 @@ and south-west; the drain and egress in the south-east. The north-west corner ho
 
 ## Targets
 
-The RTL is frozen at commit 931cd09. The handed-off layout is release 1.3, run R3 of
-`runs/r15_clock_power.rst`: `make signoff` rebuilt every stage from an empty `build/` at commit
-e630f15 and ended **SIGNOFF PASS** (28 checks passed), recorded in `runs/signoff.csv`, and the
-project's own checks all passed on its database (`make signoff: passed`). Run R4, the same commit
-in a second checkout, gave the same DEF and GDS. Only SIGNOFF PASS from `signoff run
-signoff/tdi.toml` signs the block off. The table gives run R3's figures. Of the three targets that
-release 1.2 set itself and missed, the hold-cell target is still missed; the clock-network and
-standard-cell power targets are met at sign-off but not by the own power check (below), and all
-three stay in `signoff/pending`.
+The RTL was frozen at commit 931cd09 and mended at ab9de0f for three defects seen at the ports
+(a write served twice across a short compute reset, a restarting frame held by enable = 0, and
+`s_axis_tready` dropped without a beat; `runs/r16_port_defects.rst`). The handed-off layout is
+release 1.4, run R6: `make signoff` rebuilt every stage from an empty `build/` at commit cbb885e
+and ended **SIGNOFF PASS** (28 checks passed), recorded in `runs/signoff.csv`. Run R5, the same
+flow at 18a5256 before the new bench cases, gave the same layout. Of the project's own checks,
+`scripts/release_targets.tcl` fails: it holds release 1.3's own targets, and the new layout misses
+two of them (below), so `make signoff` ends `failed: own-checks`. Every other own check passes.
+Only SIGNOFF PASS from `signoff run signoff/tdi.toml` signs the block off. The table gives run
+R6's figures.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Compute clock, slow corner | 7.518 ns | setup +0.235 ns, hold +0.058 ns (extracted, sign-off, both modes) | run R3 (e630f15) |
-| Configuration clock | 20 ns | met at every corner | run R3 (e630f15) |
-| Stack throughput, 16 frames | at most 17,000 cycles | 16,926 | bench `workload`, run R3 (e630f15) |
-| Compute insertion delay, slow | at most 2.7 ns | 2.035 to 2.530 ns, mean 2.241 ns (extracted); typical mean 1.431 ns, fast 0.962 ns | `scripts/clock_latency.tcl`, run R3 (e630f15) |
-| Clock-pin slew, typical | at most 150 ps | 99.6 ps at most | sign-off `clocks`, run R3 (e630f15) |
-| Clock fanout | at most 8 | at most 8 cells on every clock net, antenna diodes aside | clock-tree stage audit, run R3 (e630f15) |
-| Static IR drop per rail | at most 2.5% | 0.078% (0.94 mV) on the worse rail, each TopMetal1 stripe fed along its length; 0.088% on VDD and 0.073% on VSS with TopMetal2 straps 200 um apart | sign-off `ir` and `scripts/ir_straps`, run R3 (e630f15) |
-| Flip-flops behind clock gates | at least 90% | 99.7%, 96.6% behind a local gate (the 116 spare flip-flops, clocks tied, not counted) | `scripts/gate_coverage.tcl`, run R3 (e630f15) |
-| Idle standard-cell power | at most 15% of full load | 0.9% (0.237 of 26.989 mW) | `scripts/power_ratio`, run R3 (e630f15) |
-| Quarter-load standard-cell power | at most 40% of full load | 37.8% (10.202 of 26.989 mW) | `scripts/power_ratio`, run R3 (e630f15) |
-| Starting utilization, outline | 54%, 1.4:1 | 53.92%, die 1939.68 x 1387.26 um (1.398:1), the locked outline | `floorplan` and sign-off, run R3 (e630f15) |
-| Scan | six chains within one flip-flop | 1,151 and 1,152 flip-flops, one lockup latch; shift simulation passes | `scripts/scan_shift`, run R3 (e630f15) |
-| DRC and LVS | clean | no marker from the kit's deck; LVS matches | sign-off `drc`, `lvs`, run R3 (e630f15) |
-| Slew, capacitance, antennas | within limits | met | sign-off `electrical`, `antenna`, run R3 (e630f15) |
-| Logic cells | about 30,000 at `SLOTS` = 24 | 28,549 cells, buffers and ties aside | sign-off `size`, run R3 (e630f15) |
-| Bench, coverage, mutants | every run; 90% lines and branches; 85% and 70% caught | 15 of 15 items; 99.66% and 99.50%; 30 of 30 and 20 of 20 | sign-off, run R3 (e630f15) |
+| Compute clock, slow corner | 7.518 ns | setup +0.272 ns, hold +0.031 ns (extracted, sign-off, both modes) | run R6 (cbb885e) |
+| Configuration clock | 20 ns | met at every corner | run R6 (cbb885e) |
+| Stack throughput, 16 frames | at most 17,000 cycles | 16,926 | bench `workload`, run R6 (cbb885e) |
+| Compute insertion delay, slow | at most 2.7 ns | 2.001 to 2.689 ns, mean 2.217 ns (extracted); typical mean 1.418 ns, fast 0.956 ns | `scripts/clock_latency.tcl`, run R6 (cbb885e) |
+| Clock-pin slew, typical | at most 150 ps | 103.5 ps at most | sign-off `clocks`, run R6 (cbb885e) |
+| Clock fanout | at most 8 | at most 8 cells on every clock net, antenna diodes aside | clock-tree stage audit, run R6 (cbb885e) |
+| Static IR drop per rail | at most 2.5% | 0.074% (0.89 mV) on the worse rail, each TopMetal1 stripe fed along its length; 0.082% on VDD and 0.068% on VSS with TopMetal2 straps 200 um apart | sign-off `ir` and `scripts/ir_straps`, run R6 (cbb885e) |
+| Flip-flops behind clock gates | at least 90% | 99.7%, 96.5% behind a local gate (the 116 spare flip-flops, clocks tied, not counted) | `scripts/gate_coverage.tcl`, run R6 (cbb885e) |
+| Idle standard-cell power | at most 15% of full load | 0.9% (0.247 of 27.439 mW) | `scripts/power_ratio`, run R6 (cbb885e) |
+| Quarter-load standard-cell power | at most 40% of full load | 38.9% (10.678 of 27.439 mW) | `scripts/power_ratio`, run R6 (cbb885e) |
+| Starting utilization, outline | 54%, 1.4:1 | the locked outline, die 1939.68 x 1387.26 um (1.398:1), sized at RTL freeze (53.92%); the mended RTL fills it to 53.50%, 0.002 points outside the floorplan check's band, pending | `floorplan` and sign-off, run R6 (cbb885e) |
+| Scan | six chains within one flip-flop | 1,152 and 1,153 flip-flops, one lockup latch; shift simulation passes | `scripts/scan_shift`, run R6 (cbb885e) |
+| DRC and LVS | clean | no marker from the kit's deck; LVS matches | sign-off `drc`, `lvs`, run R6 (cbb885e) |
+| Slew, capacitance, antennas | within limits | met | sign-off `electrical`, `antenna`, run R6 (cbb885e) |
+| Logic cells | about 30,000 at `SLOTS` = 24 | 28,282 cells, buffers and ties aside | sign-off `size`, run R6 (cbb885e) |
+| Bench, coverage, mutants | every run; 90% lines and branches; 85% and 70% caught | 15 of 15 items; 99.66% and 99.51%; 30 of 30 and 20 of 20 | sign-off, run R6 (cbb885e) |
 
 Power of the three workloads at the typical corner, from a gate-level simulation of the routed
-netlist with typical extracted parasitics (`scripts/power_ratio` on run R3's database; estimates,
+netlist with typical extracted parasitics (`scripts/power_ratio` on run R6's database; estimates,
 because the cells and banks have typical models here), in mW:
 
 | Workload | Clock network | Registers | Logic | Leakage | Standard cells | Banks | Total |
 |---|---|---|---|---|---|---|---|
-| full load (`workload`) | 8.709 | 12.592 | 5.673 | 0.016 | 26.989 | 45.374 | 72.363 |
-| quarter load (`quarter`) | 4.529 | 3.937 | 1.720 | 0.016 | 10.202 | 12.130 | 22.332 |
-| idle (`idle`) | 0.135 | 0.086 | 0.000 | 0.015 | 0.237 | 0.001 | 0.238 |
+| full load (`workload`) | 9.072 | 12.598 | 5.753 | 0.016 | 27.439 | 45.374 | 72.813 |
+| quarter load (`quarter`) | 4.955 | 3.941 | 1.766 | 0.016 | 10.678 | 12.134 | 22.811 |
+| idle (`idle`) | 0.141 | 0.091 | 0.000 | 0.015 | 0.247 | 0.001 | 0.248 |
 
 ## Status
 
 Closed: the specification, interface, review and integration documents; the bit-exact reference
-model; the full RTL at 24 slots, frozen at 931cd09; the self-checking testbench with its eleven
-runs; coverage and mutants, in CI; the constraints of both modes with every crossing bounded;
-synthesis, floorplan, macro and pin placement, power grid, scan stitching, placement, the
-production clock tree, routing, the two ECO rounds, GDS and the hand-off views, including a
-stand-alone SDC for each mode; the project's own checks, each seen to fail on a bad case; and the
-whole sign-off of the handed-off layout, which passes every check: DRC, LVS, gate-level
-simulation, equivalence, structure, crossings, clocks, placement, macros, grid, routing, antennas,
-slew and capacitance, setup and hold at every corner in both modes, power, IR drop, corners and
-parasitics. Release 1.3 adds to the base layers 58 groups of spare cells and 200 pF of decap, an
-own check of spare coverage, a GDS without time stamps and a layout that two builds of one commit
-reproduce to the checksum (runs R3 and R4); its tree takes single-load buffers one size smaller,
-which brought the clock network under release 1.2's power.
+model; the full RTL at 24 slots, frozen at 931cd09 and mended at ab9de0f; the self-checking
+testbench with its eleven runs, including a case for each mended defect that failed before the
+mend; coverage and mutants, in CI; the constraints of both modes with every crossing bounded;
+synthesis, floorplan at the locked outline, macro and pin placement, power grid, scan stitching,
+placement, the production clock tree, routing, the two ECO rounds, GDS and the hand-off views,
+including a stand-alone SDC for each mode and Liberty views written with the clock pins undriven;
+the project's own checks, each seen to fail on a bad case; and the whole sign-off of the handed-off
+layout, which passes every check: DRC, LVS, gate-level simulation, equivalence, structure,
+crossings, clocks, placement, macros, grid, routing, antennas, slew and capacitance, setup and hold
+at every corner in both modes, power, IR drop, corners and parasitics. The base layers keep release
+1.3's 58 spare groups and 200 pF of decap.
 
 Open, with its reasons in `signoff/pending` and the run records:
 
-* The hold-cell target of release 1.2 (1,000 hold and shift-hold cells; run R3 has 1,522 and
-  572) is missed, by the causes in `runs/r12_hold.rst`.
-* The clock-network and standard-cell power targets of release 1.2 (8.6 and 26.5 mW) are met by
-  sign-off's figures (8.52 and 26.41 mW) but not by the own power check (8.709 and
-  26.989 mW), which reads the clock network about 0.2 mW higher from its own gate-level activity; both
-  stay in the pending list, which this release leaves as it was.
-* Setup at the final stage before the ECO rounds is -0.452 ns against release 1.2's
-  -0.096 ns, from long nets that drive-1 cells take round a bank row (cause in
-  `runs/r14_spares.rst`); the ECO rounds meet setup.
+* Release 1.3's own targets that the new layout misses, so that `scripts/release_targets.tcl`
+  fails: the latest compute register comes at 2.689 ns against the target of 2.55 ns (release
+  1.2: 2.488 ns; the specification's limit of 2.7 ns is met, by 11 ps), and the own check's
+  standard-cell power at full load is 27.439 mW against release 1.2's 27.419 mW with 0.005 mW of
+  spare and decap leakage allowed. The mended RTL maps to a different netlist (39,002 against
+  39,433 cells), whose placement gives a tree with long distribution wires above 115 registers
+  (`runs/r16_port_defects.rst`). A deeper ECO latency trim (trial E2) brought the latest register
+  from 2.767 to 2.616 ns on the ECO's own extraction, and was not taken into this release.
+* The floorplan check's starting utilization: 53.50% at the locked outline against 54 +/- 0.5
+  (`floorplan_utilization` in the pending list).
+* The hold-cell target of release 1.2 (1,000; run R6 has 1,639 and 498) and the clock-network
+  power target (8.6 mW; own check 9.072, sign-off 8.88 mW) stay missed and pending, no worse than
+  release 1.2.
+* Setup at the final stage before the ECO rounds is -0.488 ns; its cause was traced on release
+  1.3's layout (`runs/r14_spares.rst`, drive-1 cells driving long nets round a bank row) and was
+  not traced again on this one. The ECO rounds meet setup.
+* Not covered by the bench: a clear written just before a short compute reset, which the reset's
+  own clear pass hides at the ports, and reads swept around short reset pulses. The clock ratio
+  that the register port needs after a reset (`doc/integration.rst`, Clocks) is derived from the
+  RTL's sequence and not simulated at other ratios.
 * A local gate whose registers lie in several lane channels still drives across the bank rows
   (T3 of the design review). The cause of GRT-0183 (run C) was not found; the detailed router did
-  not stop with it in runs H to R4.
-* Release 1.3's Liberty views count the delay of the clock pins' driving cell into the clock
-  pins' arcs (0.020 to 0.160 ns; `doc/integration.rst`, Hand-off views), and are handed off with
-  the amounts. The main branch now writes the views with the clock pins undriven
-  (`constraints/tdi_shared.sdc`, `flow/views.tcl`); that is in no release yet, and the layout and
-  every other view are unchanged by it.
-* Pricing scan links by the tree's skew (trials S1, S2, T1 and T2) gave more shift-hold cells, not
-  fewer; the scan order keeps its cost by leaf and gate. The decap fill's effect on routed wire
-  was not measured (trial D0 was stopped).
+  not stop with it in runs H to R6. Pricing scan links by the tree's skew (trials S1, S2, T1 and
+  T2 of `runs/r15_clock_power.rst`) gave more shift-hold cells, not fewer. The decap fill's effect
+  on routed wire was not measured.
+
+## Release 1.4: port defects mended
+
+Release 1.4 rebuilds the layout from the mended RTL with release 1.3's flow, at the outline fixed at
+RTL freeze, which the floorplan now takes as a setting (`DIE_OUTLINE`) instead of sizing the core
+again. Its Liberty views are written with the clock pins undriven. Run R6 ran `make signoff` of
+cbb885e from an empty `build/` at eight threads and ended **SIGNOFF PASS** (28 checks passed). Run R5, the same flow inputs at
+18a5256, gave the same layout:
+
+| File | MD5, runs R5 and R6 |
+|---|---|
+| `build/flow/eco/tdi.def` | 5224320922f180fc64d66987374f6ab1 |
+| `build/flow/eco/tdi.gds` | 96d8b9411d4a8c3718958a886fb8ce34 |
+
+The release bars (`signoff run signoff/tdi.toml --release` on run R6's build, at the record commit)
+ended SIGNOFF PASS with 30 checks passed. The release-target check failed on two of release 1.3's targets, with the causes
+in `runs/r16_port_defects.rst`:
+
+| Figure | Release 1.3 (run R3, e630f15) | Release 1.4 (run R6, cbb885e) | Target of 1.3 |
+|---|---|---|---|
+| Compute insertion delay, slow, extracted: latest, mean | 2.530 ns, 2.241 ns | 2.689 ns, 2.217 ns | at most 2.55 and 2.40 ns: latest missed |
+| Clock network power, full load (sign-off; own check) | 8.52 mW; 8.709 mW | 8.88 mW; 9.072 mW | at most 8.6 mW: missed and pending, no worse than release 1.2 (9.204 mW) |
+| Standard-cell power, full load (sign-off; own check) | 26.41 mW; 26.989 mW | 26.86 mW; 27.439 mW | at most 26.5 mW: missed and pending, and worse than release 1.2 (27.419 mW, with 0.005 mW of spare and decap leakage allowed) by 0.015 mW |
+| Hold and shift-hold cells | 1,522 and 572 | 1,639 and 498 | at most 1,000: missed and pending, no worse than release 1.2 (2,341) |
+| Setup at the final stage, before the ECO rounds | -0.452 ns | -0.488 ns | within -0.10 ns or cause written: cause written on release 1.3 |
+| Cell area without spare and decap cells | 832,082 um2 | 828,335 um2 | within 1% of release 1.2, met |
+| Decap | 200.0 pF | 200.0 pF | 200 pF, met |
+
+A metal-only change starts from the routed database that `make signoff` rebuilds from the
+release's build commit cbb885e, `build/flow/eco/tdi.odb`. Check the DEF and GDS checksums against
+the table above first, then reconnect the spare cells that the change needs, as the
+specification's walk-through shows, in a script of its own on a copy of that database.
 
 ## Release 1.3: spare cells and decap
 
@@ -132,20 +169,16 @@ commit) ended SIGNOFF PASS with 30 checks passed.
 | Clock-pin slew, typical | 99.9 ps | 99.6 ps | at most 150 ps, met |
 | Scan | six chains, 1,151 and 1,152 | unchanged, 116 spare flip-flops off the chains | unchanged, met |
 
-The picture marks the spare groups in red and the decap cells in purple on run R3's layout:
+The picture marks the spare groups in red and the decap cells in purple on the handed-off layout,
+run R6 of release 1.4:
 
-![Spare groups and decap of run R3](doc/spares.png)
+![Spare groups and decap of run R6](doc/spares.png)
 
 Runs P and Q, the same base layers with release 1.2's tree at 7f565c6, passed sign-off but came
 out 0.5% above release 1.2 in clock-network power and 0.4% in standard-cell power, in the routes of
 the clock nets and the longer scan links. Runs R1 and R2 of a939cca, with the single-load buffers,
 passed sign-off too, but put one leaf's registers at 2.586 ns, over the 2.55 ns target; the ECO
 change of e630f15 brought them to 2.530 ns.
-
-A metal-only change starts from the routed database that `make signoff` rebuilds from the
-release's build commit e630f15, `build/flow/eco/tdi.odb`. Check the DEF and GDS checksums against
-the table above first, then reconnect the spare cells that the change needs, as the
-specification's walk-through shows, in a script of its own on a copy of that database.
 
 ## Release 1.2
 
@@ -197,7 +230,8 @@ the commit that records them (`runs/releases.rst`). The repository carries its m
 
 | Release | Built at | Recorded at | Result |
 |---|---|---|---|
-| 1.3 | e630f15 | 1f5d0e7, release bars run at 1f5d0e7 | run R3: SIGNOFF PASS (28), release bars SIGNOFF PASS with 30 checks passed, every own check passed, run R4 reproduced its DEF and GDS; spare cells and decap in the base layers; the signed-off design |
+| 1.4 | cbb885e | d8108fd, release bars run at d8108fd | run R6: SIGNOFF PASS (28), release bars SIGNOFF PASS with 30 checks passed; every own check passed but the release targets (two of release 1.3's missed); the RTL mended for three port defects; run R5 reproduced its DEF and GDS |
+| 1.3 | e630f15 | 1f5d0e7, release bars run at 1f5d0e7 | run R3: SIGNOFF PASS (28), release bars SIGNOFF PASS with 30 checks passed, every own check passed, run R4 reproduced its DEF and GDS; spare cells and decap in the base layers; carries the three port defects that release 1.4 mends |
 | 1.2 | 4d57d3e | ddff5ee, release bars run at ddff5ee | run M: SIGNOFF PASS (28), release bars SIGNOFF PASS (30), every own check passed, three targets of the release pending |
 | 1.1 | 10404cf | 5de8b0a, release bars 05467f8 | run G: SIGNOFF PASS (28), release bars SIGNOFF PASS (30), every own check passed |
 | 1.0 | 91d8f02 | 4f49449, release bars 2015629 | run F: SIGNOFF PASS (28), release bars SIGNOFF PASS (30); the own insertion-delay check failed (2.920 ns against 2.7 ns) |
