@@ -341,6 +341,83 @@ proc trim_clock_latency {limit} {
     return $kept
 }
 
+# Take out the tree's delay cells above registers whose slow-corner latency is over the given
+# limit, from the root down, where no register below a cell then comes earlier than the clock's
+# earliest register, and return how many. The tree stage pads the early branches on placement
+# estimates. In run R5 three such pads (sg13g2_buf_2, 0.12 to 0.20 ns each) stood above the latest
+# register, 2.689 ns once routed, on a branch whose distribution wires were routed longer than
+# estimated. A removed cell's loads join its input net, which is routed again, and the timer
+# estimates that net until the next extraction.
+proc remove_late_delay_cells {limit} {
+    set block [ord::get_db_block]
+    set times {}
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+        dict set times [get_full_name $pin] [latency $pin]
+    }
+    set earliest [tcl::mathfunc::min {*}[dict values $times]]
+    set latest [tcl::mathfunc::max {*}[dict values $times]]
+
+    # delay cells above each register, with their depth below the clock port
+    set below {}
+    set depth_of {}
+    dict for {name time} $times {
+        set chain {}
+        set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+        while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+            set inst [[$net getFirstOutput] getInst]
+            set input [expr {[$inst findITerm A] ne "NULL" ? [$inst findITerm A] : [$inst findITerm CLK]}]
+            if {$input eq "NULL"} break
+            lappend chain [$inst getName]
+            set net [$input getNet]
+        }
+        set depth [llength $chain]
+        foreach cell $chain {
+            incr depth -1
+            if {[string match clock_delay* $cell]} {
+                dict lappend below $cell $name
+                dict set depth_of $cell $depth
+            }
+        }
+    }
+
+    # Decide from the root down, each cell's gain being its delay in place.
+    set gain_of [dict map {name time} $times {expr {0.0}}]
+    set removed {}
+    foreach pair [lsort -integer -index 1 [lmap cell [dict keys $below] {list $cell [dict get $depth_of $cell]}]] {
+        set cell [lindex $pair 0]
+        set names [dict get $below $cell]
+        set shifted [lmap name $names {expr {[dict get $times $name] - [dict get $gain_of $name]}}]
+        set gain [expr {[latency [get_pins $cell/X]] - [latency [get_pins $cell/A]]}]
+        if {[tcl::mathfunc::max {*}$shifted] <= $limit || [tcl::mathfunc::min {*}$shifted] - $gain < $earliest} continue
+        foreach name $names {
+            dict set gain_of $name [expr {[dict get $gain_of $name] + $gain}]
+        }
+        lappend removed $cell
+    }
+
+    # Join each cell's loads to its input net.
+    foreach cell $removed {
+        set inst [$block findInst $cell]
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        set loads [lsearch -all -inline -not -exact [$output getITerms] [$inst findITerm X]]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        lappend ::rejoined_nets [$input getName]
+    }
+    set after [lmap name [dict keys $times] {expr {[dict get $times $name] - [dict get $gain_of $name]}}]
+    puts [format "eco: %d of the tree's %d delay cells taken out, above registers over %.2f ns, latest %.3f to %.3f ns by their delays in place, earliest %.3f ns" \
+        [llength $removed] [dict size $below] $limit $latest [tcl::mathfunc::max {*}$after] $earliest]
+    if {[llength $removed]} {
+        puts "eco: delay cells taken out: [join $removed {, }]"
+    }
+    return [llength $removed]
+}
+
 # Swap each delay cell on a path with less setup slack than the given margin for the next smaller
 # one, down to sg13g2_buf_1,
 # while the worst hold slack through its output keeps the given margin, and return how many swaps
@@ -399,6 +476,8 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
+set ::rejoined_nets {}
+remove_late_delay_cells $::env(ECO_LATENCY_LIMIT)
 if {$::env(ECO_FROM) eq "final"} {
     trim_clock_latency $::env(ECO_LATENCY_LIMIT)
 }
@@ -439,6 +518,9 @@ foreach inst [$block getInsts] {
             dict set touched [$net getName] $net
         }
     }
+}
+foreach name $::rejoined_nets {
+    dict set touched $name [$block findNet $name]
 }
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {

@@ -109,8 +109,9 @@ export ECO_MAX_CAPACITANCE := 0.27
 # Clock-pin slew in ns at the slow corner above which a register gets a leaf buffer of its own:
 # the typical-corner limit of 150 ps came at about 0.2 ns at the slow corner on these leaves.
 export ECO_CLOCK_SLEW := 0.19
-# Slow-corner latency in ns above which the first round tries a stronger buffer for each tree
-# buffer up to three stages above a register, and the latency that a swap must gain to stay. A
+# Slow-corner latency in ns above which each round takes out the tree's delay cells above a
+# register and the first round then tries a stronger buffer for each tree buffer up to three
+# stages above a register, and the latency that a swap must gain to stay. A
 # limit of 2.55 ns swapped 324 buffers on run E, whose legalization and reroute undid the gain and
 # broke setup and hold; at 2.66 ns 19 swaps held (runs/r09_bank_rows.rst). With the single-load
 # buffers of the tree, run R1's latest register came at 2.586 ns behind a gate branch of three
