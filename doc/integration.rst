@@ -206,16 +206,16 @@ below TopMetal2 out of the whole outline all the same.
      - Share of the limit used
    * - ``VDD``
      - 2.5%
-     - 0.074% (0.89 mV)
-     - 3.0%
+     - 0.097% (1.17 mV)
+     - 3.9%
    * - ``VSS``
      - 2.5%
-     - 0.061% (0.73 mV)
+     - 0.060% (0.72 mV)
      - 2.4%
 
 Because the drop of your grid down to the TopMetal1 pins adds to the block's drop, the chip's IR
 budget must cover both levels. The block's figure comes from the sign-off run (check ``ir``) at the
-power of the full-load workload (71.16 mW) and 1.2 V, with each TopMetal1 stripe held at the supply
+power of the full-load workload (70.96 mW) and 1.2 V, with each TopMetal1 stripe held at the supply
 along its whole length. It therefore covers the Metal1 rails, the Metal5 straps and the via stacks,
 and leaves out the stripes' own resistance (about 7 ohm each over the core height), which depends on
 where your straps cross them.
@@ -226,8 +226,8 @@ Drop with your TopMetal2 straps
 You feed the TopMetal1 stripes from horizontal TopMetal2 straps at most 200 um apart, so each stripe
 carries its current along its length to the nearest strap. The table gives the worst drop of each
 rail with the stripes held at the supply only where the straps cross them, over the stripe's width
-of 4.00 um. It was computed on the handed-off layout (run R6) with the instance power of sign-off's
-full-load workload (71.16 mW) at 1.2 V, and with the kit's sheet and via resistances that sign-off
+of 4.00 um. It was computed on the handed-off layout (run R7) with the instance power of sign-off's
+full-load workload (70.96 mW) at 1.2 V, and with the kit's sheet and via resistances that sign-off
 uses. Your straps can sit anywhere against the block, so each pitch was solved with the straps at
 four offsets, a quarter pitch apart from the stripes' lower end, and the worst offset is given.
 
@@ -241,25 +241,25 @@ four offsets, a quarter pitch apart from the stripes' lower end, and the worst o
      - ``VSS`` drop
      - ``VSS``, % of 1.2 V
    * - 50 um
-     - 0.899 mV
-     - 0.075%
-     - 0.737 mV
+     - 1.175 mV
+     - 0.098%
+     - 0.730 mV
      - 0.061%
    * - 100 um
-     - 0.915 mV
-     - 0.076%
-     - 0.756 mV
-     - 0.063%
+     - 1.191 mV
+     - 0.099%
+     - 0.748 mV
+     - 0.062%
    * - 200 um
-     - 0.982 mV
-     - 0.082%
-     - 0.811 mV
-     - 0.068%
+     - 1.258 mV
+     - 0.105%
+     - 0.803 mV
+     - 0.067%
    * - one strap per stripe, at its lower end
-     - 13.636 mV
-     - 1.136%
-     - 13.447 mV
-     - 1.121%
+     - 13.868 mV
+     - 1.156%
+     - 13.380 mV
+     - 1.115%
 
 At 200 um the stripes add at most 0.09 mV to the sign-off figures, so nearly all of the 2.5% is
 left to your grid. On run G's layout (release 1.1), the same analysis with the stripes fed every
@@ -342,24 +342,24 @@ handed-off layout with the extracted parasitics of the views.
      - Latest register
      - Limit
    * - slow
-     - 2.217 ns
-     - 2.001 ns
-     - 2.689 ns
+     - 2.212 ns
+     - 2.008 ns
+     - 2.492 ns
      - 2.7 ns
    * - typical
-     - 1.418 ns
-     - 1.267 ns
-     - 1.735 ns
+     - 1.415 ns
+     - 1.272 ns
+     - 1.621 ns
      -
    * - fast
-     - 0.956 ns
-     - 0.849 ns
-     - 1.199 ns
+     - 0.955 ns
+     - 0.853 ns
+     - 1.129 ns
      -
 
 Every register meets the 2.7 ns limit at the slow corner. The latest, ``u_weight.lane_enable[3]``,
-is reached at 2.689 ns, 0.011 ns inside the limit. The mean, which the port budgets count from, is
-2.217 ns. Your budgets must allow for the full 2.7 ns.
+is reached at 2.492 ns, 0.208 ns inside the limit. The mean, which the port budgets count from, is
+2.212 ns. Your budgets must allow for the full 2.7 ns.
 
 You measure them on the database and the views with::
 
@@ -533,7 +533,7 @@ Spare cells and decap
 The base layers hold 58 groups of spare cells, so that a fault found after the base masks are made
 can be fixed in the metal and via layers alone, and 200 pF of decap. The specification's Spare cells
 and engineering changes section gives the plan. The figures below are those of the handed-off
-layout, run R6 of release 1.4.
+layout, run R7 of release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -588,21 +588,21 @@ the clocks running with no job (``+test=idle``). Figures are in mW.
      - Banks
      - Total
    * - full load
-     - 9.072
-     - 12.598
-     - 5.753
+     - 8.852
+     - 12.603
+     - 5.769
      - 0.016
-     - 27.439
+     - 27.239
      - 45.374
-     - 72.813
+     - 72.613
    * - quarter load
-     - 4.955
-     - 3.941
-     - 1.766
+     - 4.810
+     - 3.942
+     - 1.772
      - 0.016
-     - 10.678
+     - 10.539
      - 12.134
-     - 22.811
+     - 22.673
    * - idle
      - 0.141
      - 0.091
@@ -624,7 +624,7 @@ the clocks running with no job (``+test=idle``). Figures are in mW.
      - 0.9%
    * - quarter load / full load
      - at most 40%
-     - 38.9%
+     - 38.7%
 
 The payload's power budget during slews between stares assumes the idle ratio. The figures are
 printed by::
@@ -703,8 +703,8 @@ Estimates and what was not run
 ==============================
 
 The tables of pins, supply pins and obstructions are generated from the LEF view of the handed-off
-layout. The figures are those of the handed-off layout, run R6 of release 1.4
-(``runs/r16_port_defects.rst``; hold cells by cause, on earlier layouts, in ``runs/r12_hold.rst``). Its sign-off result
+layout. The figures are those of the handed-off layout, run R7 of release 1.5
+(``runs/r17_delay_cells.rst``; hold cells by cause, on earlier layouts, in ``runs/r12_hold.rst``). Its sign-off result
 is given in the release record.
 
 * Power is computed at the typical corner alone, so the power figures and both ratios are estimates.

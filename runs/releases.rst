@@ -36,6 +36,16 @@ only, so a release is rebuilt by checking out its build commit and running ``mak
        0819875 with the same flow, gave the same layout (equal DEF) and figures, but its sign-off
        stayed open on the two power goals, which then still stood in ``signoff/tdi.toml``.
 
+   * - 1.3
+     - e630f15
+     - 1f5d0e7, release bars run at 1f5d0e7
+     - Run R3 (``r15_clock_power.rst``). SIGNOFF PASS with 28 checks passed, the release bars
+       SIGNOFF PASS with 30 checks passed, and every own check passed. Run R4, ``make signoff`` of the same commit in a second
+       checkout from an empty ``build/``, gave the same DEF (5917ef8e22353f72f5cb0696181a5901) and GDS
+       (62a6028601dd2abae75ff7bfc32f2628). The base layers hold 58 spare groups and 200.0 pF of decap. The hold-cell
+       target of release 1.2 is still missed; the clock-network and standard-cell power targets are
+       met by sign-off's figures but not by the own check's, and all three stay in
+       ``signoff/pending``.
    * - 1.4
      - cbb885e
      - d8108fd, release bars run at d8108fd
@@ -47,16 +57,14 @@ only, so a release is rebuilt by checking out its build commit and running ``mak
        defects and this is the only layout of the mended RTL. Run R5, ``make signoff`` of 18a5256
        with the same flow inputs, gave the same DEF (5224320922f180fc64d66987374f6ab1) and GDS
        (96d8b9411d4a8c3718958a886fb8ce34).
-   * - 1.3
-     - e630f15
-     - 1f5d0e7, release bars run at 1f5d0e7
-     - Run R3 (``r15_clock_power.rst``). SIGNOFF PASS with 28 checks passed, the release bars
-       SIGNOFF PASS with 30 checks passed, and every own check passed. Run R4, ``make signoff`` of the same commit in a second
-       checkout from an empty ``build/``, gave the same DEF (5917ef8e22353f72f5cb0696181a5901) and GDS
-       (62a6028601dd2abae75ff7bfc32f2628). The base layers hold 58 spare groups and 200.0 pF of decap. The hold-cell
-       target of release 1.2 is still missed; the clock-network and standard-cell power targets are
-       met by sign-off's figures but not by the own check's, and all three stay in
-       ``signoff/pending``.
+   * - 1.5
+     - 1e367bd
+     - 9af4402, release bars run at 9af4402
+     - Run R7 (``r17_delay_cells.rst``). SIGNOFF PASS with 28 checks passed, the release bars SIGNOFF PASS with 30 checks passed, and
+       every own check passed. Each ECO round takes out the tree's delay cells above registers
+       later than 2.52 ns, and the latest register came at 2.492 ns against release 1.3's target of
+       2.55 ns. Trial E3, the same ECO rounds on run R6's final database, gave the same DEF
+       (1ad516de01114127ee3a7e2de338e8b7) and GDS (b9fd7dd3f5e57e52ac408944904cfed8).
 
 Commit 7f565c6 (spare groups and decap) was built twice from empty ``build/`` folders, runs P and Q
 (``r14_spares.rst``), with equal DEF and GDS and SIGNOFF PASS with 28 checks passed. It is not a

@@ -612,3 +612,23 @@ each whole sign-off run are in ``signoff.csv``, which ``signoff run --record`` w
      - 0 (KLayout deck), 0 router
      - 843,068
      - r16_port_defects.rst
+   * - trial E3, delay cells taken out above late registers, on run R6's final stage
+     - e14d230 with the flow/eco.tcl of 1e367bd
+     - ECO, GDS, views and sign-off of timing, layout, equivalence and LVS
+     - +0.150
+     - 0
+     - +0.050
+     - 0
+     - 0 router
+     - 842,631
+     - r17_delay_cells.rst
+   * - run R7, release 1.5
+     - 1e367bd
+     - ECO, GDS and sign-off
+     - +0.150
+     - 0
+     - +0.050
+     - 0
+     - 0 (KLayout deck), 0 router
+     - 842,631
+     - r17_delay_cells.rst
