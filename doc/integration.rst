@@ -316,14 +316,17 @@ gate next to the pin. Both clocks must run for a register access to complete, be
 performs it, and ``clk`` must run for the compute reset to be released and for the clear pass that
 follows it.
 
-After a reset of either domain the register port needs ``clk`` at least 1.7 times as fast as
-``cfg_clk``, which the rated clocks meet (2.66 times). When ``cfg_rst_n`` falls, the acknowledge of an
-interrupted request falls within four ``clk`` periods (three, and one more for a synchronizer that
-resolves late) and crosses within one more. The port takes its first request after the reset at the
-fifth ``cfg_clk`` edge after release, on the acknowledge sampled at the fourth, which comes more than
-three ``cfg_clk`` periods after the fall. Five ``clk`` periods within three ``cfg_clk`` periods give
-the ratio. A compute reset withdraws an open request for at least two ``cfg_clk`` periods, and the
-compute side must see that low level before it takes a request again, which the same ratio allows.
+After a reset of either domain the register port needs ``clk`` at least 2.5 times as fast as
+``cfg_clk``, which the rated clocks meet (2.66 times). When ``cfg_rst_n`` falls, the compute side can
+still raise the acknowledge of an interrupted request up to three ``clk`` periods later (four when a
+synchronizer resolves late), and the level crosses within one more. The port takes its first request
+after the reset at the fifth ``cfg_clk`` edge after release, on the acknowledge sampled at the third,
+which can come just over two ``cfg_clk`` periods after the fall. An old acknowledge that is sampled low
+there and high at a later edge completes that request early, and the port then stays one response
+behind until the next reset. The old acknowledge must therefore arrive before the third edge, and five
+``clk`` periods within two ``cfg_clk`` periods give the ratio. A compute reset withdraws an open
+request for at least two ``cfg_clk`` periods, and the compute side must see that low level before it
+takes a request again, which the same ratio allows.
 
 Insertion delay
 ---------------
