@@ -16,16 +16,21 @@ ci-function: model-test
 model-test:
 	python3 model/test_model.py
 
-# the project's own checks on the synthesized netlist
+# the project's own checks on the RTL and the synthesized netlist, and their cases
 ci-checks: synth
+	scripts/four_state_replay rtl
+	scripts/four_state_replay build/flow/synth/tdi.v tests/cases/mixed build/checks/four_state_replay_synth
+	tests/cases/four_state_replay/run
 	scripts/four_state_sim build/flow/synth/tdi.v
 	NETLIST=build/flow/synth/tdi.v sta -no_splash -exit scripts/gate_coverage.tcl
+	tests/cases/antenna_gds/run
 
 # The whole sign-off: rebuild to GDS and views, run signoff on every check, then the project's own
 # checks on the routed design. Every step runs, and the target fails if any of them failed.
 FINAL_DB := build/flow/eco/tdi.odb
 FINAL_NETLIST := build/flow/views/tdi.v
 FINAL_SPEF := build/flow/views/tdi_typical.spef
+FINAL_GDS := build/flow/eco/tdi.gds
 signoff: eco gds views
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/tdi || failed="$$failed signoff"; \
@@ -36,6 +41,7 @@ signoff: eco gds views
 own-checks:
 	@failed=""; \
 	scripts/four_state_sim $(FINAL_NETLIST) || failed="$$failed four_state_sim"; \
+	scripts/four_state_replay $(FINAL_NETLIST) tests/cases/mixed build/checks/four_state_replay_final || failed="$$failed four_state_replay"; \
 	scripts/scan_shift $(FINAL_NETLIST) 6 || failed="$$failed scan_shift"; \
 	NETLIST=$(FINAL_NETLIST) sta -no_splash -exit scripts/gate_coverage.tcl || failed="$$failed gate_coverage"; \
 	NETLIST=$(FINAL_NETLIST) sta -no_splash -exit scripts/clock_review.tcl || failed="$$failed clock_review"; \
@@ -50,6 +56,7 @@ own-checks:
 	CHECK_DB=$(FINAL_DB) $(MAKE) --no-print-directory check-floorplan || failed="$$failed check_floorplan"; \
 	SPARE_DB=$(FINAL_DB) openroad -no_init -exit scripts/spare_coverage.tcl | grep "^spare_coverage:" \
 	    | tee build/checks/spare_coverage.log || failed="$$failed spare_coverage"; \
+	scripts/antenna_gds $(FINAL_GDS) tdi || failed="$$failed antenna_gds"; \
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
 	echo "own-checks: passed"
 

@@ -161,14 +161,14 @@ and the IHP SG13G2 kit in `$PDK_ROOT`. Nothing else is fetched.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: model self-test, lock, design, bench, coverage and mutants, the project's own checks on the synthesized netlist, and the flow through placement with its gate, the floorplan check and the early sign-off |
+| `make ci` | the test command that CI runs: model self-test, lock, design, bench, coverage and mutants, the project's own checks on the RTL and the synthesized netlist with their cases, and the flow through placement with its gate, the floorplan check and the early sign-off |
 | `make bench` | the eleven testbench runs on the RTL |
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan and placement |
 | `make cts-trial power-estimate` | the trial clock tree and the placed power estimate |
 | `make cts groute droute final eco` | the clock tree, routing, finishing and the two ECO rounds on the routed database (`eco1` on the final stage, `eco` on `eco1`) |
 | `make gds views picture` | GDS, hand-off views (LEF, Liberty, netlist, SPEF, SDC) and the layout pictures (wires, and the spare groups with the decap), from the second ECO round's database |
 | `make signoff` | the whole rebuild, the whole sign-off run (recorded in `runs/signoff.csv`) and the project's own checks on the handed-off design |
-| `make own-checks` | the project's own checks alone: four-state reset, scan shift, gate coverage, clock review, view read-back, insertion delay, power ratios, IR drop under the chip's straps, the release targets, the floorplan check and the spare coverage |
+| `make own-checks` | the project's own checks alone: four-state reset, four-state replay of the reference vectors, scan shift, gate coverage, clock review, view read-back, insertion delay, power ratios, IR drop under the chip's straps, the release targets, the floorplan check, the spare coverage and the antenna ratios on the GDS with the banks' own metal (up to an hour) |
 | `make spare-coverage-case` | the spare coverage check on the final database with one group removed, which must fail |
 | `scripts/decap_capacitance` | the decap cells' capacitance from the kit's transistor netlist and typical models |
 | `scripts/analysis/*.tcl` | hold cells by the pins that they drive, the skew behind them, and a clock-power estimate for comparing trees on one placement (`runs/r12_hold.rst`) |
