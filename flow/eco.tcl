@@ -7,6 +7,7 @@
 
 source flow/session.tcl
 source flow/repair.tcl
+source flow/diodes.tcl
 open_stage $::env(ECO_FROM) 1
 set block [ord::get_db_block]
 set report_dir $build_dir/$::env(ECO_STAGE)
@@ -31,8 +32,9 @@ proc latency {pin} {
     return [sta::time_sta_ui [dict get [lindex $arrivals 1] slow]]
 }
 
-# A database with no setup or hold miss at either corner, no slew or capacitance over its limit
-# and no clock pin over ECO_CLOCK_SLEW passes through the round unchanged.
+# A database with no setup or hold miss at either corner, no slew or capacitance over its limit,
+# no clock pin over ECO_CLOCK_SLEW and a diode beside every bank pin passes through the round
+# unchanged.
 set slow_clock_pins 0
 foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
@@ -44,7 +46,9 @@ set shift_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 puts [format "eco: on %s setup %.3f ns, hold %.3f ns (slow), setup %.3f ns, hold %.3f ns (fast), shift-mode hold %.3f ns, %d slow clock pins, %d slew and %d capacitance violations" \
     $::env(ECO_FROM) {*}$before $shift_hold $slow_clock_pins [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-if {[tcl::mathfunc::min {*}$before $shift_hold] >= 0 && $slow_clock_pins == 0
+lassign [bank_diode_summary] bank_pins bare_bank_pins farthest_diode
+puts "eco: $bare_bank_pins of $bank_pins bank pins without a diode within $::env(MACRO_DIODE_RANGE) um"
+if {[tcl::mathfunc::min {*}$before $shift_hold] >= 0 && $slow_clock_pins == 0 && $bare_bank_pins == 0
         && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
     save_stage $::env(ECO_STAGE)
     write_def $report_dir/tdi.def
@@ -56,6 +60,8 @@ if {[tcl::mathfunc::min {*}$before $shift_hold] >= 0 && $slow_clock_pins == 0
     }
     set report [open $report_dir/report.txt w]
     puts $report "nothing to repair on $::env(ECO_FROM): the database passes unchanged"
+    puts $report [format "bank pins %d, %d without a diode within %s um, nearest diode at most %.1f um away" \
+        $bank_pins $bare_bank_pins $::env(MACRO_DIODE_RANGE) $farthest_diode]
     foreach corner {slow fast} {
         foreach check {setup hold} {
             puts $report [format "%-5s %-5s WNS %8.3f ns" $corner $check [lindex $before 0]]
@@ -501,6 +507,9 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization 85
 # Mend the hold misses that the resizer leaves, with delay cells sized to each miss.
 mend_hold eco none
 set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# Give the bank pins that the repairs moved onto new nets their diodes again.
+puts "eco: [add_bank_diodes] diodes at the banks"
 detailed_placement
 
 # Drop the wires of every net that touches a new, resized or moved cell, so that the routers
@@ -590,6 +599,8 @@ set report [open $report_dir/report.txt w]
 puts $report "nets routed again [dict size $touched]"
 puts $report "router violations $violations"
 puts $report "antenna violations $antennas after $round repair rounds"
+puts $report [format "bank pins %d, %d without a diode within %s um, nearest diode at most %.1f um away" \
+    {*}[lrange [bank_diode_summary] 0 1] $::env(MACRO_DIODE_RANGE) [lindex [bank_diode_summary] 2]]
 foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
     foreach side {max min} check {setup hold} {

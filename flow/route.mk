@@ -14,10 +14,14 @@ export GROUTE_HOLD_MARGIN := 0.15
 export GROUTE_HOLD_SETUP_MARGIN := 0.3
 export GROUTE_ELECTRICAL_MARGIN := 15
 export ANTENNA_MARGIN := 30
+# Farthest that a bank pin's diode may stand from the pin (flow/diodes.tcl). On the placed
+# database the legalizer moved the 544 new diodes up to 17.6 um, beside the packed registers that
+# take the bank outputs.
+export MACRO_DIODE_RANGE := 20
 GROUTE_SETTINGS := CTS_STAGE GROUTE_ADJUSTMENTS GROUTE_HOLD_MARGIN GROUTE_HOLD_SETUP_MARGIN GROUTE_ELECTRICAL_MARGIN LAYER_CAPACITANCE \
-    ANTENNA_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS
+    ANTENNA_MARGIN MACRO_DIODE_RANGE MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS
 
-$(eval $(call checksums,groute,$(SESSION) flow/repair.tcl flow/route_global.tcl $(SDC_FILES) $(FLOW_DIR)/$(CTS_STAGE)/tdi.odb,$(GROUTE_SETTINGS)))
+$(eval $(call checksums,groute,$(SESSION) flow/repair.tcl flow/diodes.tcl flow/route_global.tcl $(SDC_FILES) $(FLOW_DIR)/$(CTS_STAGE)/tdi.odb,$(GROUTE_SETTINGS)))
 $(FLOW_DIR)/groute/tdi.odb: $(FLOW_DIR)/groute/inputs.md5
 	$(call openroad_stage,groute,route_global)
 groute: $(FLOW_DIR)/groute/tdi.odb
@@ -119,16 +123,16 @@ export ECO_CLOCK_SLEW := 0.19
 # register came at 2.530 ns (runs/r15_clock_power.rst).
 export ECO_LATENCY_LIMIT := 2.52
 export ECO_LATENCY_GAIN := 0.02
-ECO_SETTINGS := FILL_CELLS RCX_RULES ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_MAX_SLEW ECO_MAX_CAPACITANCE \
+ECO_SETTINGS := MACRO_DIODE_RANGE FILL_CELLS RCX_RULES ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_MAX_SLEW ECO_MAX_CAPACITANCE \
     ECO_CLOCK_SLEW ECO_LATENCY_LIMIT ECO_LATENCY_GAIN CTS_BUFFERS CTS_SINGLE_LOAD_BUFFER CTS_CLUSTER_SIZE DONT_USE_CELLS \
     LAYER_CAPACITANCE
 # The round runs twice, the second time on the first one's extraction (flow/eco.tcl).
-$(eval $(call checksums,eco1,$(SESSION) flow/repair.tcl flow/eco.tcl $(SDC_FILES) $(FLOW_DIR)/final/tdi.odb,$(ECO_SETTINGS)))
+$(eval $(call checksums,eco1,$(SESSION) flow/repair.tcl flow/diodes.tcl flow/eco.tcl $(SDC_FILES) $(FLOW_DIR)/final/tdi.odb,$(ECO_SETTINGS)))
 $(FLOW_DIR)/eco1/tdi.odb: export ECO_FROM := final
 $(FLOW_DIR)/eco1/tdi.odb: export ECO_STAGE := eco1
 $(FLOW_DIR)/eco1/tdi.odb: $(FLOW_DIR)/eco1/inputs.md5
 	$(call openroad_stage,eco1,eco)
-$(eval $(call checksums,eco,$(SESSION) flow/repair.tcl flow/eco.tcl $(SDC_FILES) $(FLOW_DIR)/eco1/tdi.odb,$(ECO_SETTINGS)))
+$(eval $(call checksums,eco,$(SESSION) flow/repair.tcl flow/diodes.tcl flow/eco.tcl $(SDC_FILES) $(FLOW_DIR)/eco1/tdi.odb,$(ECO_SETTINGS)))
 $(FLOW_DIR)/eco/tdi.odb: export ECO_FROM := eco1
 $(FLOW_DIR)/eco/tdi.odb: export ECO_STAGE := eco
 $(FLOW_DIR)/eco/tdi.odb: $(FLOW_DIR)/eco/inputs.md5

@@ -2,6 +2,7 @@
 
 source flow/session.tcl
 source flow/repair.tcl
+source flow/diodes.tcl
 open_stage $::env(CTS_STAGE)
 set block [ord::get_db_block]
 set report_dir $build_dir/groute
@@ -35,6 +36,12 @@ foreach net [$block getNets] {
     }
 }
 puts "groute: non-default rule taken off $released clock nets"
+
+# Put a diode beside every routed bank input and every gate that a bank output drives, ahead of
+# the first route and the timing repairs.
+puts "groute: [add_bank_diodes] diodes at the banks"
+detailed_placement
+check_placement -verbose
 
 # Hold back part of Metal2 and Metal3 for pin access, which shortens detailed routing.
 # Metal4 stays open, because every vertical crossing between the lane channels passes the
@@ -118,8 +125,10 @@ mend_hold groute global_routing
 # the resizer then restored rejected moves from guides that miss the moved pins (GRT-0304) and
 # stopped on a net with the route of one pin (RSZ-0074). A second full route in the same session
 # made remove_buffers crash in the router.
+# Give the bank pins that the repairs moved onto new nets their diodes again.
 file delete $report_dir/congestion.rpt
 global_route -start_incremental
+puts "groute: [add_bank_diodes] diodes at the banks after repair"
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion.rpt
 check_placement -verbose
@@ -178,6 +187,8 @@ foreach corner {slow fast} {
     }
 }
 puts $report "antenna violations $antennas"
+puts $report [format "bank pins %d, %d without a diode within %s um, nearest diode at most %.1f um away" \
+    {*}[lrange [bank_diode_summary] 0 1] $::env(MACRO_DIODE_RANGE) [lindex [bank_diode_summary] 2]]
 puts $report [format "cells %d, of which %d hold buffers and %d delay cells at scan data pins, %.0f um2" \
     $cell_count $hold_buffers $shift_cells $hold_area]
 close $report
