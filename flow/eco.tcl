@@ -1,9 +1,10 @@
 # Deveron-TDI ECO round
 
-# The round runs twice: stage eco1 on the final stage's database, and stage eco on eco1's, each
-# timed on the extraction of the database that it opens. The reroute of the first round's touched
-# nets moved the worst path by up to 0.28 ns, and left the rebuild of the frozen RTL at -0.050 ns
-# on one endpoint, which only a round that times the rerouted nets can see.
+# The round runs three times: stage eco1 on the final stage's database, eco2 on eco1's and eco on
+# eco2's, each timed on the extraction of the database that it opens. The reroute of the first
+# round's touched nets moved the worst path by up to 0.28 ns, and left the rebuild of the frozen
+# RTL at -0.050 ns on one endpoint, which only a round that times the rerouted nets can see. In run
+# R8 the second round's reroute left hold at -0.022 ns on bank data inputs.
 
 source flow/session.tcl
 source flow/repair.tcl
@@ -32,9 +33,9 @@ proc latency {pin} {
     return [sta::time_sta_ui [dict get [lindex $arrivals 1] slow]]
 }
 
-# A database with no setup or hold miss at either corner, no slew or capacitance over its limit,
-# no clock pin over ECO_CLOCK_SLEW and a diode beside every bank pin passes through the round
-# unchanged.
+# A database with no setup or hold miss at either corner, no slew or capacitance over its limit
+# and no clock pin over ECO_CLOCK_SLEW passes through the round unchanged. A round that moves bank
+# pins onto new nets gives them their diodes itself.
 set slow_clock_pins 0
 foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
@@ -48,7 +49,7 @@ puts [format "eco: on %s setup %.3f ns, hold %.3f ns (slow), setup %.3f ns, hold
     $::env(ECO_FROM) {*}$before $shift_hold $slow_clock_pins [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 lassign [bank_diode_summary] bank_pins bare_bank_pins farthest_diode
 puts "eco: $bare_bank_pins of $bank_pins bank pins without a diode within $::env(MACRO_DIODE_RANGE) um"
-if {[tcl::mathfunc::min {*}$before $shift_hold] >= 0 && $slow_clock_pins == 0 && $bare_bank_pins == 0
+if {[tcl::mathfunc::min {*}$before $shift_hold] >= 0 && $slow_clock_pins == 0
         && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
     save_stage $::env(ECO_STAGE)
     write_def $report_dir/tdi.def
@@ -210,6 +211,41 @@ proc sibling_with_room {net cell} {
         }
     }
     return $best
+}
+
+# Buffer, beside its driver, each net on a path that misses setup whose driver has no stronger
+# size and whose slew at a load is over ECO_SPLIT_SLEW, and return how many. In run R8 the last
+# setup miss after two rounds (-0.171 ns) ended in a sg13g2_xnor2_1 that drove a 0.14 pF wire to
+# a register 163 um away, with 1.74 ns of slew, which resizing cannot mend.
+proc split_slow_nets {} {
+    set nets {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]} continue
+            set cell [get_property [get_cells -of_objects $pin] ref_name]
+            if {![regexp {^(sg13g2_.*)_([0-9]+)$} $cell -> function drive]} continue
+            set stronger 0
+            foreach lib_cell [get_lib_cells */${function}_*] {
+                if {[regexp "^${function}_(\\d+)\$" [get_name $lib_cell] -> size] && $size > $drive
+                        && [get_name $lib_cell] ni $::env(DONT_USE_CELLS)} {
+                    set stronger 1
+                }
+            }
+            if {$stronger} continue
+            set net [get_nets -of_objects $pin]
+            foreach load [get_pins -of_objects $net -filter "direction==input"] {
+                if {[get_property $load slew_max] > $::env(ECO_SPLIT_SLEW)} {
+                    dict set nets [get_full_name $net] $pin
+                }
+            }
+        }
+    }
+    dict for {name pin} $nets {
+        lassign [centroid [list [sta::sta_to_db_pin $pin]]] driver_x driver_y
+        insert_buffer -net $name -buffer_cell sg13g2_buf_4 -buffer_name eco_split -location [list $driver_x $driver_y]
+    }
+    return [dict size $nets]
 }
 
 # Give the registers whose clock pin has a slew over ECO_CLOCK_SLEW at the slow corner a copy of
@@ -483,6 +519,10 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 set ::rejoined_nets {}
+
+# Split slow nets while every net is timed on its extraction. Called after the setup repair in
+# run R8's third round, it found no such net, though the round opened on that 0.14 pF wire.
+puts "eco: [split_slow_nets] slow nets on failing setup paths buffered beside their drivers"
 remove_late_delay_cells $::env(ECO_LATENCY_LIMIT)
 if {$::env(ECO_FROM) eq "final"} {
     trim_clock_latency $::env(ECO_LATENCY_LIMIT)

@@ -110,6 +110,9 @@ export ECO_SETUP_MARGIN := 0.3
 export ECO_MAX_SLEW := 2.13
 # Capacitance in pF above which the round strengthens a drive-1 cell: 90% of its 0.3 pF limit.
 export ECO_MAX_CAPACITANCE := 0.27
+# Load slew in ns above which a net on a failing setup path whose driver has no stronger size gets
+# a buffer beside the driver, about three times the slew of the routed data nets on the worst paths
+export ECO_SPLIT_SLEW := 1.0
 # Clock-pin slew in ns at the slow corner above which a register gets a leaf buffer of its own:
 # the typical-corner limit of 150 ps came at about 0.2 ns at the slow corner on these leaves.
 export ECO_CLOCK_SLEW := 0.19
@@ -123,17 +126,22 @@ export ECO_CLOCK_SLEW := 0.19
 # register came at 2.530 ns (runs/r15_clock_power.rst).
 export ECO_LATENCY_LIMIT := 2.52
 export ECO_LATENCY_GAIN := 0.02
-ECO_SETTINGS := MACRO_DIODE_RANGE FILL_CELLS RCX_RULES ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_MAX_SLEW ECO_MAX_CAPACITANCE \
+ECO_SETTINGS := MACRO_DIODE_RANGE FILL_CELLS RCX_RULES ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_MAX_SLEW ECO_MAX_CAPACITANCE ECO_SPLIT_SLEW \
     ECO_CLOCK_SLEW ECO_LATENCY_LIMIT ECO_LATENCY_GAIN CTS_BUFFERS CTS_SINGLE_LOAD_BUFFER CTS_CLUSTER_SIZE DONT_USE_CELLS \
     LAYER_CAPACITANCE
-# The round runs twice, the second time on the first one's extraction (flow/eco.tcl).
+# The round runs three times, each on the previous one's extraction (flow/eco.tcl).
 $(eval $(call checksums,eco1,$(SESSION) flow/repair.tcl flow/diodes.tcl flow/eco.tcl $(SDC_FILES) $(FLOW_DIR)/final/tdi.odb,$(ECO_SETTINGS)))
 $(FLOW_DIR)/eco1/tdi.odb: export ECO_FROM := final
 $(FLOW_DIR)/eco1/tdi.odb: export ECO_STAGE := eco1
 $(FLOW_DIR)/eco1/tdi.odb: $(FLOW_DIR)/eco1/inputs.md5
 	$(call openroad_stage,eco1,eco)
-$(eval $(call checksums,eco,$(SESSION) flow/repair.tcl flow/diodes.tcl flow/eco.tcl $(SDC_FILES) $(FLOW_DIR)/eco1/tdi.odb,$(ECO_SETTINGS)))
-$(FLOW_DIR)/eco/tdi.odb: export ECO_FROM := eco1
+$(eval $(call checksums,eco2,$(SESSION) flow/repair.tcl flow/diodes.tcl flow/eco.tcl $(SDC_FILES) $(FLOW_DIR)/eco1/tdi.odb,$(ECO_SETTINGS)))
+$(FLOW_DIR)/eco2/tdi.odb: export ECO_FROM := eco1
+$(FLOW_DIR)/eco2/tdi.odb: export ECO_STAGE := eco2
+$(FLOW_DIR)/eco2/tdi.odb: $(FLOW_DIR)/eco2/inputs.md5
+	$(call openroad_stage,eco2,eco)
+$(eval $(call checksums,eco,$(SESSION) flow/repair.tcl flow/diodes.tcl flow/eco.tcl $(SDC_FILES) $(FLOW_DIR)/eco2/tdi.odb,$(ECO_SETTINGS)))
+$(FLOW_DIR)/eco/tdi.odb: export ECO_FROM := eco2
 $(FLOW_DIR)/eco/tdi.odb: export ECO_STAGE := eco
 $(FLOW_DIR)/eco/tdi.odb: $(FLOW_DIR)/eco/inputs.md5
 	$(call openroad_stage,eco,eco)
