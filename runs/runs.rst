@@ -632,3 +632,23 @@ each whole sign-off run are in ``signoff.csv``, which ``signoff run --record`` w
      - 0 (KLayout deck), 0 router
      - 842,631
      - r17_delay_cells.rst
+   * - run R8, diodes at the banks
+     - 59a7d43
+     - ECO, GDS and sign-off
+     - -0.171
+     - -0.177
+     - -0.025
+     - 0
+     - 0 (KLayout deck), 0 router
+     - 845,935
+     - r18_bank_diodes.rst
+   * - run R9, slow nets buffered and a third ECO round, on run R8's build
+     - e68493f
+     - ECO, GDS and sign-off
+     - +0.093
+     - 0
+     - +0.016
+     - 0
+     - 0 (KLayout deck), 0 router
+     - 846,098
+     - r18_bank_diodes.rst

@@ -20,39 +20,41 @@ and south-west; the drain and egress in the south-east. The north-west corner ho
 The RTL was frozen at commit 931cd09 and mended at ab9de0f for three defects seen at the ports
 (a write served twice across a short compute reset, a restarting frame held by enable = 0, and
 `s_axis_tready` dropped without a beat; `runs/r16_port_defects.rst`). The handed-off layout is
-release 1.5, run R7: `make signoff` rebuilt every stage from an empty `build/` at commit 1e367bd,
-ended **SIGNOFF PASS** (28 checks passed), recorded in `runs/signoff.csv`, and every one of the
-project's own checks passed (`make signoff: passed`). Only SIGNOFF PASS from
-`signoff run signoff/tdi.toml` signs the block off. The table gives run R7's figures.
+run R9: `make signoff` at commit e68493f on the `build/` of run R8, whose stages up to the final
+one have the same inputs and were built from an empty `build/` at 59a7d43. Run R9 ended
+**SIGNOFF PASS** (29 checks passed), recorded in `runs/signoff.csv`, and every one of the project's
+own checks passed (`make signoff: passed`). It is not a named release: release 1.5 (run R7) is the
+last. Only SIGNOFF PASS from `signoff run signoff/tdi.toml` signs the block off. The table gives
+run R9's figures.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Compute clock, slow corner | 7.518 ns | setup +0.150 ns, hold +0.050 ns (extracted, sign-off, both modes) | run R7 (1e367bd) |
-| Configuration clock | 20 ns | met at every corner | run R7 (1e367bd) |
-| Stack throughput, 16 frames | at most 17,000 cycles | 16,926 | bench `workload`, run R7 (1e367bd) |
-| Compute insertion delay, slow | at most 2.7 ns | 2.008 to 2.492 ns, mean 2.212 ns (extracted); typical mean 1.415 ns, fast 0.955 ns | `scripts/clock_latency.tcl`, run R7 (1e367bd) |
-| Clock-pin slew, typical | at most 150 ps | 103.5 ps at most | sign-off `clocks`, run R7 (1e367bd) |
-| Clock fanout | at most 8 | at most 8 cells on every clock net, antenna diodes aside | clock-tree stage audit, run R7 (1e367bd) |
-| Static IR drop per rail | at most 2.5% | 0.097% (1.17 mV) on the worse rail, each TopMetal1 stripe fed along its length; 0.105% on VDD and 0.067% on VSS with TopMetal2 straps 200 um apart | sign-off `ir` and `scripts/ir_straps`, run R7 (1e367bd) |
-| Flip-flops behind clock gates | at least 90% | 99.7%, 96.5% behind a local gate (the 116 spare flip-flops, clocks tied, not counted) | `scripts/gate_coverage.tcl`, run R7 (1e367bd) |
-| Idle standard-cell power | at most 15% of full load | 0.9% (0.247 of 27.239 mW) | `scripts/power_ratio`, run R7 (1e367bd) |
-| Quarter-load standard-cell power | at most 40% of full load | 38.7% (10.539 of 27.239 mW) | `scripts/power_ratio`, run R7 (1e367bd) |
-| Starting utilization, outline | 54%, 1.4:1 | the locked outline, die 1939.68 x 1387.26 um (1.398:1), sized at RTL freeze (53.92%); the mended RTL fills it to 53.50%, 0.002 points outside the floorplan check's band, pending | `floorplan` and sign-off, run R7 (1e367bd) |
-| Scan | six chains within one flip-flop | 1,152 and 1,153 flip-flops, one lockup latch; shift simulation passes | `scripts/scan_shift`, run R7 (1e367bd) |
-| DRC and LVS | clean | no marker from the kit's deck; LVS matches | sign-off `drc`, `lvs`, run R7 (1e367bd) |
-| Slew, capacitance, antennas | within limits | met | sign-off `electrical`, `antenna`, run R7 (1e367bd) |
-| Logic cells | about 30,000 at `SLOTS` = 24 | 28,282 cells, buffers and ties aside | sign-off `size`, run R7 (1e367bd) |
-| Bench, coverage, mutants | every run; 90% lines and branches; 85% and 70% caught | 15 of 15 items; 99.66% and 99.51%; 30 of 30 and 20 of 20 | sign-off, run R7 (1e367bd) |
+| Compute clock, slow corner | 7.518 ns | setup +0.093 ns, hold +0.016 ns (extracted, sign-off, both modes) | run R9 (e68493f) |
+| Configuration clock | 20 ns | met at every corner | run R9 (e68493f) |
+| Stack throughput, 16 frames | at most 17,000 cycles | 16,926 | bench `workload`, run R9 (e68493f) |
+| Compute insertion delay, slow | at most 2.7 ns | 1.912 to 2.515 ns, mean 2.226 ns (extracted); typical mean 1.423 ns, fast 0.958 ns | `scripts/clock_latency.tcl`, run R9 (e68493f) |
+| Clock-pin slew, typical | at most 150 ps | 98.3 ps at most | sign-off `clocks`, run R9 (e68493f) |
+| Clock fanout | at most 8 | at most 8 cells on every clock net, antenna diodes aside | clock-tree stage audit, run R8 (59a7d43) |
+| Static IR drop per rail | at most 2.5% | 0.071% (0.854 mV) on the worse rail, each TopMetal1 stripe fed along its length; 0.074% on VDD and 0.078% on VSS with TopMetal2 straps 200 um apart | sign-off `ir` and `scripts/ir_straps`, run R9 (e68493f) |
+| Flip-flops behind clock gates | at least 90% | 99.7%, 96.5% behind a local gate (the 116 spare flip-flops, clocks tied, not counted) | `scripts/gate_coverage.tcl`, run R9 (e68493f) |
+| Idle standard-cell power | at most 15% of full load | 0.9% (0.246 of 27.286 mW) | `scripts/power_ratio`, run R9 (e68493f) |
+| Quarter-load standard-cell power | at most 40% of full load | 38.8% (10.592 of 27.286 mW) | `scripts/power_ratio`, run R9 (e68493f) |
+| Starting utilization, outline | 54%, 1.4:1 | the locked outline, die 1939.68 x 1387.26 um (1.398:1), sized at RTL freeze (53.92%); the mended RTL fills it to 53.50%, 0.002 points outside the floorplan check's band, pending | `floorplan` and sign-off, run R9 (e68493f) |
+| Scan | six chains within one flip-flop | 1,152 and 1,153 flip-flops, one lockup latch; shift simulation passes | `scripts/scan_shift`, run R9 (e68493f) |
+| DRC and LVS | clean | no marker from the kit's deck; LVS matches | sign-off `drc`, `lvs`, run R9 (e68493f) |
+| Slew, capacitance, antennas | within limits | met on the routed wires; on the GDS with the banks' metal and gates, no item at or over the kit's limits | sign-off `electrical`, `antenna`; `scripts/antenna_gds`, run R9 (e68493f) |
+| Logic cells | about 30,000 at `SLOTS` = 24 | 28,282 cells, buffers and ties aside | sign-off `size`, run R9 (e68493f) |
+| Bench, coverage, mutants | every run; 90% lines and branches; 85% and 70% caught | 15 of 15 items; 99.66% and 99.51%; 30 of 30 and 20 of 20 | sign-off, run R9 (e68493f) |
 
 Power of the three workloads at the typical corner, from a gate-level simulation of the routed
-netlist with typical extracted parasitics (`scripts/power_ratio` on run R7's database; estimates,
+netlist with typical extracted parasitics (`scripts/power_ratio` on run R9's database; estimates,
 because the cells and banks have typical models here), in mW:
 
 | Workload | Clock network | Registers | Logic | Leakage | Standard cells | Banks | Total |
 |---|---|---|---|---|---|---|---|
-| full load (`workload`) | 8.852 | 12.603 | 5.769 | 0.016 | 27.239 | 45.374 | 72.613 |
-| quarter load (`quarter`) | 4.810 | 3.942 | 1.772 | 0.016 | 10.539 | 12.134 | 22.673 |
-| idle (`idle`) | 0.141 | 0.091 | 0.000 | 0.015 | 0.247 | 0.001 | 0.248 |
+| full load (`workload`) | 8.912 | 12.596 | 5.763 | 0.016 | 27.286 | 45.374 | 72.659 |
+| quarter load (`quarter`) | 4.869 | 3.944 | 1.763 | 0.016 | 10.592 | 12.134 | 22.726 |
+| idle (`idle`) | 0.140 | 0.091 | 0.000 | 0.015 | 0.246 | 0.001 | 0.247 |
 
 ## Status
 
@@ -61,27 +63,36 @@ model; the full RTL at 24 slots, frozen at 931cd09 and mended at ab9de0f; the se
 testbench with its eleven runs, including a case for each mended defect that failed before the
 mend; coverage and mutants, in CI; the constraints of both modes with every crossing bounded;
 synthesis, floorplan at the locked outline, macro and pin placement, power grid, scan stitching,
-placement, the production clock tree, routing, the two ECO rounds, GDS and the hand-off views,
+placement, the production clock tree, routing, the three ECO rounds, GDS and the hand-off views,
 including a stand-alone SDC for each mode and Liberty views written with the clock pins undriven;
 the project's own checks, each seen to fail on a bad case; and the whole sign-off of the handed-off
 layout, which passes every check: DRC, LVS, gate-level simulation, equivalence, structure,
 crossings, clocks, placement, macros, grid, routing, antennas, slew and capacitance, setup and hold
 at every corner in both modes, power, IR drop, corners and parasitics. The base layers keep release
 1.3's 58 spare groups and 200 pF of decap. Release 1.3's own targets for the latest register
-(2.55 ns) and the standard-cell power (no worse than release 1.2) are met again
-(`runs/r17_delay_cells.rst`).
+(2.55 ns) and the standard-cell power (no worse than release 1.2) are met. Every routed bank input
+and every gate that a bank output drives has a diode beside it, and the project's antenna check on
+the GDS, which counts the banks' own metal and gates, passes (`runs/r18_bank_diodes.rst`). A
+four-state replay of the reference vectors on the RTL and on the netlists, in CI and in
+`make own-checks`, shows an undriven signal that the two-state bench reads as 0.
 
 Open, with its reasons in `signoff/pending` and the run records:
 
 * The floorplan check's starting utilization: 53.50% at the locked outline against 54 +/- 0.5
   (`floorplan_utilization` in the pending list).
-* The hold-cell target of release 1.2 (1,000; run R7 has 1,645 and 498), the clock-network power
-  target (8.6 mW; own check 8.852 mW, sign-off 8.66 mW) and the standard-cell power target
-  (26.5 mW; own check 27.239 mW, sign-off 26.66 mW) stay missed and pending, no worse than release
+* The hold-cell target of release 1.2 (1,000; run R9 has 1,690 and 520), the clock-network power
+  target (8.6 mW; own check 8.912 mW, sign-off 8.72 mW) and the standard-cell power target
+  (26.5 mW; own check 27.286 mW, sign-off 26.72 mW) stay missed and pending, no worse than release
   1.2.
-* Setup at the final stage before the ECO rounds is -0.488 ns, from drive-1 cells of the register
-  read decode on nets that the global-route estimate put short (`runs/r17_delay_cells.rst`). The
-  ECO rounds meet setup. Keeping such nets short at placement was not tried.
+* Setup at the final stage before the ECO rounds is -0.640 ns (release 1.5: -0.488 ns), from
+  drive-1 buffers on the drain's read address into the lane (0, 0) weight bank and on the register
+  read decode, nets that the global-route estimate put short (`runs/r18_bank_diodes.rst`). The ECO
+  rounds meet setup, with 0.093 ns left at sign-off against release 1.5's 0.150 ns, and hold with
+  0.016 ns against 0.050 ns. Keeping such nets short at placement was not tried.
+* Eight of the 544 pins that take a diode (bank inputs, and registers behind bank outputs) have
+  their nearest diode 21 to 34 um away, beyond the flow's 20 um, where the legalizer found room beside packed registers and decap cells. The GDS
+  antenna check passes them. Each ECO round adds another diode for such a pin, so 591 diodes serve
+  the 544 pins.
 * Not covered by the bench: a clear written just before a short compute reset, which the reset's
   own clear pass hides at the ports, and reads swept around short reset pulses. The clock ratio
   that the register port needs after a reset (`doc/integration.rst`, Clocks) is derived from the
@@ -91,9 +102,56 @@ Open, with its reasons in `signoff/pending` and the run records:
   that routing made late, but the branch itself was not rebuilt.
 * A local gate whose registers lie in several lane channels still drives across the bank rows
   (T3 of the design review). The cause of GRT-0183 (run C) was not found; the detailed router did
-  not stop with it in runs H to R7. Pricing scan links by the tree's skew (trials S1, S2, T1 and
+  not stop with it in runs H to R9. Pricing scan links by the tree's skew (trials S1, S2, T1 and
   T2 of `runs/r15_clock_power.rst`) gave more shift-hold cells, not fewer. The decap fill's effect
   on routed wire was not measured.
+
+## Diodes at the banks: runs R8 and R9
+
+Release 1.5 passed the sign-off antenna check, which reads the routed wires alone. On its GDS, with
+the banks' own metal and gates counted, the address net of `B_ADDR[7]` of the lane (1, 0) weight
+bank reached a ratio of 254 on Metal4 against 200. The bank's wire behind an address pin takes up
+to 41% of the limit, and `check_antennas` sees neither that wire nor the gates inside. The flow now
+puts a diode beside each routed bank input (clock, enable, address and write data; tied inputs
+keep their tie cell) and beside each register input that a bank output drives, 544 pins in all,
+and `scripts/antenna_gds` checks the GDS with the banks merged (59a7d43).
+
+Run R8, `make signoff` of 59a7d43 from an empty `build/`, failed sign-off on slack alone (setup
+-0.171 ns, hold -0.025 ns). DRC, LVS and the project's GDS antenna check passed. Each ECO round now
+buffers slow nets of drivers without a stronger size on failing setup paths, and a third round
+times the second round's reroute (e68493f). Run R9 took run R8's final database through the three
+rounds and passed (`runs/r18_bank_diodes.rst`):
+
+| Figure | Release 1.5 (run R7, 1e367bd) | Run R9 (e68493f) |
+|---|---|---|
+| Antenna ratio on the GDS, banks counted, worst | 254 against 200, on the GDS of 6968126, which has release 1.5's layout (the project's check first ran on run R8) | no item at or over the limit |
+| Diodes beside bank pins | none placed for them | 591 for 544 pins |
+| Setup at the final stage, before the ECO rounds | -0.488 ns | -0.640 ns |
+| Sign-off setup and hold | +0.150 ns, +0.050 ns | +0.093 ns, +0.016 ns |
+| Compute insertion delay, slow, extracted: latest, mean | 2.492 ns, 2.212 ns | 2.515 ns, 2.226 ns |
+| Hold and shift-hold cells | 1,645 and 498 | 1,690 and 520 |
+| Standard-cell power, full load (sign-off; own check) | 26.66 mW; 27.239 mW | 26.72 mW; 27.286 mW |
+| Cell area (sign-off) | 842,631 um2 | 846,098 um2 |
+| Static IR drop, worse rail (sign-off) | 0.097% (1.17 mV) | 0.071% (0.854 mV) |
+
+| File | MD5, run R9 |
+|---|---|
+| `build/flow/eco/tdi.def` | 3f9435231bf5d3d07bb607ce0a719f17 |
+| `build/flow/eco/tdi.gds` | 98ceff8ef3dcb25e25b51dd699a0c8df |
+
+Run R10, `make signoff` of e68493f from an empty `build/` at eight threads, gave the same DEF and
+GDS, so `make` rebuilds the handed-off layout from the committed files.Its sign-off also ended SIGNOFF PASS (29 checks passed), with the same
+figures in `runs/signoff.csv`; its own checks were not waited for, since run R9's passed on the same
+files.
+
+The picture marks the spare groups in red and the decap cells in purple on the handed-off layout:
+
+![Spare groups and decap of run R9](doc/spares.png)
+
+A metal-only change starts from the routed database that `make signoff` rebuilds at e68493f,
+`build/flow/eco/tdi.odb`. Check the DEF and GDS checksums against the table above first, then
+reconnect the spare cells that the change needs, as the specification's walk-through shows, in a
+script of its own on a copy of that database.
 
 ## Release 1.5: delay cells taken out above late registers
 
@@ -127,15 +185,6 @@ commit 9af4402) ended SIGNOFF PASS with 30 checks passed.
 | Cell area without spare and decap cells | 828,335 um2 | 827,898 um2 | within 1% of release 1.2, met |
 | Decap | 200.0 pF | 200.0 pF | 200 pF, met |
 
-The picture marks the spare groups in red and the decap cells in purple on the handed-off layout:
-
-![Spare groups and decap of run R7](doc/spares.png)
-
-A metal-only change starts from the routed database that `make signoff` rebuilds from the
-release's build commit 1e367bd, `build/flow/eco/tdi.odb`. Check the DEF and GDS checksums against
-the table above first, then reconnect the spare cells that the change needs, as the
-specification's walk-through shows, in a script of its own on a copy of that database.
-
 Earlier releases, their figures and their runs are in `runs/releases.rst` and the run records.
 
 ## Releases
@@ -165,8 +214,8 @@ and the IHP SG13G2 kit in `$PDK_ROOT`. Nothing else is fetched.
 | `make bench` | the eleven testbench runs on the RTL |
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan and placement |
 | `make cts-trial power-estimate` | the trial clock tree and the placed power estimate |
-| `make cts groute droute final eco` | the clock tree, routing, finishing and the two ECO rounds on the routed database (`eco1` on the final stage, `eco` on `eco1`) |
-| `make gds views picture` | GDS, hand-off views (LEF, Liberty, netlist, SPEF, SDC) and the layout pictures (wires, and the spare groups with the decap), from the second ECO round's database |
+| `make cts groute droute final eco` | the clock tree, routing, finishing and the three ECO rounds on the routed database (`eco1` on the final stage, `eco2` on `eco1`, `eco` on `eco2`) |
+| `make gds views picture` | GDS, hand-off views (LEF, Liberty, netlist, SPEF, SDC) and the layout pictures (wires, and the spare groups with the decap), from the last ECO round's database |
 | `make signoff` | the whole rebuild, the whole sign-off run (recorded in `runs/signoff.csv`) and the project's own checks on the handed-off design |
 | `make own-checks` | the project's own checks alone: four-state reset, four-state replay of the reference vectors, scan shift, gate coverage, clock review, view read-back, insertion delay, power ratios, IR drop under the chip's straps, the release targets, the floorplan check, the spare coverage and the antenna ratios on the GDS with the banks' own metal (up to an hour) |
 | `make spare-coverage-case` | the spare coverage check on the final database with one group removed, which must fail |
